@@ -1,0 +1,409 @@
+==========================================
+Bowness-LIF interface and register map
+==========================================
+
+.. sectnum::
+
+Bowness-LIF resolves the logical interface of one ingress descriptor every
+cycle of ``clk``. This document gives what is seen at its ports and
+registers, in enough detail to build a model and a testbench from it. The
+internal structure is in the specification.
+
+Ports
+=====
+
+The ports are listed in the next table. Every port is synchronous to the
+clock named, and the edge is the die edge on which its pin is placed.
+
+============== ===== ===== ======= ==================================================
+Port           Dir   Width Clock   Use
+============== ===== ===== ======= ==================================================
+``clk``        in    1             core clock, 1.0 GHz
+``rst_n``      in    1             core reset, active low, asynchronous assertion
+``desc_valid`` in    1     clk     descriptor offered
+``desc_data``  in    64    clk     descriptor
+``desc_ready`` out   1     clk     descriptor taken at this edge if valid is high
+``res_valid``  out   1     clk     result present
+``res_hit``    out   1     clk     a subinterface was found
+``res_data``   out   96    clk     result
+``res_meta``   out   32    clk     flow metadata of the descriptor, unchanged
+``cfg_clk``    in    1             register-port clock, 200 MHz, asynchronous to clk
+``cfg_rst_n``  in    1             register-port reset, active low
+``cfg_req``    in    1     cfg_clk access request
+``cfg_write``  in    1     cfg_clk 1 for a write, 0 for a read
+``cfg_addr``   in    12    cfg_clk register address, in 32-bit words
+``cfg_wdata``  in    32    cfg_clk write data
+``cfg_ack``    out   1     cfg_clk access complete
+``cfg_rdata``  out   32    cfg_clk read data, valid while ``cfg_ack`` is high
+``scan_en``    in    1             scan shift enable, 0 in functional mode
+``scan_in``    in    8             scan chain inputs
+``scan_out``   out   8             scan chain outputs
+============== ===== ===== ======= ==================================================
+
+Descriptor link
+===============
+
+A descriptor is accepted at a rising edge of ``clk`` at which
+``desc_valid`` and ``desc_ready`` are both high. ``desc_valid`` may be held
+high while ``desc_ready`` is low, and the descriptor is then taken at the
+next edge at which ``desc_ready`` is high. ``desc_ready`` is low for one
+cycle for each register access that takes a lookup slot
+(section `Lookup slots`_), during reset and during the table initialization
+that follows it. It is high at every other edge.
+
+The descriptor fields are given in the next table.
+
+====== ====================================================
+Bits   Field
+====== ====================================================
+5:0    physical port
+6      outer tag present
+7      inner tag present
+19:8   outer VLAN ID
+31:20  inner VLAN ID
+63:32  flow metadata, returned unchanged on ``res_meta``
+====== ====================================================
+
+Result
+======
+
+Each accepted descriptor gives exactly one result, in order of acceptance.
+A descriptor accepted at edge 0 gives ``res_valid`` high after edge 9, so
+the latency is 9 cycles. The block never stalls and the result has no
+ready. ``res_valid`` is low in every cycle that carries no result.
+
+The result fields are given in the next table.
+
+=========== ====== ==============================================================
+Port        Bits   Field
+=========== ====== ==============================================================
+res_data    7:0    bundle from the member map, 0 if the port has no valid slot
+res_data    17:8   subinterface index, pointer bits 10:1, 0 on a miss
+res_data    95:18  subinterface attributes, the 78-bit table row, 0 on a miss
+res_meta    31:0   descriptor bits 63:32
+res_hit     --     1 when the port has a valid slot and a table entry matched
+=========== ====== ==============================================================
+
+Resolution
+----------
+
+A lookup carries the epoch that was current at the edge at which its
+descriptor was accepted. A stored entry (member-map slot, bank entry or
+stash entry) matches a lookup of epoch ``e`` when its valid bit is set and
+its epoch field is 0 or ``e``.
+
+The port indexes the member map. Slot 0 (row bits 31:0) is used if it
+matches, else slot 1 (bits 63:32). With neither, the result is a miss with
+bundle 0. The member-map slot format is given in the next table.
+
+====== =============================================
+Bits   Field
+====== =============================================
+31     valid
+30:29  epoch
+28:21  bundle
+20:9   port VLAN ID
+8      use port VLAN ID
+7:0    reserved, stored and returned as written
+====== =============================================
+
+The outer tag is taken from the descriptor. If the descriptor has no outer
+tag and the slot sets ``use port VLAN ID``, the outer tag is made present
+with the port VLAN ID as its VID. A VID whose present bit is then low is
+taken as zero, whatever the descriptor carried in its field. The 34-bit key
+is formed as follows.
+
+====== ========================
+Bits   Key field
+====== ========================
+33:26  bundle
+25     outer present
+24:13  outer VID
+12     inner present
+11:0   inner VID
+====== ========================
+
+The key is looked up in four hash banks and the stash. Bank ``b`` (0 to 3)
+holds 256 entries. Its index is ``h_b(key)``, eight bits, in which bit
+``j`` is the XOR of the key bits set in mask ``HASH_MASK[b][j]`` of the
+next table. Index bit 7 selects the bank's macro and bits 6:0 its row.
+
+====== ========= ========= ========= ========= ========= ========= ========= =========
+Bank   bit 0     bit 1     bit 2     bit 3     bit 4     bit 5     bit 6     bit 7
+====== ========= ========= ========= ========= ========= ========= ========= =========
+0      050916889 115ac4804 0b8405852 263003838 100d00986 00838a0c2 0a2674120 1224085a0
+1      046133902 311b21060 004152834 085009204 0ac840821 0110040ca 248c42014 3204a5848
+2      3b0002135 0c4446101 061488403 0722c4488 104724280 04229c81c 308aac440 007a90407
+3      099008452 04c052144 0901010cd 1441a6070 2b8161090 38c680092 24824a006 020ab0091
+====== ========= ========= ========= ========= ========= ========= ========= =========
+
+The masks are given in hexadecimal, bit ``i`` of a mask standing for key
+bit ``i``.
+
+Bank ``b`` at index ``i`` and the stash hold entries of the format in the
+next table. A bank row is 64 bits wide, and bits 63:48 are written zero.
+
+====== =============================================
+Bits   Field
+====== =============================================
+47     valid
+46:45  epoch
+44:11  key
+10:0   pointer, the subinterface table row
+====== =============================================
+
+The stash holds ``STASH_DEPTH`` entries (32) and is searched in parallel
+with the banks. When several entries match, the lowest bank wins, then the
+stash, and within the stash the lowest entry. Such a lookup is a software
+fault and increments ``MULTI_HIT``. The pointer of the winning entry reads
+row ``pointer`` of the subinterface table, whose 78 bits are the
+attributes. The subinterface index is pointer bits 10:1, and pointer bit 0
+is the row's version. A lookup that finds no match, or whose port has no
+valid slot, gives ``res_hit`` low and zero attributes and index.
+
+Register port
+=============
+
+The register port is a four-phase handshake on ``cfg_clk``. The requester
+raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``
+stable, and holds all four until it has seen ``cfg_ack`` high at a rising
+edge of ``cfg_clk``. It then lowers ``cfg_req``, and raises it for the
+next access only after it has seen ``cfg_ack`` low. ``cfg_rdata`` is
+valid in every cycle in which ``cfg_ack`` is high, for reads and writes
+alike (it repeats the register for a write). An access takes at least
+five ``cfg_clk`` cycles from request to acknowledge, and longer when it
+takes a lookup slot or waits for the member-change engine.
+
+One access is performed at a time, in the order in which they are made.
+Two accesses never meet inside the block, since the next request is only
+raised after the acknowledge of the previous one has fallen.
+
+Registers
+---------
+
+Addresses are in 32-bit words. The registers are given in the next table.
+Reserved bits read 0 and are ignored on writes. An address that the table
+does not give reads 0 and ignores writes, and its access is acknowledged.
+
+=========== ================ ====== ====================================================
+Address     Name             Access Content
+=========== ================ ====== ====================================================
+0x000       ``ID``           R      0x4C49_4601
+0x001       ``CONTROL``      W      command bits, section `Commands`_; reads 0
+0x002       ``STATUS``       R      section `Status`_
+0x003       ``MULTI_HIT``    R      15:0 lookups with more than one match, saturating
+0x004       ``QUEUE_LEVEL0`` R      items in queues 0 to 7, 4 bits each, queue 0 in 3:0
+0x005       ``QUEUE_LEVEL1`` R      items in queues 8 and 9, queue 8 in 3:0
+0x006       ``CONFIG``       R      5:0 ``STASH_DEPTH``, 11:8 ``QUEUE_DEPTH`` (8)
+0x010       ``ITEM_NEW0``    R/W    new entry bits 31:0
+0x011       ``ITEM_NEW1``    R/W    12:0 new entry bits 44:32, 23:16 new place, 31 new present
+0x012       ``ITEM_OLD0``    R/W    old entry bits 31:0
+0x013       ``ITEM_OLD1``    R/W    12:0 old entry bits 44:32, 23:16 old place, 31 old present
+0x014       ``PUSH``         W      3:0 queue number; pushes the item registers; reads 0
+0x020       ``SUBIF_ROW``    R/W    10:0 subinterface table row
+0x021       ``SUBIF_DATA0``  R/W    attributes 31:0 for a row write
+0x022       ``SUBIF_DATA1``  R/W    attributes 63:32
+0x023       ``SUBIF_DATA2``  R/W    13:0 attributes 77:64
+0x024       ``SUBIF_WRITE``  W      writes ``SUBIF_DATA*`` to row ``SUBIF_ROW``; reads 0
+0x025-0x027 ``SUBIF_READk``  R      word k of row ``SUBIF_ROW``, as ``SUBIF_DATAk``
+0x100-0x17F ``MAP``          R      member-map row ``(a-0x100)>>1``, bits 31:0 at an even
+                                    address, 63:32 at an odd one
+0x200-0x25F ``STASH``        R      stash entry ``(a-0x200)>>1``, bits 31:0 or 63:32
+0x800-0xFFF ``BANK``         R      bank ``a[10:9]``, index ``a[8:1]``, half ``a[0]``
+=========== ================ ====== ====================================================
+
+Writes to the read-only windows and to ``ID``, ``STATUS`` and the other
+read-only registers are acknowledged and ignored. A stash address beyond
+``STASH_DEPTH`` reads 0. The item registers, ``SUBIF_ROW`` and
+``SUBIF_DATA*`` reset to 0 with the core.
+
+Commands
+--------
+
+``CONTROL`` takes the command bits of the next table. Bits 1 to 3 act
+first, and bit 0 is then judged on the state that they leave.
+
+=== ================ =====================================================
+Bit Name             Action
+=== ================ =====================================================
+0   ``COMMIT``       starts a commit of the staged queues
+1   ``CLEAR_RESET``  clears ``STATUS.CORE_RESET``
+2   ``FLUSH``        empties every queue and clears ``STATUS.STAGE_ERROR``
+3   ``CLEAR_HITS``   clears ``MULTI_HIT``
+=== ================ =====================================================
+
+A write of ``CONTROL`` with ``COMMIT`` or ``FLUSH`` set, and every write of
+``PUSH``, waits while the engine is not idle, and is performed and
+acknowledged when the engine returns to idle. Reads and other writes are
+not held.
+
+Status
+------
+
+``STATUS`` holds the fields of the next table.
+
+====== ================ ====== ===================================================
+Bits   Field            Reset  Meaning
+====== ================ ====== ===================================================
+1:0    ``EPOCH``        1      current epoch E, running 1, 2, 3, 1
+4:2    ``PHASE``        5      0 idle, 1 prepare, 2 flip, 3 drain, 4 retire, 5 init
+6:5    ``RESULT``       2      last commit: 0 running, 1 complete, 2 aborted, 3 rejected
+7      ``CORE_RESET``   1      set by every core reset, cleared by ``CLEAR_RESET``
+8      ``STAGE_ERROR``  0      a push was refused since the last ``FLUSH``
+====== ================ ====== ===================================================
+
+Member changes
+==============
+
+Software stages a change list in ten queues, one for each write port, and
+then commits it. The queues are numbered as the next table gives. Each
+holds ``QUEUE_DEPTH`` (8) items.
+
+====== ======================== =============================================
+Queue  Target                   Place
+====== ======================== =============================================
+0      member map               6:0, row in 5:0, slot of the old entry in 6
+1-8    bank ``(q-1)>>1``, macro 6:0, row; the macro is index bit 7
+       ``(q-1)&1``
+9      stash                    5:0, entry
+====== ======================== =============================================
+
+An item has a new entry and its place, an old entry and its place, and a
+present bit for each. Software writes the item registers and then ``PUSH``
+with the queue number. A bank or stash entry in an item is its key in bits
+44:11 and pointer in bits 10:0. A member-map entry is a slot's bits 28:0.
+The engine supplies the valid and epoch fields.
+
+A push is refused, and sets ``STATUS.STAGE_ERROR``, when the queue is full,
+the queue number is over 9, a stash place is not below ``STASH_DEPTH``, or
+a place of the item equals another place of the same item or of an item
+already in that queue (in the member-map queue, the row alone counts). A
+refused push changes no queue. A key's new version must therefore go to
+another bank or to the stash, and each row or stash entry appears once in a
+commit.
+
+Commit
+------
+
+``COMMIT`` starts a commit when the engine is idle, ``CORE_RESET`` is clear
+and ``STAGE_ERROR`` is clear. With ``CORE_RESET`` set, the commit is not
+run and ``RESULT`` reads aborted. With ``STAGE_ERROR`` set it is not run and
+``RESULT`` reads rejected. In both cases no table is written, the epoch is
+unchanged and the queues keep their items.
+
+A commit with current epoch E runs the phases of the next table.
+
+========= ================================================================
+Phase     Action
+========= ================================================================
+prepare   each old entry is written valid with epoch E, and each new entry
+          valid with epoch E+1, at most one write a cycle on each port
+flip      once every prepare write has reached its table, E becomes E+1;
+          a descriptor accepted at the flip edge still carries the old E
+drain     waits until no lookup of the old epoch is ahead of the
+          subinterface read
+retire    each old entry is written invalid (all zero), and each new entry
+          valid with epoch 0
+idle      ``RESULT`` reads complete, the queues are empty, and rows that
+          the old entries pointed to may be reused
+========= ================================================================
+
+For a member-map item, each phase writes the whole row once. The old entry
+goes to the slot that the place names and the new entry to the other slot.
+An absent entry's slot is written all zero. Rows, bank entries and stash
+entries outside the change list are never written by a commit.
+
+A lookup accepted before the flip matches old entries and stable entries,
+and one accepted after it matches new entries and stable entries, so every
+lookup sees either the whole old list or the whole new list. No lookup
+slot is taken by a commit, and ``desc_ready`` stays high throughout.
+
+Lookup slots
+============
+
+The accesses of the next table take one lookup slot each: ``desc_ready`` is
+low for one cycle, and the access reaches its table in the bubble that this
+leaves, a fixed number of cycles later. Other accesses take no slot.
+
+====================== ==========================================================
+Access                 Effect
+====================== ==========================================================
+``SUBIF_WRITE``        writes the row in the slot
+``SUBIF_READk``        reads the row in the slot
+``MAP`` read           reads the member-map row in the slot
+``BANK`` read          reads the bank row in the slot
+``STASH`` read         reads the stash entry in the slot
+====================== ==========================================================
+
+A read returns the row as it stands at the edge at which the slot reads
+it. A row that the engine writes at that same edge reads as the new word.
+A lookup accepted after the slot's bubble sees a subinterface row that the
+slot wrote.
+
+Collisions
+==========
+
+Requests that can meet on one address or resource have the outcomes of the
+next table.
+
+=============================================== ==================================================
+Case                                            Outcome
+=============================================== ==================================================
+engine write and lookup read of one row at      the lookup reads the new word (member map, banks);
+one edge                                        the stash compare sees the entry as it was before
+                                                that edge
+commit in progress and a table read             the read returns the row before or after its
+                                                write, as the edge of its slot falls
+commit in progress and a push, flush or commit  the access waits, then acts when the engine is idle
+two register accesses                           never meet, the port performs one at a time
+slot write and lookup of that row               lookups accepted after the slot read the new row
+two matches for one lookup                      lowest bank, then stash, counted in ``MULTI_HIT``
+both member-map slots match                     slot 0 is used
+=============================================== ==================================================
+
+Resets
+======
+
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer in their own clock domain. Either reset may be asserted alone.
+
+Core reset
+----------
+
+While ``rst_n`` is low and its synchronizer's output is asserted,
+``desc_ready`` is low, no register access is started or acknowledged, and
+every macro enable is held low, so that no table is read or written. A core
+reset drops every lookup in flight, so that no result is given for a
+descriptor accepted before it. It clears the stash, the engine, the queues,
+``MULTI_HIT`` and the item and subinterface registers, and sets the epoch
+to 1, ``RESULT`` to aborted and ``CORE_RESET`` to 1.
+
+After release, the engine writes all-zero rows into the member map and
+every bank in 128 cycles, with ``desc_ready`` low and register requests
+held, and ``PHASE`` reads init. Both ports then open. The subinterface
+table is not written and its content is undefined after a core reset, so
+software must write every row before an entry points at it.
+
+A register access whose request is still high when the core leaves reset
+and initialization is performed then, whether or not it was performed
+before the reset. A ``COMMIT`` in it is not run, since ``CORE_RESET`` is
+set.
+
+Register-port reset
+-------------------
+
+While ``cfg_rst_n`` is low and its synchronizer's output is asserted,
+``cfg_ack`` is low and no request is seen by the core. An access that the
+core has already started is completed, without an acknowledge, and an
+access that it has not started is not performed. The core drops its
+acknowledge once it sees the request low. No lookup and no commit is
+disturbed. The first access after release is performed normally.
+
+Scan
+====
+
+Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]`` while
+``scan_en`` is high. Chains 0 to 6 hold registers on ``clk`` and chain 7
+registers on ``cfg_clk``. Shift is at 100 MHz on both clocks. The chains
+are stitched in the layout, so ``scan_out`` is low in the RTL.
+``scan_en`` must be low in functional mode.

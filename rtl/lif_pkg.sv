@@ -1,0 +1,129 @@
+// ----------------------------------------------------------------------------
+// lif_pkg.sv    Bowness-LIF sizes, formats and hash masks
+// ----------------------------------------------------------------------------
+
+package lif_pkg;
+
+  // ==========================================================================
+  // Sizes
+  // ==========================================================================
+
+  localparam int STASH_DEPTH   = 32;
+  localparam int STASH_BITS    = 6;
+  localparam int QUEUE_DEPTH   = 8;
+  localparam int QUEUE_COUNT   = 10;
+  localparam int BANK_COUNT    = 4;
+  localparam int KEY_BITS      = 34;
+  localparam int POINTER_BITS  = 11;
+  localparam int ATTR_BITS     = 78;
+  localparam int ENTRY_BITS    = 45;
+  localparam int PLACE_BITS    = 8;
+  localparam int PORT_BITS     = 6;
+
+  // Engine write to table: engine register, tile write register, macro edge
+  localparam int WRITE_LATENCY = 2;
+
+  // Rows written by the initialization sweep
+  localparam int INIT_ROWS     = 128;
+
+  // ==========================================================================
+  // Queues
+  // ==========================================================================
+
+  localparam int QUEUE_MAP     = 0;
+  localparam int QUEUE_BANK0   = 1;
+  localparam int QUEUE_STASH   = 9;
+
+  // ==========================================================================
+  // Epochs
+  // ==========================================================================
+
+  localparam logic [1:0] EPOCH_STABLE = 2'd0;
+  localparam logic [1:0] EPOCH_FIRST  = 2'd1;
+
+  function automatic logic [1:0] epoch_next(input logic [1:0] epoch);
+    return (epoch == 2'd3) ? 2'd1 : epoch + 2'd1;
+  endfunction
+
+  function automatic logic epoch_match(input logic [1:0] stored, input logic [1:0] lookup);
+    return (stored == EPOCH_STABLE) || (stored == lookup);
+  endfunction
+
+  // ==========================================================================
+  // Slot operations
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    SLOT_NONE        = 3'd0,
+    SLOT_SUBIF_WRITE = 3'd1,
+    SLOT_SUBIF_READ  = 3'd2,
+    SLOT_MAP_READ    = 3'd3,
+    SLOT_BANK_READ   = 3'd4,
+    SLOT_STASH_READ  = 3'd5
+  } slot_op_t;
+
+  // ==========================================================================
+  // Member-map slot
+  // ==========================================================================
+
+  localparam int MAP_VALID     = 31;
+  localparam int MAP_EPOCH_HI  = 30;
+  localparam int MAP_EPOCH_LO  = 29;
+  localparam int MAP_BUNDLE_HI = 28;
+  localparam int MAP_BUNDLE_LO = 21;
+  localparam int MAP_PVID_HI   = 20;
+  localparam int MAP_PVID_LO   = 9;
+  localparam int MAP_USE_PVID  = 8;
+
+  // ==========================================================================
+  // Bank and stash entry
+  // ==========================================================================
+
+  localparam int ENTRY_VALID    = 47;
+  localparam int ENTRY_EPOCH_HI = 46;
+  localparam int ENTRY_EPOCH_LO = 45;
+  localparam int ENTRY_KEY_HI   = 44;
+  localparam int ENTRY_KEY_LO   = 11;
+  localparam int ENTRY_PTR_HI   = 10;
+  localparam int ENTRY_PTR_LO   = 0;
+
+  // ==========================================================================
+  // Key
+  // ==========================================================================
+
+  localparam int KEY_BUNDLE_HI = 33;
+  localparam int KEY_BUNDLE_LO = 26;
+  localparam int KEY_OUTER     = 25;
+  localparam int KEY_OUTER_HI  = 24;
+  localparam int KEY_OUTER_LO  = 13;
+  localparam int KEY_INNER     = 12;
+  localparam int KEY_INNER_HI  = 11;
+  localparam int KEY_INNER_LO  = 0;
+
+  // ==========================================================================
+  // Hash masks
+  // ==========================================================================
+
+  // Index bit j of bank b is the XOR of the key bits set in HASH_MASK[b][j].
+  // Every mask has an odd weight so that complementary keys toggle every
+  // index bit. tests/hash_masks.py checks the rules and searched for these.
+  localparam logic [KEY_BITS-1:0] HASH_MASK [BANK_COUNT][8] = '{
+    '{34'h050916889, 34'h115ac4804, 34'h0b8405852, 34'h263003838,
+      34'h100d00986, 34'h00838a0c2, 34'h0a2674120, 34'h1224085a0},
+    '{34'h046133902, 34'h311b21060, 34'h004152834, 34'h085009204,
+      34'h0ac840821, 34'h0110040ca, 34'h248c42014, 34'h3204a5848},
+    '{34'h3b0002135, 34'h0c4446101, 34'h061488403, 34'h0722c4488,
+      34'h104724280, 34'h04229c81c, 34'h308aac440, 34'h007a90407},
+    '{34'h099008452, 34'h04c052144, 34'h0901010cd, 34'h1441a6070,
+      34'h2b8161090, 34'h38c680092, 34'h24824a006, 34'h020ab0091}
+  };
+
+  function automatic logic [7:0] hash_index(input int bank, input logic [KEY_BITS-1:0] key);
+    logic [7:0] index;
+    for (int j = 0; j < 8; j++) begin
+      index[j] = ^(key & HASH_MASK[bank][j]);
+    end
+    return index;
+  endfunction
+
+endpackage
