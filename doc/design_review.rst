@@ -1,0 +1,216 @@
+=============================
+Bowness-LIF design review
+=============================
+
+.. sectnum::
+
+Each row below is a case in which the design, as first specified, fails. It
+gives the severity, the fix that the specification now carries or the
+reason for none, and the test or run that covers it. A later change to the
+architecture is checked the same way and adds its rows here.
+
+Findings
+========
+
+The findings against the architecture are given in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Stash entries, staging queues and stage registers were gated on their
+       writes or valid bits, which are low in reset. A stash entry of epoch
+       0 then survives a core reset and hits after the tables are reloaded,
+       and at power-up the stash valid bits stay unknown, so ``res_hit`` is
+       unknown.
+     - high
+     - The domain's reset is ORed into every clock-gate enable. Valid bits,
+       slot flags, state machines and status registers are never gated.
+     - Four-state simulation (``tools/xcheck.sh``). ``+test=core_reset``,
+       with a reset in mid-traffic while the stash is loaded.
+   * - 2
+     - ``rst_n`` falls 0.3 ns after edge k with ``desc_valid`` high.
+       ``desc_ready``, a synchronously reset flop, is still high at edge
+       k+1, so the parser counts a descriptor that ACC drops, and no result
+       returns. ``cfg_ack`` and the macro enables fail alike.
+     - high
+     - ``desc_ready``, ``cfg_ack`` and every macro enable are forced low by
+       the reset synchronizer output, which asserts asynchronously.
+     - ``+test=core_reset`` and ``+test=cfg_reset``, with the reset
+       asserted mid-cycle, an assertion that no macro is written in reset,
+       and an access in the first cycle after release.
+   * - 3
+     - A register-port reset drops ``cfg_req`` just after the core sampled
+       it for a subinterface read. The next request takes the old read's
+       acknowledge and data, and its write is lost. A core reset one cycle
+       after an acknowledge can also give a 1 ns acknowledge with read data
+       0.
+     - medium
+     - The core acknowledges only while the synchronized request is high
+       and holds the acknowledge until the request falls. An access whose
+       request falls early completes without an acknowledge. The read-data
+       register is not reset. The outcome of an access cut by either reset
+       is specified.
+     - ``+test=cfg_reset``, ``+test=core_reset``, ``+test=protocol``, the
+       protocol models (``make model``).
+   * - 4
+     - Software polls a commit and the core is reset during drain. The
+       status returns to its reset value, which either reads complete over
+       empty tables or never completes.
+     - medium
+     - A sticky ``CORE_RESET`` status bit records the reset until software
+       clears it, and a commit cut short reads aborted.
+     - ``+test=core_reset``, with a reset in each commit phase. The
+       protocol models.
+   * - 5
+     - A register read of bank 2, row 0x85, reads the row in its slot, but
+       only a hit bit and a pointer leave the tile, so stale data is
+       returned.
+     - medium
+     - A 64-bit read-back path runs from the tiles and the member map to the
+       register block and is loaded only on read slots.
+     - ``+test=slots`` for reads of every table. ``+test=changes`` for
+       reads in the slot window of a commit's writes.
+   * - 6
+     - With each bank's index a rotation of one fold, VLANs 1, 256, 515, 770
+       and 1029 on one bundle fall into one row in every bank, and 700
+       random VLANs on two bundles leave about 62 keys for a 32-entry stash.
+     - medium
+     - Each bank has its own 34 x 8 matrix. Each VID field has full rank in
+       every bank, and the banks stacked have full rank, so no two banks
+       share a collision set.
+     - ``tests/hash_masks.py`` with its placement study, ``+test=placement``.
+   * - 7
+     - A single-tagged frame on VLAN 100 whose inner VID field holds 0x3A7
+       forms another key than the installed entry, and misses. Whether the
+       port VLAN ID sets outer present was not stated.
+     - medium
+     - Applying the port VLAN ID sets outer present, and a VID whose present
+       bit is low is zero in the key.
+     - ``+test=tags``, with untagged, single-tagged and double-tagged frames
+       and garbage in every absent field.
+   * - 8
+     - A slot is a bubble, so a stage gated on its own valid bit never
+       captures a table read's data. ACC gated on the incoming valid keeps
+       its valid bit and resolves a descriptor twice.
+     - medium
+     - A stage's data registers are enabled by the incoming valid bit or a
+       slot flag. Valid bits are never gated.
+     - ``+test=lookup``, a stream with one-cycle gaps checked result for
+       result. ``+test=slots``.
+   * - 9
+     - The table's region ran from 0.3H to 0.98H, 164.3 um of a 241.6 um
+       core, but the macro is 166.6 um tall. The region's 45.9 um width left
+       1.2 um of channel between the two macros and their halos.
+     - high
+     - Regions are given in um from the LEF sizes with 2 um halos and 8 um
+       channels, and the floorplan script derives them from the outline by
+       query.
+     - ``make check-floorplan`` (``scripts/check_floorplan.py``) at both
+       outlines, with macro placement, orientation and halos.
+   * - 10
+     - The engine, queues and register port need about 3,250 um2 of cells,
+       but their strips north and west of the banks gave about 2,000 um2
+       before halos, about 160% density.
+     - high
+     - The engine and queues sit in the south centre, each bank's write
+       register sits in its tile, and only the register block sits in the
+       north-west.
+     - The trial placement's density map per region, kept in ``runs/`` with
+       the layout picture.
+   * - 11
+     - The pipeline, compare and stash come to about 8,500 cells, not
+       25,000. At 20,000 cells the core is 104.8 x 209.5 um, and a 2 x 2
+       bank block beside the table needs 110 um of width.
+     - medium
+     - The bank tiles stand in one column beside the table at every
+       outline, and the fit is checked at the smallest likely outline.
+     - The first synthesis count in ``runs/``, and ``make check-floorplan``
+       at that outline.
+   * - 12
+     - One clock tap at the sink centroid, near (36, 157) um, leaves the
+       result registers at (118, 5) 234 um from the tap after a 183 um
+       trunk. With RVT buffers that path takes about 400 to 420 ps at SS,
+       against the 350 ps limit.
+     - medium
+     - The trunk splits at the pin into an east branch and a north spine,
+       clock cells are LVT or SLVT, and the longest branch has a budget of
+       150 ps trunk, 120 ps tree, 60 ps gate and leaf and 20 ps margin. An
+       orientation trial decides R0 against MX for the table.
+     - Open. The insertion and skew script, which reports the longest
+       branch by segment, comes with the clock tree.
+   * - 13
+     - Soft blockages in every channel between macros, found by query,
+       covered the tile channels and the table channel, which hold the
+       addressing, compare and read capture.
+     - medium
+     - Blockages cover only the gaps between tiles and between the bank
+       column and the table.
+     - ``make check-floorplan`` lists the blockages and fails on one that
+       overlaps a logic channel.
+
+Further cases
+=============
+
+Five further cases are given in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A
+     - A bank queue item that replaces a key's entry writes the old and the
+       new version to the same row. The prepare write of the new version
+       then overwrites the old one, which lookups of the current epoch still
+       need.
+     - high
+     - A push is refused when one of its places repeats a place of the same
+       item or of an item already in the queue. Each row appears once in a
+       commit, and a key's new version goes to another bank or to the
+       stash.
+     - ``+test=review``.
+   * - B
+     - The reset forces the subinterface table's enables low
+       asynchronously, which can cut a slot write and corrupt a row. The
+       initialization sweep never rewrites that table.
+     - medium
+     - The table's content is undefined after a core reset, and software
+       rewrites every row before an entry points at it. The reference model
+       randomizes the table at each core reset.
+     - ``+test=core_reset``.
+   * - C
+     - A ``COMMIT`` cut by a core reset inside its acknowledge window is
+       performed again after initialization, and could run on the emptied
+       queues and read complete.
+     - medium
+     - A ``COMMIT`` while ``CORE_RESET`` is set is acknowledged and not run,
+       and ``RESULT`` reads aborted.
+     - ``+test=core_reset``, the protocol models (``make model``).
+   * - D
+     - The virus run stages its change list through the register port at
+       about 25 core cycles a write, so the write ports stay idle over 99%
+       of its cycles, and activity over the whole run nearly omits the
+       engine.
+     - high
+     - The virus fills all ten queues, and the power window is one full
+       commit's prepare and retire writes, named by figures that the run
+       prints.
+     - ``+test=virus``, and sign-off's power and IR checks on that window.
+   * - E
+     - An index bit whose mask has an even number of key bits cannot toggle
+       under complementary keys, so the virus misses part of the hash and
+       bank address activity.
+     - medium
+     - Every mask has an odd number of key bits.
+     - ``tests/hash_masks.py``, ``+test=placement``.

@@ -1,0 +1,781 @@
+=============================
+Bowness-LIF specification
+=============================
+
+.. sectnum::
+
+Bowness-LIF is the ingress logical-interface resolver of one pipeline of a
+data-center switch ASIC. Every cycle of its 1.0 GHz core clock it accepts a
+64-bit descriptor from the parser, maps the physical port to its
+link-aggregation bundle, looks the bundle and both VLAN tags up in a
+four-bank hash table with a flop stash beside it, reads the matching row of
+the subinterface table and returns a 96-bit result to the forwarding stage.
+A member-change engine rewrites the tables under traffic without taking a
+lookup slot, so throughput stays at one lookup per cycle during a change.
+The block is implemented flat as one level, ``lif`` (top module
+``lif_top``), in ASAP7 with eleven SRAM macros.
+
+What is seen at the ports and registers, with the outcome of every case in
+which requests meet, is specified in the Bowness-LIF interface and register
+map, called the interface document below. This specification gives the
+structure behind it, the floorplan and the budgets.
+
+Function
+========
+
+A lookup passes four steps:
+
+1. The physical port reads one row of the member map (one 64x64 macro). The
+   row has two slots, and the slot that matches the lookup's epoch gives the
+   bundle and the port VLAN ID.
+2. The bundle and both tags form a 34-bit key, which is hashed to one row in
+   each of four banks. A bank is two 128x64 macros holding 256 tagged
+   entries.
+3. A flop stash of ``STASH_DEPTH`` entries (32, until it is set from the
+   first synthesis as section `Size`_ describes), for keys that fit in no
+   bank, is searched in parallel with the banks. The hit gives an 11-bit
+   pointer.
+4. The pointer reads one row of the subinterface table, 2,048 rows of 78
+   bits in two 2048x39 macros. The 1,024 subinterfaces have two rows each,
+   so that a new version can be written beside the old one.
+
+Configuration arrives over a request and acknowledge register port on its
+own clock. Subinterface writes and every table read take one lookup slot.
+Member changes are staged through the register port and committed by the
+engine, which writes the new version of every affected entry beside the old
+one, flips a two-bit epoch, waits for lookups of the old epoch to drain and
+then frees the old entries.
+
+Clocks, resets and modes
+========================
+
+The block has two clocks, which are asynchronous to each other. The next
+table gives them with the two modes.
+
+============= ===================================== =========== ===========
+Name          Use                                   ``func``    ``shift``
+============= ===================================== =========== ===========
+``clk``       core clock, pipeline, engine, tables  1.000 ns    10 ns
+``cfg_clk``   register port                         5.000 ns    10 ns
+``scan_en``   mode select                           0           1
+============= ===================================== =========== ===========
+
+Each clock has its own active-low reset (``rst_n``, ``cfg_rst_n``). A reset
+is asserted asynchronously and released through a two-flop synchronizer in
+its own domain. Every register is reset synchronously from its domain's
+synchronizer output, because ASAP7 has no scan flop with an asynchronous
+reset. The synchronizer output also acts asynchronously on the few signals
+that must never pass a transfer at the first edge of a reset: it forces
+``desc_ready`` low after its flop, forces every macro enable low inside the
+macro wrappers, and on the register side forces ``cfg_ack`` low.
+
+Lookup pipeline
+===============
+
+The pipeline has ten stages, named by the register that captures their
+work. The next table gives the edge at which each stage captures, counted
+from the edge at which the descriptor is accepted, and the work done in the
+cycle before it.
+
+====== ====== ===========================================================
+Stage  Edge   Work in the cycle before the edge
+====== ====== ===========================================================
+ACC    0      descriptor and current epoch registered at the west pins
+MMR    1      member-map read address presented to the macro
+MMS    2      member-map row out, slot of the lookup's epoch selected,
+              port VLAN ID applied, 34-bit key formed
+HSH    3      four XOR folds give the four bank indices, registered in
+              the bank tiles with a copy of the key
+BRD    4      bank read address at the macros, write-collision compare
+CMP    5      bank read data, half select, collision forward, tag and
+              epoch compare, per-bank hit and pointer, stash compare
+MRG    6      priority merge of four banks and the stash, multiple-hit flag
+SRD    7      subinterface address, or a slot's write, at both macros
+SDT    8      78-bit row captured in the subinterface table channel
+RES    9      result registered at the east pins
+====== ====== ===========================================================
+
+``res_valid`` is therefore high after edge 9, a latency of 9 cycles against
+the limit of 13 cycles. Up to four transport stages may be added
+where placement shows a wire that does not fit a cycle, and the latency
+stays within the limit with all four. No stage ever stalls, because the
+result has no ready and engine writes never block a read.
+
+A slot is a bubble that ingress makes by holding ``desc_ready`` low for one
+cycle. ACC then captures a slot flag with its operation instead of a
+descriptor, and the flag travels with the stage valid bits. The slot's
+access happens at the stage where a lookup would use that table (MMR for the
+member map, BRD and CMP for the banks and stash, SRD for the subinterface
+table). Read data is captured where a lookup would capture it and returned
+over a 64-bit read-back path to the register block. That path is loaded
+only on read slots and stays off the compare path.
+
+Units
+=====
+
+Each unit lies in one region of the floorplan (section `Floorplan`_). The
+next table lists them.
+
+============================= ================================================ ==========================
+Unit                          Content                                          Region
+============================= ================================================ ==========================
+Ingress                       ACC registers, ``desc_ready``, slot insertion    west edge
+Member map                    64x64 macro, slot select, key (MMR, MMS)         west edge
+Hash                          four XOR folds of the key                        west edge, beside the key
+Bank tiles (4)                two 128x64 macros, index and key registers,      bank column
+                              write registers, collision forward, compare
+Stash                         ``STASH_DEPTH`` entries, write register,         west of the bank column
+                              parallel compare
+Merge                         priority merge, multiple-hit count, table        table channel
+                              address (MRG, SRD)
+Subinterface table            two 2048x39 macros, row capture (SDT)            east side
+Result                        RES registers                                    south-east
+Engine and staging queues     ten queues, phase control, engine write          south centre
+                              registers
+Register block                handshake, clock-domain crossing, registers,     north-west
+                              read-back capture
+Clock, reset and scan         clock entry, reset synchronizers                 south-west corner
+============================= ================================================ ==========================
+
+The staging queues are the largest block of standard-cell area. A bank
+item holds two 45-bit entries, two 7-bit rows and two present bits (106
+bits), and the 80 items come to about 8,200 scan flops, or about 3,000 um2
+of cells.
+
+Tables and key
+==============
+
+Every table is written a full row at a time, since software supplies both
+the old and the new contents of a change, so no write needs a read port.
+The storage of each table is given in the next table. The fields of a slot,
+an entry and the key are in the interface document, section 3.1.
+
+================== ============================ ==========================================
+Table              Storage                      Row
+================== ============================ ==========================================
+Member map         1 x 64x64, row = port        slot 0 in bits 31:0, slot 1 in bits 63:32
+Bank entry         2 x 128x64 per bank          48-bit entry in bits 47:0, bits 63:48 zero,
+                                                index bit 7 selects the macro and bits 6:0
+                                                the row
+Stash entry        ``STASH_DEPTH`` x 48 flops   the bank entry's 48 bits
+Subinterface row   2 x 2048x39, row = pointer   attributes 38:0 in one macro and 77:39 in
+                                                the other
+================== ============================ ==========================================
+
+An entry matches a lookup of epoch ``e`` when it is valid, its key is equal
+and its epoch is 0 or ``e``. More than one match is a software fault. The
+merge then takes the lowest bank, then the stash in entry order, and counts
+the event in ``MULTI_HIT``.
+
+The key is {bundle, outer present, outer VID, inner present, inner VID}.
+The untagged-frame rule and the zeroing of an absent VID are given in the
+interface document, section 3.1. They make the key depend only on the tags
+that the frame carries, so stray field contents never cause a miss.
+
+Hash
+====
+
+Index bit ``j`` of bank ``b`` is the XOR of the key bits set in mask
+``HASH_MASK[b][j]``, so each bank has a 34 x 8 matrix over GF(2). The 32
+masks are given in the interface document, section 3.1, and in the RTL
+package. Index bit 7 selects the bank's macro and bits 6:0 its row.
+
+Rules
+-----
+
+The masks meet the rules of the next table. The mask check verifies every
+rule on the package's masks.
+
+================================== ===========================================
+Rule                               Effect
+================================== ===========================================
+every mask has an odd number of    complementary keys give complementary
+key bits (7, 9 or 11)              indices in every bank, so every index bit
+                                   toggles under the power virus
+in every bank the outer VID bits,  each field alone reaches every row of every
+the inner VID bits and the bundle  bank
+bits each have rank 8
+in every bank the low 8 bits of    256 VLANs of one bundle that differ only in
+each VID have rank 8               the low byte of one VID (an aligned block
+                                   such as 256 to 511) fill 256 distinct rows
+any two banks stacked have rank    keys that share a row in one bank share a
+16, and all four have rank 32      row in another only as often as with
+                                   independent hashes (1 in 256), and a key
+                                   shares its row in all four banks with at
+                                   most three other keys
+================================== ===========================================
+
+Note that the low-byte rule covers aligned blocks only. A run of 256 VLANs
+that crosses a multiple of 256 changes bit 8 as well. Outer VIDs 100 to 355
+on one bundle, for example, fill between 156 and 228 distinct rows,
+depending on the bank. A rotation of one
+fold cannot meet the stacked-rank rule, because key bits that do not wrap
+collide alike in every bank.
+
+Choice of masks
+---------------
+
+The masks come from a seeded random search (``tests/hash_masks.py``). Each
+candidate bank has eight masks of 7, 9 or 11 key bits and is kept only if it
+meets the rules alone and stacked with the banks already kept. Each seed's
+four banks are then tried in a cuckoo placement (random-walk insertion, up
+to 5,000 moves for a key) of the key sets in the next table, each of which
+must need no stash entry. Seed 3 is the first seed that passes, and its
+masks are the ones in the package. Seeds 0 to 2 left up to 64 keys for the
+stash.
+
+============================ ==================================================
+Set                          Keys
+============================ ==================================================
+1,000 random                 34-bit keys drawn from seed 99
+4 x 250 outer                bundles 0 to 3, outer VIDs 100 to 349
+2 x 500 outer                bundles 3 and 9, outer VIDs 1 to 500
+8 x 125 inner                bundles 0 to 7, outer VID 10, inner VIDs 200 to 324
+1 x 1000 outer               bundle 5, outer VIDs 1 to 1000
+4 x 250 double-tagged        bundles 0 to 3, outer VIDs 300 to 549 with inner
+                             VIDs 2000 to 2249
+============================ ==================================================
+
+These sets were used to choose the masks, so they are not held out. That
+they need no stash entry shows only that the chosen masks meet their own
+selection test. The testbench's placement run loads contiguous-VLAN keys
+through the register port and checks every lookup against the reference
+model.
+
+Member changes
+==============
+
+Epochs
+------
+
+The current epoch E is two bits and runs 1, 2, 3, 1. It is never 0, because
+epoch 0 marks a stable entry that every lookup matches. Every lookup carries
+the E at which its descriptor was accepted and keeps it to the end of the
+pipeline. A commit at epoch E runs the phases of the next table. The
+register view of the same phases is in the interface document, section 5.1.
+
+========= ================================== =============== ===============
+Phase     Engine action                      Old entry       New entry
+========= ================================== =============== ===============
+idle      none                               valid, epoch 0  not present
+prepare   one write a cycle on each port     valid, E        valid, E+1
+flip      E becomes E+1 once every prepare   valid, E        valid, E+1
+          write has reached its macro
+drain     waits until no stage register      valid, E        valid, E+1
+          from ACC to SRD holds a valid
+          lookup of epoch E
+retire    one write a cycle on each port     invalid         valid, epoch 0
+idle      ``RESULT`` reads complete          invalid         valid, epoch 0
+========= ================================== =============== ===============
+
+A lookup of epoch E therefore matches the old entry and never the new one,
+and a lookup of E+1 matches the new entry and never the old one. Entries
+outside the change list keep epoch 0 and match both. A descriptor accepted
+at the flip edge still carries E. An engine write reaches its table two
+edges after the engine registers it (one edge into the tile or stash write
+register, one into the macro or entry), so the flip follows the last prepare
+write by two cycles. Drain lasts at most as long as the pipeline from ACC to
+SRD. Old subinterface rows may be reused once the commit reads complete.
+
+Same-edge collisions
+--------------------
+
+A macro that reads and writes one row at the same edge gives unknown read
+data in the wrapper models, since no datasheet promises otherwise. Each bank
+tile and the member map compare the write row with the read row in the
+cycle before the edge, register the outcome with the write word, and in the
+next cycle replace the macro's read data with that word. A lookup therefore
+reads the new word of a row that the engine writes at its read edge. The
+stash compare sees an entry as it was before its write edge.
+
+The compare sits beside the macro and feeds nothing back into the engine,
+and the engine never waits on a lookup. The check of new lookups against
+in-flight writes is thus one cycle of logic, from the two row addresses to a
+register. The protocol tolerates old or new data in every phase, so the
+forward is needed only to avoid unknown data, not for ordering.
+
+The epoch protocol is model-checked at the smallest size at which a lookup
+and a change collide, at message level for the register commands and engine
+phases and cycle by cycle for the pipeline with the collision forward. Both
+models run with ``make model``.
+
+Change items and staging
+------------------------
+
+Software stages a change list in ten queues of eight items, one queue for
+each write port: the member map, the eight bank macros and the stash. An
+item holds a new entry and its place and an old entry and its place, each
+with a present bit. Queue numbers, place formats and the push registers are
+in the interface document, section 5. The engine supplies the valid and
+epoch fields. For a member-map item each phase writes the whole row once,
+with the old entry in the slot that the place names and the new entry in the
+other slot.
+
+Each bank row or stash entry must appear at most once in a commit, since a
+row written twice in one phase would hold only its last version while
+lookups of both epochs still need it. A key's new version therefore goes to
+another bank or to the stash, never to the row that holds its old version.
+The register block enforces this by refusing a push whose place equals
+another place of the same item or of an item already in that queue (in the
+member-map queue, the row alone counts). A refused push sets
+``STAGE_ERROR``, changes no queue, and makes a later ``COMMIT`` read
+rejected.
+
+Resets and initialization
+=========================
+
+Each domain can be reset alone. The outcomes seen at the ports, including
+those of an access cut by either reset, are given in the interface document,
+section 8.
+
+A core reset drops every lookup in flight and clears the stash valid bits,
+the engine, the staging queues and ``MULTI_HIT``, and sets E to 1. Every
+macro enable is held low while the reset is asserted. After ``rst_n`` is
+released, the engine writes an all-zero, and so invalid, word into every
+row of the member map and of each of the eight bank macros in parallel,
+which takes 128 cycles. ``desc_ready`` stays low, register requests are
+held, and ``PHASE`` reads init. Both ports then open.
+
+The subinterface table is not swept. Its enables are forced low
+asynchronously, so a reset asserted during a slot write can leave a row
+with mixed data. The table's content is therefore undefined after a core
+reset, and software must rewrite every row before an entry points at it.
+The reference model fills the table with random data at each core reset.
+
+Every core reset sets ``STATUS.CORE_RESET``, which stays set until software
+clears it, and sets ``RESULT`` to aborted. A ``COMMIT`` while
+``CORE_RESET`` is set is acknowledged and not run, and ``RESULT`` keeps
+reading aborted. This also covers a core reset inside the acknowledge window
+of a ``COMMIT`` whose request is still held. The access is performed again
+after initialization, finds ``CORE_RESET`` set, and does not commit the
+emptied queues. Note that ``CLEAR_RESET`` acts before ``COMMIT`` in one
+write. A held write that sets both would clear the bit and commit the empty
+queues after the reset, so software must write ``CLEAR_RESET`` alone. A held
+``CLEAR_RESET`` is likewise performed again after the reset and clears the
+bit that this reset set.
+
+A register-port reset ends only the transfer in progress from that side.
+An access that the core had already started completes without an
+acknowledge, the read-data register that crosses back is not reset, and no
+lookup or commit is disturbed.
+
+Register-port crossing
+======================
+
+The register port uses a four-phase handshake (the interface document,
+section 4). The request level crosses into ``clk`` through a two-flop
+synchronizer, and the held address and data cross as qualified data,
+sampled only after the request has crossed. The core raises its acknowledge
+only while the synchronized request is high and holds it until the request
+falls, and the acknowledge level returns through a two-flop synchronizer in
+``cfg_clk``. A write takes about five ``cfg_clk`` cycles, about 25 core
+cycles. Every path between the two clocks is bounded to one core period of
+delay, so the held fields settle well before the synchronized level that
+qualifies them.
+
+Memories
+========
+
+The eleven macros are ASAP7 fakeram views, each behind a wrapper of the
+project's own that ties both clocks of a register file to ``clk``, holds
+every write mask high and ANDs every enable with the reset synchronizer
+output. The next table lists them with the estimated power at one access per
+port every cycle.
+
+================== ====================== ===== ============= ===== =================== ======
+Use                Macro                  Count Size (um)     Ports Wrapper             Power
+================== ====================== ===== ============= ===== =================== ======
+Member map         ``fakeregfile_64x64``  1     8.36 x 28.0   1R1W  ``lif_rf64x64``     1.5 mW
+Hash banks         ``fakeregfile_128x64`` 8     8.36 x 33.6   1R1W  ``lif_rf128x64``    2.5 mW
+Subinterface table ``fakeram7_2048x39``   2     20.33 x 166.6 1RW   ``lif_sram2048x39`` 4.0 mW
+================== ====================== ===== ============= ===== =================== ======
+
+The macros cover 9,255 um2. All signal pins lie on the left edge on M4. The
+register files have read data at the bottom and clocks at the top. The
+2048x39 has read data in its lower 68 um and address and clock in its upper
+25 um. The subinterface table has one port, which slot writes share with
+lookups without conflict because a write uses the bubble of its slot.
+
+The behavioral models are the project's own, since the kit's models do not
+match the views' pins. A read is synchronous, and a read of a row written at
+the same edge gives unknown data. The views are characterized at one corner
+(TT, 0.70 V, 25 C), so every macro arc carries a 10% derate (218 ps
+clock-to-output becomes 240 ps), and every figure that rests on the views,
+timing and power alike, is an estimate.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is twice as tall as it is wide. Utilization is 54%, counted as the
+standard-cell area after scan insertion plus the macro area, over the core
+area at the floorplan, before taps, clock tree and repair. The core area is
+therefore (cell area + 9,255 um2 of macros) / 0.54, and with H = 2W the core
+side is W = sqrt(core area / 2). The outline is fixed at RTL freeze from the
+netlist of that time. Until then the floorplan must fit every outline in the
+likely range, whose ends the next table derives at about 0.13 um2 a cell.
+
+================= =============== ================= ===================== ==================
+Cells             Cell area (um2) Core area (um2)   W x H (um)            Use
+================= =============== ================= ===================== ==================
+about 20,000      2,600           21,954            104.8 x 209.5         small outline
+about 50,000      6,500           29,176            120.8 x 241.6         planned outline
+================= =============== ================= ===================== ==================
+
+Macro groups
+------------
+
+Macro footprints are the LEF sizes with a 2 um halo on every side. The two
+macros of a face-to-face pair are 8 um apart at their pin edges, and after
+their halos that channel leaves 4 um of width for cells. The groups are
+given in the next table.
+
+================== ================================================ ============== ===============
+Group              Arrangement                                      Footprint (um) Channel (um2)
+================== ================================================ ============== ===============
+Subinterface table two ``fakeram7_2048x39`` face to face, west one  52.7 x 170.6   666
+                   mirrored (MY)
+Bank tile          two ``fakeregfile_128x64`` face to face, west    28.7 x 37.6    134
+                   one mirrored (MY)
+Bank column        four tiles stacked, halos abutting (4 um         28.7 x 150.4   538
+                   between macros)
+Member map         ``fakeregfile_64x64``, mirrored (MY) so its      12.4 x 32.0
+                   pins face east
+================== ================================================ ============== ===============
+
+The tiles stand in one column beside the table at every outline. A 2 x 2
+block of tiles is 57.4 um wide, which beside the table leaves no room for
+the merge in a 121 um core and does not fit a 105 um one at all.
+
+Regions
+-------
+
+The regions follow the data flow from the west pins to the east pins. The
+next table places them in um from the core's south-west corner for the
+planned outline (W = 120.8, H = 241.6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 16
+
+   * - Region
+     - x
+     - y
+     - Area (um2)
+   * - Subinterface table
+     - W - 52.7 to W (68.1 to 120.8)
+     - H - 172.6 to H - 2 (69.0 to 239.6)
+     - 666 in the channel
+   * - Merge and table address
+     - in the table channel
+     - beside the table's address pins
+     - in the channel
+   * - Result stage
+     - W - 52.7 to W (68.1 to 120.8)
+     - 0 to H - 173.6 (68.0)
+     - 3,584
+   * - Bank column
+     - W - 83 to W - 54 (37.8 to 66.8)
+     - H - 152.4 to H - 2 (89.2 to 239.6)
+     - 538 in the tile channels
+   * - Engine and staging queues
+     - 15 to W - 55 (65.8)
+     - 0 to 70
+     - 3,556
+   * - Ingress, member map, key and hash
+     - 0 to 15, and 0 to W - 85 (35.8) above y 70
+     - 30 to 110
+     - 2,032
+   * - Stash
+     - 0 to W - 85 (35.8)
+     - 110 to H - 60 (181.6)
+     - 2,563
+   * - Register block
+     - 0 to W - 85 (35.8)
+     - H - 60 to H (181.6 to 241.6)
+     - 2,148
+   * - Clock, reset and scan
+     - 0 to 15
+     - 0 to 30
+     - 450
+
+The member map stands against the west edge inside the ingress region, and
+its footprint takes 397 um2 of it. The clock and reset pins lie within
+10 um of the south-west corner. The floorplan script derives every place
+from the outline and the LEF sizes by query. At the small outline the
+engine region ends 2 um below the bank column (y 55.1) and the result stage
+ends 1 um below the table (y 35.9).
+
+The fit of the macro groups at both ends of the range is shown in the next
+table, which the floorplan check repeats on every run.
+
+================================= ================ ================
+Check                             104.8 x 209.5    120.8 x 241.6
+================================= ================ ================
+table and column side by side     83.0 of 104.8    83.0 of 120.8
+width west of the bank column     21.8             37.8
+table height with 2 um top margin 172.6 of 209.5   172.6 of 241.6
+height below the table            36.9             69.0
+height below the bank column      57.1             89.2
+================================= ================ ================
+
+Pins are placed by edge: descriptor ports on the west, result ports on the
+east, the register port with ``cfg_clk`` and ``cfg_rst_n`` on the north,
+and ``clk``, ``rst_n`` and the scan ports on the south, with the clock and
+reset at the west corner. Signals route on M1 to M7, and M8 and M9 carry
+power only.
+
+Orientation and blockages
+-------------------------
+
+Every macro has its pins facing logic, lies on the placement grid, and is
+placed R0 or MY. The table may take MX and R180 instead, as the orientation
+trial decides. In R0 the table's read data leaves from the south of each
+macro, toward the result corner, and its address and clock pins are at the
+north end. Flipped (MX), the clock pins move about 150 um closer to the
+block's clock pin, but the read data then needs a transport stage to reach
+the result stage. The trial placement compares the two on insertion delay
+and on the read-data path.
+
+Soft placement blockages cover only the gaps between tiles and between the
+bank column and the table. The tile channels and the table channel hold the
+addressing, compare and read capture, so no blockage may overlap them.
+
+Clocking and test
+=================
+
+Clock tree
+----------
+
+``clk`` enters at the south-west corner. Its farthest sinks are the table's
+clock pins, about 100 um east and 230 um north of the pin in R0, and the
+result registers in the south-east. The trunk therefore splits at the pin.
+An east branch runs along the south on M6 to the engine and the result
+stage, and a north spine runs on M7 to taps at the stash, the bank column
+and the table channel. Both are buffered and routed at double width and
+spacing. The tree below each tap is built with a skew bound. The macro
+clock pins hang on the register tree. Clock buffers are kept out of the
+bank-tile channels, where the virus load is densest.
+
+Insertion delay must stay within 350 ps at SS from the pin, and skew within
+80 ps over every sink, macro clock pins included. The next table shares the
+insertion limit along the longest branch.
+
+==================================== ============
+Segment                              Budget (ps)
+==================================== ============
+trunk, pin to tap                    150
+tree below the tap                   120
+clock gate and leaf net              60
+margin                               20
+total                                350
+==================================== ============
+
+Clock buffers and clock gates are LVT or SLVT cells. ``cfg_clk`` enters on
+the north edge beside the register block and drives a small local tree.
+Insertion delay and skew are measured from the routed database by the
+project's own script, which comes with the clock tree.
+
+Clock gates
+-----------
+
+Clock gates sit behind a wrapper around the kit's ICG cell, with the test
+enable on ``scan_en``. The domain's reset is ORed into every enable, so that
+the synchronous reset is clocked in. The enables are given in the next
+table.
+
+=================================== ==============================================
+Registers                           Enable
+=================================== ==============================================
+stage data registers                incoming valid bit or slot flag, or reset
+stash entry                         its write, or reset
+staging-queue entry                 its write, or reset
+configuration registers             their write, or reset
+read-back registers                 their read slot, or reset
+=================================== ==============================================
+
+Valid bits, slot flags, state machines and status registers are never
+gated.
+
+Scan
+----
+
+Eight scan chains are stitched by location after global placement. Chains
+0 to 6 hold ``clk`` registers and chain 7 the ``cfg_clk`` registers, so no
+chain crosses domains, and no chain ends on a synchronizer's first stage.
+Synchronizers and reset synchronizers sit behind their own wrappers. Shift
+runs at 100 MHz on both clocks, and ``scan_en`` gets its own buffer tree.
+
+Power
+=====
+
+Grid
+----
+
+The standard-cell rails on M1 and M2 are strapped by M5 and M6 at a fine
+pitch, then by M7. M8 and M9 carry power only. The macros are joined by M5
+straps across their M4 power pins. Power enters through a bump array at a
+50 um pitch over the whole block, VDD and VSS alternating in a checkerboard,
+so each rail's nearest bumps are 70.7 um apart. The array is registered with
+a VDD bump at (25, 25) um from the die's south-west corner, and each bump
+feeds the M9 straps under its 16 um landing pad.
+
+IR budget
+---------
+
+Static drop must be at most 3% per rail at 1.25 times virus power. Drop is
+linear in load current, so the limit at the virus run's own power is
+3% / 1.25 = 2.4%, which is 16.8 mV of the 0.70 V typical supply. The bumps
+feed the block's own M9, so no drop of a higher level adds to it and the
+whole limit belongs to this block. Drop is analysed at the typical corner
+on the virus run's power window (section `Power virus`_), with the macros'
+estimated power added per instance. IR maps are kept before and after each
+hot-spot fix.
+
+The macro load at one access per port every cycle is
+2 x 4 mW + 8 x 2.5 mW + 1.5 mW = 29.5 mW, or 42 mA at 0.70 V. The next table
+shares it out.
+
+================== ===== ========= ========== ==================
+Group              Count Power     Share      Region
+================== ===== ========= ========== ==================
+Hash banks         8     20.0 mW   67.8%      bank column
+Subinterface table 2     8.0 mW    27.1%      east side
+Member map         1     1.5 mW    5.1%       west edge
+total              11    29.5 mW   100%
+================== ===== ========= ========== ==================
+
+The bank column carries two thirds of the macro power on 15% of the core,
+beside the four 64-bit read buses and the compare. It is the expected hot
+spot, and the north clock spine passes it.
+
+Power virus
+-----------
+
+The virus is the testbench run ``+test=virus``. It offers a descriptor
+every cycle and meets these rules:
+
+* Consecutive descriptors alternate between two whose keys are bitwise
+  complements, on ports that are complements of each other and with
+  complementary metadata. For example, bundle ``b`` double-tagged with both
+  VIDs 4095, and bundle ``255 - b`` untagged on a port without a port VLAN
+  ID. With every mask odd, every index bit of every bank and the macro
+  select toggle on every lookup.
+* In every bank the two rows that the keys read hold entries that are
+  complements except for their valid and epoch bits, and one bank holds the
+  two keys themselves. Every read-data bit and every compare input then
+  toggles, both lookups hit, and their pointers and subinterface rows are
+  complements. The stash is full.
+* The staged change list fills all ten queues, and every item has an old
+  and a new entry, with complementary words on consecutive writes.
+
+Staging through the register port costs about 25 core cycles a register
+write and five writes an item, so the 80 items take about 10,000 cycles,
+against 8 to 16 cycles of writes on each port in each of prepare and retire.
+Activity averaged over the whole run would leave the write ports idle over
+99% of the time and nearly omit the engine. The power window is therefore
+one full commit, from its first prepare write to its last retire write, in
+which every write port is busy for 8 (member map) to 16 cycles of each
+phase while lookups run every cycle. The run prints the window's ends as
+``FIGURE power_from_ns`` and ``FIGURE power_to_ns``, and sign-off's power
+and IR checks take that window by name. The run also prints
+``FIGURE lookup_rate_pct``, results per cycle over the same window in
+percent, which must be 100, and every run prints ``FIGURE latency_cycles``,
+its longest latency.
+
+Timing
+======
+
+Every mode is timed at the corners of the next table, with 5% OCV on cells
+and nets and 10% on the macros.
+
+========= ================= ========== ===============================
+Corner    Supply, junction  RC         Checks
+========= ================= ========== ===============================
+SS        0.63 V, 100 C     maximum    setup and hold
+FF        0.77 V, 0 C       minimum    setup and hold
+TT        0.70 V, 25 C      typical    power and IR only
+========= ================= ========== ===============================
+
+Clock uncertainty is 30 ps for setup and 8 ps for hold. Port budgets are
+relative to the mean clock arrival at the registers. The next table gives
+them with the time that is left inside the block after the budget and the
+setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 8 20 28
+
+   * - Ports
+     - Dir
+     - Budget
+     - Left in the block
+   * - ``desc_valid``, ``desc_data``
+     - in
+     - 400 ps
+     - 570 ps
+   * - ``desc_ready``
+     - out
+     - 400 ps
+     - 570 ps
+   * - ``res_valid``, ``res_hit``, ``res_data``, ``res_meta``
+     - out
+     - 450 ps
+     - 520 ps
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 2.5 ns
+     - 2.47 ns
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - 2.5 ns
+     - 2.47 ns
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, out
+     - 3 ns (30% of the shift period)
+     - 6.97 ns
+
+The tightest stage is CMP, whose budget is given in the next table. The
+read buses of the two macros of a tile meet in the tile channel, so the
+wire from the read pins to the compare is short.
+
+=================================================== ============
+Item                                                Time (ps)
+=================================================== ============
+period less 30 ps uncertainty and capture setup     about 900
+macro clock-to-output, derated                      240
+two 2:1 selects (half, collision forward), 34-bit   about 660
+equality, epoch and valid terms, pointer select
+=================================================== ============
+
+The stash compare of the key against every entry, and the five-way merge in
+MRG, are the other wide paths. SLVT cells are held to 25% of the cells and
+are spent first on CMP, the stash compare and MRG. Long paths found in the
+trial netlist are mended in the RTL until placed slack at SS, with scan
+flops, clock gates, OCV and uncertainty included, is within 5% of the
+period. Every timing exception has a written reason in the constraints.
+
+Size
+====
+
+The block is planned at about 50,000 standard cells, half of them in the
+pipeline, the bank compare and the stash. The widths of this specification
+give about 8,500 cells there, mostly about 1,700 flops, 1,300 data-path
+cells and 150 cells for each stash entry (4,800 at a depth of 32). The first
+synthesis may therefore come in well under 50,000. ``STASH_DEPTH`` is set
+after that synthesis, within 16 to 48, to come nearest 50,000 logic cells,
+counted without buffers and ties, as sign-off counts it. The range moves the count by about 4,800
+cells. If no setting reaches 50,000, the planned size is corrected to the
+measured count. Nothing is added to reach a size.
+
+The first synthesis count and the resulting setting of ``STASH_DEPTH`` are
+recorded in the run records.
+
+RTL freeze
+==========
+
+RTL freeze is not declared yet. At freeze, the outline is fixed from the
+netlist of that time at 54% utilization and joins the specification's
+limits, and the floorplan no longer needs to fit the other outlines.
