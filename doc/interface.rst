@@ -152,7 +152,7 @@ Bits   Field
 10:0   pointer, the subinterface table row
 ====== =============================================
 
-The stash holds ``STASH_DEPTH`` entries (32) and is searched in parallel
+The stash holds ``STASH_DEPTH`` entries (48) and is searched in parallel
 with the banks. When several entries match, the lowest bank wins, then the
 stash, and within the stash the lowest entry. Such a lookup is a software
 fault and increments ``MULTI_HIT``. The pointer of the winning entry reads
@@ -308,6 +308,9 @@ idle      ``RESULT`` reads complete, the queues are empty, and rows that
           the old entries pointed to may be reused
 ========= ================================================================
 
+A commit with every queue empty runs all phases, so it flips the epoch
+and reads complete.
+
 For a member-map item, each phase writes the whole row once. The old entry
 goes to the slot that the place names and the new entry to the other slot.
 An absent entry's slot is written all zero. Rows, bank entries and stash
@@ -384,10 +387,15 @@ held, and ``PHASE`` reads init. Both ports then open. The subinterface
 table is not written and its content is undefined after a core reset, so
 software must write every row before an entry points at it.
 
-A register access whose request is still high when the core leaves reset
-and initialization is performed then, whether or not it was performed
-before the reset. A ``COMMIT`` in it is not run, since ``CORE_RESET`` is
-set.
+A register access that is in flight when the core is reset is completed by
+the register-port side once it sees the core in reset: ``cfg_ack`` rises
+with ``cfg_rdata`` equal to 0. Whether the core performed the access before
+the reset is not defined, and the reset clears every state that such an
+access can change, except subinterface rows, whose content is undefined
+after a core reset anyway. A request made while the core is in reset or
+initialization is held, and is performed once both have ended. Software
+learns of the reset from ``CORE_RESET``, which no access made before the
+reset can clear.
 
 Register-port reset
 -------------------

@@ -8,7 +8,7 @@ package lif_pkg;
   // Sizes
   // ==========================================================================
 
-  localparam int STASH_DEPTH   = 32;
+  localparam int STASH_DEPTH   = 48;
   localparam int STASH_BITS    = 6;
   localparam int QUEUE_DEPTH   = 8;
   localparam int QUEUE_COUNT   = 10;

@@ -1,0 +1,46 @@
+// ----------------------------------------------------------------------------
+// fakeregfile_128x64.sv    Behavioral model of the 128x64 register file
+// ----------------------------------------------------------------------------
+
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [128];
+
+  // ==========================================================================
+  // Write
+  // ==========================================================================
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // ==========================================================================
+  // Read
+  // ==========================================================================
+
+  // Both clock pins are tied to one clock. A read of the row that is written
+  // at the same edge gives unknown data, since no datasheet orders the two.
+  // With the read enable low the output keeps its last value.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && (waddr_in == raddr_in)) begin
+        rdata_out <= 'x;
+      end else begin
+        rdata_out <= memory[raddr_in];
+      end
+    end
+  end
+
+endmodule
