@@ -1,0 +1,149 @@
+# ----------------------------------------------------------------------------
+# Makefile    Bowness-LIF build from RTL to placement
+# ----------------------------------------------------------------------------
+
+# The equivalence check proves the last netlist of the layout flow
+EQ_NETLIST   := build/flow/3_place.v
+
+include tools/tools.mk
+
+# A trial runs in a folder of its own below build/flow
+FLOW_DIR     ?= build/flow
+STAMP_DIR    := $(FLOW_DIR)/stamps
+LOG_DIR      := $(FLOW_DIR)/logs
+REPORT_DIR   := $(FLOW_DIR)/reports
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+TABLE_ORIENT ?= MX
+PICTURE      := doc/images/lif_placed.png
+DENSITY_MAP  := doc/images/lif_density.png
+
+# Open tools for checks and pictures, on the thread count of the layout
+OPENROAD     := openroad -threads 8
+PYTHON       := python3
+
+export PLATFORM_DIR
+
+LAYOUT_ENV    = NETLIST=$(SYNTH_NETLIST) SDC=$(LIF_SDC) TABLE_ORIENT=$(TABLE_ORIENT) FLOW_DIR=$(FLOW_DIR)
+FLOW_COMMON  := flow/settings.tcl flow/common.tcl
+
+.PHONY: floorplan scan place picture power-sources check-floorplan \
+        check-floorplan-selftest clean-flow flow-stamps
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+scan:      $(FLOW_DIR)/2_scan.odb
+place:     $(FLOW_DIR)/3_place.odb
+picture:   $(PICTURE) $(DENSITY_MAP)
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stage's stamp holds the md5 sums of its inputs and the words that steer
+# it. It is rewritten only when they change, so a stage reruns on content
+# and never on dates.
+define flow_stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1) && echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one stage script and keeps its log and wall time
+define run_stage
+	@mkdir -p $(LOG_DIR)
+	@start=$$(date +%s); \
+	$(LAYOUT_ENV) $(PNR) -exit -no_splash flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+	  || { tail -40 $(LOG_DIR)/$(1).log; echo "$(1) failed, see $(LOG_DIR)/$(1).log"; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/$(1).log
+endef
+
+flow-stamps:
+
+# ============================================================================
+# Floorplan, macros, pins and power grid
+# ============================================================================
+
+$(STAMP_DIR)/1_floorplan.md5: flow-stamps $(SYNTH_NETLIST)
+	$(call flow_stamp,$(SYNTH_NETLIST) $(LIF_SDC) $(FLOW_COMMON) flow/1_floorplan.tcl flow/grid.tcl,TABLE_ORIENT=$(TABLE_ORIENT) PNR=$(PNR))
+
+$(FLOW_DIR)/1_floorplan.odb: $(STAMP_DIR)/1_floorplan.md5
+	$(call run_stage,1_floorplan)
+
+# ============================================================================
+# Scan flops
+# ============================================================================
+
+$(STAMP_DIR)/2_scan.md5: flow-stamps $(FLOW_DIR)/1_floorplan.odb
+	$(call flow_stamp,$(FLOW_DIR)/1_floorplan.odb $(LIF_SDC) $(FLOW_COMMON) flow/2_scan.tcl,PNR=$(PNR))
+
+$(FLOW_DIR)/2_scan.odb: $(STAMP_DIR)/2_scan.md5
+	$(call run_stage,2_scan)
+
+# ============================================================================
+# Placement, scan chains and timing
+# ============================================================================
+
+$(STAMP_DIR)/3_place.md5: flow-stamps $(FLOW_DIR)/2_scan.odb
+	$(call flow_stamp,$(FLOW_DIR)/2_scan.odb $(LIF_SDC) $(FLOW_COMMON) flow/3_place.tcl flow/scan_chains.tcl flow/timing_report.tcl,PNR=$(PNR))
+
+$(FLOW_DIR)/3_place.odb: $(STAMP_DIR)/3_place.md5
+	$(call run_stage,3_place)
+	@head -5 $(REPORT_DIR)/3_place_timing.rpt | tail -3
+
+$(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb
+$(FLOW_DIR)/2_scan.def: $(FLOW_DIR)/2_scan.odb
+
+$(EQ_DIR)/inputs.md5: $(FLOW_DIR)/3_place.v
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+$(STAMP_DIR)/picture.md5: flow-stamps $(FLOW_DIR)/3_place.def
+	$(call flow_stamp,$(FLOW_DIR)/3_place.def $(FLOW_COMMON) scripts/picture.py,)
+
+$(PICTURE) $(DENSITY_MAP) &: $(STAMP_DIR)/picture.md5
+	@mkdir -p $(@D) $(REPORT_DIR)
+	$(PYTHON) scripts/picture.py --def $(FLOW_DIR)/3_place.def \
+	  --image $(PICTURE) --density-image $(DENSITY_MAP) --density $(REPORT_DIR)/3_place_density.rpt \
+	  > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+	@cat $(REPORT_DIR)/3_place_density.rpt
+
+# ============================================================================
+# Power sources
+# ============================================================================
+
+# Feed points for the sign-off configuration's [power] table
+power-sources: $(FLOW_DIR)/3_place.def
+	@mkdir -p $(REPORT_DIR)
+	$(PYTHON) scripts/power_sources.py $(FLOW_DIR)/3_place.def > $(REPORT_DIR)/power_sources.toml
+	@cat $(REPORT_DIR)/power_sources.toml
+
+# ============================================================================
+# Floorplan check
+# ============================================================================
+
+CHECK_FLOORPLAN = $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+check-floorplan: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/2_scan.def
+	@mkdir -p $(LOG_DIR)
+	@PLACED_DEF=$(FLOW_DIR)/3_place.def SCAN_DEF=$(FLOW_DIR)/2_scan.def \
+	  $(CHECK_FLOORPLAN) > $(LOG_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|ERROR|CHECK)' $(LOG_DIR)/check_floorplan.log; \
+	  grep -q '^CHECK FLOORPLAN PASS' $(LOG_DIR)/check_floorplan.log && [ $$status -eq 0 ]
+
+# Each case spoils one target; the check must fail on it, naming that target
+check-floorplan-selftest: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/2_scan.def
+	@mkdir -p $(LOG_DIR)
+	@for case in tests/cases/floorplan_*.tcl; do \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  PLACED_DEF=$(FLOW_DIR)/3_place.def SCAN_DEF=$(FLOW_DIR)/2_scan.def FLOORPLAN_CASE=$$case \
+	    $(CHECK_FLOORPLAN) > $(LOG_DIR)/selftest_$$(basename $$case .tcl).log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] || [ -z "$$expect" ] || \
+	     ! grep -q "^FAIL $$expect" $(LOG_DIR)/selftest_$$(basename $$case .tcl).log; then \
+	    echo "selftest: $$case was not rejected for $$expect"; exit 1; \
+	  fi; \
+	  echo "selftest: $$case rejected for $$expect"; \
+	done
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,220 @@
+# ----------------------------------------------------------------------------
+# scan_chains.tcl    Scan chain stitching by location
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Clock domain of a flop
+# ============================================================================
+
+# Clock port behind a clock pin, traced back through buffers, inverters and
+# clock gates; "" if the clock passes through any other logic
+proc clock_port_of {clock_iterm} {
+  set net [$clock_iterm getNet]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inputs {}
+    set clock_input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs $iterm
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          set clock_input $iterm
+        }
+      }
+    }
+    if {$clock_input ne ""} {
+      set net [$clock_input getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# True if the logic ahead of a flop's D pin holds a flop of another clock
+proc samples_other_domain {inst domain} {
+  set seen {}
+  set nets [list [[$inst findITerm D] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set clock [$driver findITerm CLK]
+      if {$clock ne "NULL" && ![string match ICG* [[$driver getMaster] getName]]} {
+        if {[clock_port_of $clock] ne $domain} {
+          return 1
+        }
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# ============================================================================
+# Chain order
+# ============================================================================
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Cuts one domain's flops into vertical slabs of equal count, one a chain.
+# Each chain runs north along the west half of its slab and back south
+# along the east half, so that both ends lie near the south edge.
+proc order_chains {flops chain_count} {
+  set by_x {}
+  foreach inst $flops {
+    lassign [inst_center $inst] x y
+    lappend by_x [list $x $y $inst]
+  }
+  set by_x  [lsort -integer -index 0 $by_x]
+  set total [llength $by_x]
+  set chains {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last  [expr {($chain + 1) * $total / $chain_count - 1}]
+    set slab  [lrange $by_x $first $last]
+    set half  [expr {[llength $slab] / 2}]
+    set north [lsort -integer -index 1 [lrange $slab 0 [expr {$half - 1}]]]
+    set south [lsort -integer -decreasing -index 1 [lrange $slab $half end]]
+    set order {}
+    foreach item [concat $north $south] {
+      lappend order [lindex $item 2]
+    }
+    lappend chains $order
+  }
+  return $chains
+}
+
+# ============================================================================
+# Scan ports
+# ============================================================================
+
+proc net_of_bterm {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$bterm getName]]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Frees a scan output from the tie cell that holds it low until stitching
+proc free_output {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  set others 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match TIE* [[$inst getMaster] getName]]} {
+      set tie $inst
+    } else {
+      incr others
+    }
+  }
+  $bterm disconnect
+  if {[llength [$net getBTerms]] == 0 && $others == 0} {
+    if {[info exists tie]} {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+proc spot_is_free {x taken step} {
+  foreach used $taken {
+    if {abs($used - $x) < $step - 1e-6} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Moves a scan pin onto the south edge near x, clear of the pins there
+proc place_scan_pin {bterm x taken_var} {
+  upvar $taken_var taken
+  global clock_corner pin_layer_ver
+  set layer  [[[ord::get_db] getTech] findLayer $pin_layer_ver]
+  set pitch  [um [$layer getPitch]]
+  set step   [expr {4 * $pitch}]
+  set die_x1 [um [[[ord::get_db_block] getDieArea] xMax]]
+  set x [expr {max($clock_corner + 2.0, min($die_x1 - 2.0, $x))}]
+  set x [expr {round($x / $pitch) * $pitch}]
+  while {![spot_is_free $x $taken $step]} {
+    set x [expr {$x + $step}]
+  }
+  lappend taken $x
+  place_pin -pin_name [$bterm getName] -layer $pin_layer_ver -location [list $x 0] \
+    -force_to_die_boundary
+}
+
+# ============================================================================
+# Stitch
+# ============================================================================
+
+proc qn_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_[$inst getName]_QN"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# A chain must not end on a flop that samples the other clock domain, as a
+# synchronizer's first stage does: the nearest flop that does not is moved
+# to the end instead
+proc settle_tail {order domain} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![samples_other_domain [lindex $order $index] $domain]} {
+      set tail [lindex $order $index]
+      return [concat [lreplace $order $index $index] [list $tail]]
+    }
+  }
+  error "every flop of a $domain chain samples another clock domain"
+}
+
+proc stitch_chain {order scan_in scan_out} {
+  set previous [net_of_bterm $scan_in]
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [qn_net $inst]
+  }
+  free_output $scan_out
+  $scan_out connect $previous
+}

@@ -1,0 +1,222 @@
+# ----------------------------------------------------------------------------
+# settings.tcl    Layout settings by stage
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Design and kit
+# ============================================================================
+
+set top_module      lif_top
+set platform_dir    $::env(PLATFORM_DIR)
+set flow_dir        [file dirname [file normalize [info script]]]
+set build_dir       [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set thread_count    8
+
+set site_name       asap7sc7p5t
+set tap_master      TAPCELL_ASAP7_75t_R
+
+set lef_files [list \
+  $platform_dir/lef/asap7_tech_1x_201209.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/fakeram7_2048x39.lef \
+  $platform_dir/lef/fakeregfile_128x64.lef \
+  $platform_dir/lef/fakeregfile_64x64.lef]
+
+# Slow corner, every threshold voltage that synthesis may pick
+set slow_lib_files {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
+                 OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
+                 SEQ_%s_SS_nldm_220123.lib} {
+    lappend slow_lib_files $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+lappend slow_lib_files \
+  $platform_dir/lib/NLDM/fakeram7_2048x39.lib \
+  $platform_dir/lib/NLDM/fakeregfile_128x64.lib \
+  $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+
+set rc_file          $platform_dir/setRC.tcl
+set tracks_file      $platform_dir/openRoad/make_tracks.tcl
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Core size: (cell area after scan + macro area) / core area, core H = 2 W
+set utilization      0.54
+set aspect_ratio     2.0
+
+# Die margin around the core; y is twice x so that the die is 2:1 as well
+set core_margin_x    1.08
+set core_margin_y    2.16
+
+# Macro masters by use
+set table_master     fakeram7_2048x39
+set bank_master      fakeregfile_128x64
+set map_master       fakeregfile_64x64
+
+# Macro spacing (um)
+set macro_halo       2.0
+set pair_channel     8.0
+set tile_gap         4.0
+set column_gap       4.0
+
+# Subinterface table orientation: MX puts address and clock at the south
+# end, beside the merge, and R0 at the north end. The west macro is
+# mirrored in both. MX won the placement trial on insertion delay and the
+# address path, and its read data still has over 600 ps of slack.
+set table_orient     [expr {[info exists ::env(TABLE_ORIENT)] ? $::env(TABLE_ORIENT) : "MX"}]
+
+# Member map in the ingress band, north end (um from the core's south edge)
+set ingress_band     {30.0 110.0}
+
+# Outlines that the floorplan must fit: standard-cell area (um2) of the
+# smallest and of the planned netlist
+set outline_trials   {2600 6500}
+set fit_density      0.75
+set min_west_strip   8.0
+
+# Pin sides; clock and reset go within clock_corner of the west corner
+set pin_groups {
+  descriptor  west   {desc_valid desc_data* desc_ready}
+  result      east   {res_valid res_hit res_data* res_meta*}
+  register    north  {cfg_*}
+  clock       south  {clk rst_n}
+  scan        south  {scan_en scan_in* scan_out*}
+}
+set clock_corner     10.0
+set pin_layer_hor    M4
+set pin_layer_ver    M5
+set pin_spacing      2
+
+set tap_distance     25.0
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# Rails and straps: layer, width, spacing, pitch, offset (um)
+set grid_straps {
+  M5  0.120  0.072   5.400  0.300
+  M6  0.288  0.096   5.400  0.513
+  M7  0.544  0.544  10.800  1.000
+  M8  1.600  2.400   8.000  2.000
+  M9  1.600  2.400   8.000  2.000
+}
+set grid_rail_width  0.018
+
+# Macro straps across the M4 supply pins
+set macro_strap      {M5 0.120 0.072 2.160 0.300}
+
+# Via cut pitch above M6, to meet the V6 and V8 spacing rules
+set cut_pitch_m6_m7  {0.34 0.08}
+set cut_pitch_m8_m9  0.114
+
+# Bumps: 50 um array, VDD at (25, 25) from the die's corner, 16 um pads
+set bump_pitch       50.0
+set bump_origin      {25.0 25.0}
+set bump_pad         16.0
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_chains      {clk 7 cfg_clk 1}
+set scan_enable_port scan_en
+set scan_in_port     scan_in
+set scan_out_port    scan_out
+
+# Plain flop and its scan twin; QN is kept, so chains invert between stages
+set scan_twins {
+  DFFHQNx1  SDFHx1
+  DFFHQNx2  SDFHx2
+  DFFHQNx3  SDFHx3
+}
+
+# Synchronizer wrappers stay plain and out of the chains, by instance name
+set sync_patterns    {u_core_reset/* u_cfg_reset/* *_sync/*}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density    0.60
+set signal_layers    {M2 M7}
+set clock_layers     {M4 M7}
+set route_adjustment 0.25
+
+# Placement repair uses no SLVT cell and resizes the few that synthesis
+# chose, which keeps the SLVT share for the repairs after the tree
+set repair_dont_use  {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+
+set report_paths     20
+
+# ============================================================================
+# Timing corners
+# ============================================================================
+
+# Slow (SS, 0.63 V, 100 C) with maximum RC for setup, fast (FF) with
+# minimum RC for hold. The kit has one set of RC values, so both corners
+# share it.
+set corner_names     {slow fast}
+set corner_process   {slow SS fast FF}
+
+# The macros have only a typical view, which both corners read
+set macro_lib_files [list \
+  $platform_dir/lib/NLDM/fakeram7_2048x39.lib \
+  $platform_dir/lib/NLDM/fakeregfile_128x64.lib \
+  $platform_dir/lib/NLDM/fakeregfile_64x64.lib]
+
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Clock cells are LVT, which the SLVT cap does not count
+set clock_buffers    {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                      BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set trunk_buffer     BUFx16f_ASAP7_75t_L
+set tap_buffer       BUFx16f_ASAP7_75t_L
+
+# Clock wires are estimated on M5 (19 ohm/um), not on the platform's mean
+set clock_rc_layer   M5
+
+# Trunk buffers stand at most trunk_stage apart along their branch (um)
+set trunk_stage      50.0
+
+# Branches of the trunk from the clock pin, each with its route and taps.
+# The east branch runs along the south edge at trunk_south_y above the
+# core; the north spine runs up at the mean x of its taps' sinks.
+set trunk_branches {
+  east   M6  {south_west south_east}
+  north  M7  {middle north}
+}
+set trunk_south_y    3.0
+set trunk_rule       clock_trunk
+set trunk_rule_scale 2
+
+# Budget of the longest branch (ps), with 20 ps of margin under the
+# specification's 350 ps
+set trunk_budget     150
+set tree_budget      120
+set leaf_budget      60
+set tap_name_pattern clock_*_tap
+
+# Tree below the taps (ps); the bounds leave room for routing
+set clock_max_skew   50
+set clock_max_slew   60
+set clock_tree_rule  root_only
+
+# ============================================================================
+# Repair after the tree
+# ============================================================================
+
+# Hold is repaired to hold_margin past the constraints' 8 ps, for the gap
+# between the flow's extraction and sign-off's (ps)
+set hold_margin      10
+set setup_margin     0
+set post_cts_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
