@@ -147,3 +147,10 @@ check-floorplan-selftest: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/2_scan.def
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# ============================================================================
+# Protocol models and landing checks
+# ============================================================================
+
+include model/model.mk
+include ci.mk

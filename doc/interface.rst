@@ -393,7 +393,9 @@ with ``cfg_rdata`` equal to 0. Whether the core performed the access before
 the reset is not defined, and the reset clears every state that such an
 access can change, except subinterface rows, whose content is undefined
 after a core reset anyway. A request made while the core is in reset or
-initialization is held, and is performed once both have ended. Software
+initialization is held, and is performed once both have ended. A request
+made in the two or three ``cfg_clk`` cycles before the register-port side
+sees the core in reset is cut in the same way. Software
 learns of the reset from ``CORE_RESET``, which no access made before the
 reset can clear.
 

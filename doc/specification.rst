@@ -31,9 +31,9 @@ A lookup passes four steps:
 2. The bundle and both tags form a 34-bit key, which is hashed to one row in
    each of four banks. A bank is two 128x64 macros holding 256 tagged
    entries.
-3. A flop stash of ``STASH_DEPTH`` entries (32, until it is set from the
-   first synthesis as section `Size`_ describes), for keys that fit in no
-   bank, is searched in parallel with the banks. The hit gives an 11-bit
+3. A flop stash of ``STASH_DEPTH`` entries (48, set from the first
+   synthesis as section `Size`_ describes), for keys that fit in no bank,
+   is searched in parallel with the banks. The hit gives an 11-bit
    pointer.
 4. The pointer reads one row of the subinterface table, 2,048 rows of 78
    bits in two 2048x39 macros. The 1,024 subinterfaces have two rows each,
@@ -770,8 +770,24 @@ counted without buffers and ties, as sign-off counts it. The range moves the cou
 cells. If no setting reaches 50,000, the planned size is corrected to the
 measured count. Nothing is added to reach a size.
 
-The first synthesis count and the resulting setting of ``STASH_DEPTH`` are
-recorded in the run records.
+The first synthesis at full size gave the counts of the next table, each
+depth from the same RTL otherwise (run record "Bowness-LIF first
+synthesis").
+
+============= =========== ========== ==================
+Depth         Logic cells Flip-flops Cell area (um2)
+============= =========== ========== ==================
+16            29,392      12,460     5,420
+32            31,747      13,244     5,845
+48            33,976      14,028     6,257
+============= =========== ========== ==================
+
+No depth in the range reaches 50,000, so ``STASH_DEPTH`` is set to 48, the
+depth nearest it, and the planned size is corrected to 34,000 logic cells.
+Each stash entry costs about 143 cells, so 50,000 would need about 160
+entries. The staging queues, not the pipeline, hold most of the cells
+(about 8,150 of the 14,028 flip-flops). The specification's cell ceiling
+of 100,000 is unchanged and holds the corrected size with room.
 
 RTL freeze
 ==========

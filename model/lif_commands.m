@@ -13,6 +13,7 @@ const
   --   5  a core reset leaves RESULT reading complete
   --   6  the held request fields are cleared by the register-port reset
   --   7  cfg_req goes to the core as it is and cfg_ack follows the core
+  --   8  the port side ignores the core's open level, with no cut
   FAULT : 0;
 
 type
@@ -20,7 +21,8 @@ type
 
   -- Each new request renames every older access to T_OLD, so an
   -- acknowledge or read data that is not T_CURRENT belongs to another access.
-  Tag : enum { T_NONE, T_OLD, T_CURRENT };
+  -- T_CUT is the zero read data that the port side gives a cut access.
+  Tag : enum { T_NONE, T_OLD, T_CURRENT, T_CUT };
 
   Kind : enum { K_PUSH, K_COMMIT, K_FLUSH, K_CLEAR, K_CLEAR_COMMIT };
 
@@ -41,12 +43,20 @@ var
   cfg_kind     : Kind;
   cfg_tag      : Tag;
 
+  -- An access becomes early when a core reset comes while it is outstanding
+  -- and the port side still sees the core open. It becomes closed when it
+  -- meets the core in reset or initialization.
+  cfg_early    : boolean;
+  cfg_closed   : boolean;
+
   -- register-port logic (cfg_clk)
   cfg_rst      : boolean;
   forward      : boolean;
   forward_hit  : boolean;
   field_kind   : Kind;
   field_tag    : Tag;
+  field_early  : boolean;
+  open_sync    : boolean;
   ack_sync     : boolean;
   ack_sync_tag : Tag;
   cfg_ack      : boolean;
@@ -59,6 +69,7 @@ var
   unit         : Unit;
   unit_kind    : Kind;
   unit_tag     : Tag;
+  unit_early   : boolean;
   unit_fell    : boolean;
   ack          : boolean;
   ack_tag      : Tag;
@@ -107,6 +118,17 @@ begin
   return p = P_PREPARE | p = P_FLIP | p = P_DRAIN | p = P_RETIRE;
 end;
 
+-- ports_open, low in core reset and through the initialization sweep
+function core_open() : boolean;
+begin
+  return phase != P_INIT;
+end;
+
+function watches_open() : boolean;
+begin
+  return FAULT != 7 & FAULT != 8;
+end;
+
 -- The forwarded request changes level only after the core has seen the
 -- current level, because each level lasts at least one cfg_clk period
 -- (five core cycles), unless a core reset has hidden that level.
@@ -120,7 +142,15 @@ begin
   if FAULT = 7 then
     return !cfg_rst & cfg_req & !forward;
   end;
-  return !cfg_rst & cfg_req & !forward & !cfg_ack & !ack_sync;
+  return !cfg_rst & cfg_req & !forward & !cfg_ack & !ack_sync &
+         (open_sync | !watches_open());
+end;
+
+-- A request in flight while this side sees the core closed is completed
+-- here, so that it can never reach the core after its reset.
+function cut() : boolean;
+begin
+  return watches_open() & !cfg_rst & forward & !open_sync & !cfg_ack;
 end;
 
 function forward_should_fall() : boolean;
@@ -133,7 +163,7 @@ end;
 
 function ack_should_rise() : boolean;
 begin
-  return !cfg_rst & ack_sync & !cfg_ack & (forward | FAULT = 7);
+  return !cfg_rst & (ack_sync | cut()) & !cfg_ack & (forward | FAULT = 7);
 end;
 
 function ack_should_fall() : boolean;
@@ -144,11 +174,13 @@ begin
   return !cfg_rst & cfg_ack & !cfg_req;
 end;
 
--- The 128-cycle initialization sweep outlasts both synchronizers and every
--- reaction of the register-port logic, so these have settled when it ends.
+-- The 128-cycle initialization sweep outlasts the three synchronizers and
+-- every reaction of the register-port logic, so these have settled when it
+-- ends. The port side has then seen the core closed and cut any request
+-- in flight, and the core has seen that request fall.
 function cfg_side_settled() : boolean;
 begin
-  return req_sync = forward & ack_sync = ack &
+  return req_sync = forward & ack_sync = ack & !open_sync &
          !forward_should_rise() & !forward_should_fall() &
          !ack_should_rise() & !ack_should_fall();
 end;
@@ -180,6 +212,7 @@ begin
     unit := U_IDLE;
     undefine unit_kind;
     undefine unit_tag;
+    unit_early := false;
     unit_fell := false;
   else
     ack := true;
@@ -195,6 +228,7 @@ begin
   elsif stage_error then
     result := R_REJECTED;
   else
+    assert !unit_early "commit run by an access made before a core reset";
     result := R_RUNNING;
     phase := P_PREPARE;
     staged := queue;
@@ -213,12 +247,16 @@ begin
   cfg_req := false;
   undefine cfg_kind;
   undefine cfg_tag;
+  cfg_early := false;
+  cfg_closed := false;
 
   cfg_rst := true;
   forward := false;
   forward_hit := false;
   undefine field_kind;
   undefine field_tag;
+  field_early := false;
+  open_sync := false;
   ack_sync := false;
   undefine ack_sync_tag;
   cfg_ack := false;
@@ -230,6 +268,7 @@ begin
   unit := U_IDLE;
   undefine unit_kind;
   undefine unit_tag;
+  unit_early := false;
   unit_fell := false;
   ack := false;
   undefine ack_tag;
@@ -265,16 +304,20 @@ ruleset k : Kind do
     cfg_req := true;
     cfg_kind := k;
     cfg_tag := T_CURRENT;
+    cfg_early := false;
+    cfg_closed := !core_open();
     requester := Q_WAIT_ACK;
   end;
 end;
 
+-- Read data 0 is allowed only for an access that met the core closed.
 rule "acknowledge taken"
   !cfg_rst & requester = Q_WAIT_ACK & cfg_ack
 ==>
 begin
   assert cfg_ack_tag = cfg_tag "acknowledge paired with another request";
-  assert cfg_rdata = cfg_tag "read data of another access returned";
+  assert cfg_rdata = cfg_tag | (cfg_rdata = T_CUT & cfg_closed)
+         "read data of another access returned";
   requester := Q_WAIT_LOW;
 end;
 
@@ -292,6 +335,8 @@ rule "acknowledge low, next access may start"
 begin
   requester := Q_IDLE;
   undefine cfg_tag;
+  cfg_early := false;
+  cfg_closed := false;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -306,6 +351,7 @@ begin
   forward_hit := false;
   field_kind := cfg_kind;
   field_tag := cfg_tag;
+  field_early := cfg_early;
 end;
 
 rule "forwarded request dropped with cfg_req"
@@ -322,11 +368,19 @@ rule "cfg_ack raised"
   ack_should_rise() & (FAULT = 7 | forward_may_change())
 ==>
 begin
+  if cut() then
+    cfg_ack_tag := field_tag;
+    cfg_rdata := T_CUT;
+  else
+    cfg_ack_tag := ack_sync_tag;
+    cfg_rdata := rdata;
+  end;
   cfg_ack := true;
-  cfg_ack_tag := ack_sync_tag;
-  cfg_rdata := rdata;
+
   if FAULT != 7 then
-    assert ack_sync_tag = field_tag "core acknowledged another request";
+    if ack_sync then
+      assert ack_sync_tag = field_tag "core acknowledged another request";
+    end;
     forward := false;
     forward_hit := false;
   end;
@@ -353,6 +407,18 @@ begin
   end;
 end;
 
+-- A request that this side sees with the core open is forwarded at its next
+-- edge, because the last acknowledge has crossed back low by the time the
+-- requester can raise it. A core reset takes two edges to cross, so this
+-- side never sees the core close under a request that is still waiting.
+rule "open-level synchronizer"
+  !cfg_rst & open_sync != core_open() &
+  !(open_sync & cfg_req & !forward & !cfg_ack)
+==>
+begin
+  open_sync := core_open();
+end;
+
 -- ---------------------------------------------------------------------------
 -- Core register block
 -- ---------------------------------------------------------------------------
@@ -365,6 +431,7 @@ begin
   if !forward then
     undefine field_kind;
     undefine field_tag;
+    field_early := false;
     if (unit = U_BUSY | unit = U_SENT) & FAULT != 2 then
       unit_fell := true;
     end;
@@ -378,6 +445,7 @@ begin
   unit := U_BUSY;
   unit_kind := field_kind;
   unit_tag := field_tag;
+  unit_early := field_early;
   unit_fell := false;
 end;
 
@@ -407,6 +475,7 @@ begin
   unit := U_IDLE;
   undefine unit_kind;
   undefine unit_tag;
+  unit_early := false;
   unit_fell := false;
 end;
 
@@ -433,10 +502,14 @@ begin
       queue := 0;
       stage_error := false;
     case M_CLEAR:
+      assert !(core_reset & unit_early)
+             "CORE_RESET cleared by an access made before the core reset";
       core_reset := false;
     case M_COMMIT:
       start_commit();
     case M_CLEAR_COMMIT:
+      assert !(core_reset & unit_early)
+             "CORE_RESET cleared by an access made before the core reset";
       core_reset := false;
       start_commit();
   end;
@@ -517,6 +590,7 @@ begin
   unit := U_IDLE;
   undefine unit_kind;
   undefine unit_tag;
+  unit_early := false;
   unit_fell := false;
   ack := false;
   undefine ack_tag;
@@ -534,6 +608,15 @@ begin
   queue := 0;
   staged := 0;
   writes_left := 0;
+
+  -- accesses outstanding at the reset
+  if requester != Q_IDLE then
+    cfg_closed := true;
+    cfg_early := cfg_early | open_sync;
+  end;
+  if !isundefined(field_tag) then
+    field_early := field_early | open_sync;
+  end;
 end;
 
 rule "core reset released"
@@ -558,13 +641,17 @@ begin
   cfg_req := false;
   undefine cfg_kind;
   undefine cfg_tag;
+  cfg_early := false;
+  cfg_closed := false;
 
   forward := false;
   forward_hit := false;
   if FAULT = 6 then
     undefine field_kind;
     undefine field_tag;
+    field_early := false;
   end;
+  open_sync := false;
   ack_sync := false;
   undefine ack_sync_tag;
   cfg_ack := false;

@@ -9,7 +9,7 @@ MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 MODEL_CFLAGS  := -O2 -mcx16 -pthread
 
-MODEL_FAULTS_lif_commands := 1 2 3 4 5 6 7
+MODEL_FAULTS_lif_commands := 1 2 3 4 5 6 7 8
 MODEL_FAULTS_lif_pipeline := 1 2 3 4
 
 # Runs of the design, and of the pipeline without the collision forward
