@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/lif.toml
 CI_DIR         := build/ci
 
-.PHONY: ci ci-rules ci-function ci-layout ci-early vt-share
+.PHONY: ci ci-rules ci-function ci-layout ci-early vt-share scan-shift scan-shift-selftest
 
 ci: ci-rules ci-function ci-layout ci-early
 	@echo "ci: every check passed"
@@ -35,10 +35,25 @@ ci-function:
 # Layout through placement
 # ============================================================================
 
+# Scan shift through every chain of the placed netlist; the self-test gives
+# one chain a wrong length and must see the shift fail
+SCAN_NETLIST ?= $(FLOW_DIR)/3_place.v
+SCAN_REPORT  ?= $(FLOW_DIR)/reports/3_scan_chains.rpt
+
+scan-shift: $(SCAN_NETLIST)
+	bash tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) build/scan
+
+scan-shift-selftest: $(SCAN_NETLIST)
+	@mkdir -p build/scan_selftest
+	@awk 'NR == 2 { $$3 = $$3 + 1 } { print }' OFS='\t' $(SCAN_REPORT) > build/scan_selftest/chains.rpt
+	@if bash tools/scan_shift.sh $(SCAN_NETLIST) build/scan_selftest/chains.rpt build/scan_selftest > /dev/null; then \
+	  echo "scan shift accepted a wrong chain length"; exit 1; fi
+	@echo "scan shift refuses a wrong chain length"
+
 vt-share: $(FLOW_DIR)/3_place.def
 	$(PYTHON) scripts/vt_share.py $(FLOW_DIR)/3_place.def
 
-ci-layout: place eq check-floorplan check-floorplan-selftest vt-share
+ci-layout: place eq check-floorplan check-floorplan-selftest vt-share scan-shift scan-shift-selftest
 
 ci-early: $(FLOW_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(CI_DIR)/early
