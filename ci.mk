@@ -21,6 +21,10 @@ ci-rules:
 	  echo "hash mask check accepted its bad case"; exit 1; fi
 	@if $(PYTHON) scripts/vt_share.py tests/cases/vt_share_bad.v > /dev/null; then \
 	  echo "vt share check accepted its bad case"; exit 1; fi
+	@mkdir -p $(CI_DIR)
+	@if $(PYTHON) scripts/ir_map.py tests/cases/ir_voltage_bad.csv --supply 0.70 --limit 2.4 \
+	     --image $(CI_DIR)/ir_bad.png > /dev/null; then \
+	  echo "IR map accepted its bad case"; exit 1; fi
 	@echo "rule checkers refuse their bad cases"
 
 # ============================================================================
