@@ -214,3 +214,23 @@ Five further cases are given in the next table.
      - medium
      - Every mask has an odd number of key bits.
      - ``tests/hash_masks.py``, ``+test=placement``.
+   * - F
+     - The first hash masks met every rank rule, but eight bundles of 125
+       contiguous inner VLANs left 104 keys for the stash, because keys of
+       neighbouring bundles that differ in the low VID byte collided in two
+       banks at once.
+     - medium
+     - A further rule: any two banks stacked have full rank on the low three
+       bundle bits and the low byte of either VID. New masks were chosen on
+       38 key sets, which are therefore not held out.
+     - ``tests/hash_masks.py``, ``+test=placement``.
+   * - G
+     - A ``CLEAR_RESET`` held across a core reset was performed again after
+       initialization, clearing the ``CORE_RESET`` bit that the reset had
+       just set, so software never saw the reset. With ``COMMIT`` in the
+       same write it also committed the emptied queues.
+     - high
+     - The register-port side synchronizes the core's open level and
+       completes an access in flight when the core is reset, with read data
+       0, so no access made before the reset reaches the core after it.
+     - ``make model`` (command model, fault 8), ``+test=core_reset``.

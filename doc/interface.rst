@@ -131,10 +131,10 @@ next table. Index bit 7 selects the bank's macro and bits 6:0 its row.
 ====== ========= ========= ========= ========= ========= ========= ========= =========
 Bank   bit 0     bit 1     bit 2     bit 3     bit 4     bit 5     bit 6     bit 7
 ====== ========= ========= ========= ========= ========= ========= ========= =========
-0      050916889 115ac4804 0b8405852 263003838 100d00986 00838a0c2 0a2674120 1224085a0
-1      046133902 311b21060 004152834 085009204 0ac840821 0110040ca 248c42014 3204a5848
-2      3b0002135 0c4446101 061488403 0722c4488 104724280 04229c81c 308aac440 007a90407
-3      099008452 04c052144 0901010cd 1441a6070 2b8161090 38c680092 24824a006 020ab0091
+0      1263c1201 021819884 01847aa08 110160082 184031c04 244520290 0c0c201c2 20d204962
+1      2100780c8 004d1b008 0440145ab 020250106 2800d0641 20084a01d 088624980 15104048c
+2      208421bc8 348350902 0d04d4508 060052014 28000c811 007830828 0a088c632 080418882
+3      050146460 140088c20 07e04060c 2208830b9 1840a0185 0404c0206 08d749008 0924d0021
 ====== ========= ========= ========= ========= ========= ========= ========= =========
 
 The masks are given in hexadecimal, bit ``i`` of a mask standing for key

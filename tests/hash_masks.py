@@ -21,6 +21,14 @@ FIELDS = {
     "bundle": (26, 33),
 }
 
+# Keys that differ only in the low bundle bits and the low byte of one VID
+# (neighbouring bundles with contiguous VLANs) must never collide in two
+# banks at once, so any two banks together give full rank on those bits
+PAIR_COLUMNS = {
+    "low bundle bits and outer VID low byte": [26, 27, 28] + list(range(13, 21)),
+    "low bundle bits and inner VID low byte": [26, 27, 28] + list(range(0, 8)),
+}
+
 
 def rank(rows):
     rows = list(rows)
@@ -40,6 +48,21 @@ def rank(rows):
 def field_rows(rows, low, high):
     field = ((1 << (high - low + 1)) - 1) << low
     return [row & field for row in rows]
+
+
+def column_rows(rows, columns):
+    mask = sum(1 << column for column in columns)
+    return [row & mask for row in rows]
+
+
+def pair_faults(first, second):
+    faults = []
+    if rank(first + second) < 2 * INDEX_BITS:
+        faults.append("stacked rank below 16")
+    for name, columns in PAIR_COLUMNS.items():
+        if rank(column_rows(first + second, columns)) < len(columns):
+            faults.append("%s below rank %d" % (name, len(columns)))
+    return faults
 
 
 def index(rows, key):
@@ -64,8 +87,8 @@ def rule_faults(banks):
                 faults.append("bank %d: %s below rank 8" % (b, name))
     for a in range(BANKS):
         for b in range(a + 1, BANKS):
-            if rank(banks[a] + banks[b]) < 2 * INDEX_BITS:
-                faults.append("banks %d and %d share collisions (stacked rank below 16)" % (a, b))
+            for fault in pair_faults(banks[a], banks[b]):
+                faults.append("banks %d and %d: %s" % (a, b, fault))
     if rank(sum(banks, [])) < BANKS * INDEX_BITS:
         faults.append("all banks stacked below rank 32")
     return faults
@@ -102,7 +125,21 @@ def key_sets():
         "8 x 125 inner from 200": [key(b, 1, 10, 1, 200 + v) for b in range(8) for v in range(125)],
         "1 x 1000 outer from 1": [key(5, 1, 1 + v, 0, 0) for v in range(1000)],
         "4 x 250 double": [key(b, 1, 300 + v, 1, 2000 + v) for b in range(4) for v in range(250)],
-    }
+    } | contiguous_sets()
+
+
+# Bundles from 0 or 1, VIDs from 1 or 100, outer or inner tag
+def contiguous_sets():
+    sets = {}
+    for first in (0, 1):
+        for bundles, vids in ((4, 250), (2, 500), (8, 125), (1, 1000)):
+            for start in (1, 100):
+                label = "%d x %d from %d, bundles from %d" % (bundles, vids, start, first)
+                sets[label + ", outer"] = [key(first + b, 1, start + v, 0, 0)
+                                           for b in range(bundles) for v in range(vids)]
+                sets[label + ", inner"] = [key(first + b, 1, 10, 1, start + v)
+                                           for b in range(bundles) for v in range(vids)]
+    return sets
 
 
 def stash_count(banks, keys, seed=5, walk=5000):
@@ -142,7 +179,7 @@ def search(seed):
         candidate = banks + [rows]
         if bank_faults(rows):
             continue
-        if all(rank(rows + other) == 16 for other in banks) and rank(sum(candidate, [])) == 8 * len(candidate):
+        if all(not pair_faults(rows, other) for other in banks) and rank(sum(candidate, [])) == 8 * len(candidate):
             banks.append(rows)
     return banks
 
