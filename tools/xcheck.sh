@@ -1,0 +1,66 @@
+#!/bin/sh
+# ------------------------------------------------------------------
+# xcheck.sh    Four-state reset check of the control outputs
+# ------------------------------------------------------------------
+
+# Usage: tools/xcheck.sh [NETLIST | -f RTL_FILE_LIST]
+# Passes only when Poppy exits 0 and the bench prints XCHECK PASS.
+
+set -u
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root" || exit 1
+
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+out=build/xcheck
+mkdir -p "$out"
+list="$out/files.f"
+
+if ! command -v poppy >/dev/null 2>&1; then
+  echo "xcheck: poppy not found"
+  echo "XCHECK FAIL"
+  exit 1
+fi
+
+rtl_list=rtl/files.f
+netlist=
+case "${1:-}" in
+  -f) rtl_list=$2 ;;
+  "") ;;
+  *)  netlist=$1 ;;
+esac
+
+: > "$list"
+if [ -z "$netlist" ]; then
+  # The RTL's clock gate is the kit's cell, taken from the kit's model
+  echo "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> "$list"
+  grep -v '^[[:space:]]*#' macros/files.f >> "$list"
+  grep -v '^[[:space:]]*#' "$rtl_list" >> "$list"
+else
+  if [ ! -f "$netlist" ]; then
+    echo "xcheck: no netlist $netlist"
+    echo "XCHECK FAIL"
+    exit 1
+  fi
+  # The kit models its regular-threshold cells only; the low and super-low
+  # threshold cells behave alike, so they are modelled by renamed copies.
+  for model in "$cells"/asap7sc7p5t_*.v "$cells"/empty.v; do
+    echo "$model" >> "$list"
+    base=$(basename "$model" .v)
+    for flavour in L SL; do
+      sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$model" > "$out/${base}_$flavour.v"
+      echo "$out/${base}_$flavour.v" >> "$list"
+    done
+  done
+  grep -v '^[[:space:]]*#' macros/files.f >> "$list"
+  echo "$netlist" >> "$list"
+fi
+echo tests/xcheck/xcheck_tb.sv >> "$list"
+
+poppy sim -f "$list" --top xcheck_tb -nospecify > "$out/xcheck.log" 2>&1
+status=$?
+grep '^XCHECK' "$out/xcheck.log"
+if [ $status -ne 0 ] || ! grep -q '^XCHECK PASS' "$out/xcheck.log"; then
+  echo "xcheck: failed, see $out/xcheck.log"
+  exit 1
+fi
+exit 0
