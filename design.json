@@ -65,7 +65,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=virus",
-      "+test=lookup"
+      "+test=lookup",
+      "+test=tags",
+      "+test=changes",
+      "+test=slots",
+      "+test=protocol",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=vlans",
+      "+test=held +clk_scale=4",
+      "+test=placement"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,6 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/lif.v"
+def   = "build/flow/8_eco.def"
+gds   = "build/flow/lif.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -25,13 +27,16 @@ sdc  = ["constraints/lif.sdc"]
 # ------------------------------------------------------------------
 
 [[macro]]
-name = "fakeram7_2048x39"
+name  = "fakeram7_2048x39"
+model = ["macros/fakeram7_2048x39.sv"]
 
 [[macro]]
-name = "fakeregfile_128x64"
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
 
 [[macro]]
-name = "fakeregfile_64x64"
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
 
 # ------------------------------------------------------------------
 # Scan
@@ -73,3 +78,17 @@ scheme = "reset"
 from   = ["cfg_rst_n"]
 modes  = ["func"]
 reason = "register-port reset, asserted asynchronously, released through its two-flop synchronizer"
+
+# ------------------------------------------------------------------
+# Power and IR
+# ------------------------------------------------------------------
+
+# One full commit's prepare and retire writes under a lookup every cycle.
+# Feed points lie on the M9 straps under each bump's 16 um pad, from
+# scripts/power_sources.py on the placed die.
+[power]
+workload = "test=virus"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"
+sources.VDD = [["M9", 31.080, 25.000], ["M9", 23.080, 25.000], ["M9", 31.080, 125.000], ["M9", 23.080, 125.000], ["M9", 31.080, 225.000], ["M9", 23.080, 225.000], ["M9", 79.080, 75.000], ["M9", 71.080, 75.000], ["M9", 79.080, 175.000], ["M9", 71.080, 175.000], ["M9", 119.080, 25.000], ["M9", 119.080, 125.000], ["M9", 119.080, 225.000]]
+sources.VSS = [["M9", 27.080, 75.000], ["M9", 19.080, 75.000], ["M9", 27.080, 175.000], ["M9", 19.080, 175.000], ["M9", 83.080, 25.000], ["M9", 75.080, 25.000], ["M9", 67.080, 25.000], ["M9", 83.080, 125.000], ["M9", 75.080, 125.000], ["M9", 67.080, 125.000], ["M9", 83.080, 225.000], ["M9", 75.080, 225.000], ["M9", 67.080, 225.000], ["M9", 123.080, 75.000], ["M9", 123.080, 175.000]]
