@@ -31,8 +31,10 @@ esac
 
 : > "$list"
 if [ -z "$netlist" ]; then
-  # The RTL's clock gate is the kit's cell, taken from the kit's model
-  echo "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> "$list"
+  # The RTL's clock gate is the kit's LVT cell, which the kit models only
+  # as its RVT twin
+  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_L/g" "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/seq_L.v"
+  echo "$out/seq_L.v" >> "$list"
   grep -v '^[[:space:]]*#' macros/files.f >> "$list"
   grep -v '^[[:space:]]*#' "$rtl_list" >> "$list"
 else
