@@ -802,6 +802,34 @@ of 100,000 is unchanged and holds the corrected size with room.
 RTL freeze
 ==========
 
-RTL freeze is not declared yet. At freeze, the outline is fixed from the
-netlist of that time at 54% utilization and joins the specification's
-limits, and the floorplan no longer needs to fit the other outlines.
+The RTL is frozen at the commit that declares it in the run records and
+the README, with ``STASH_DEPTH`` at 48, the LVT clock gates and the hash
+masks of seed 30. From then on an RTL change needs a reason from a report,
+a review or a failing test, written in its commit.
+
+The outline is fixed from the frozen netlist, as the next table derives. The
+cell area is the standard-cell area after every flop but the synchronizers
+is swapped for its scan twin (14,018 scan flops), before taps, tree and
+repair.
+
+================================== ================= ===========================
+Figure                             Value             Derivation
+================================== ================= ===========================
+Logic cells                        about 34,100      synthesis, buffers and ties
+                                                     left out
+Cell area after scan               7,282.0 um2       floorplan stage
+Macro area                         9,255.2 um2       2 x 20.33 x 166.6, 8 x 8.36
+                                                     x 33.6, 8.36 x 28.0
+Core area at 54%                   30,624 um2        (7,282.0 + 9,255.2) / 0.54
+Core side W                        123.66 um         sqrt(30,624 / 2), on the
+                                                     site and track grid
+Core                               123.66 x 247.32   H = 2 W, 30,584 um2, so 54.07%
+Die                                125.82 x 251.64   core with 1.08 um margins east
+                                                     and west and 2.16 um north
+                                                     and south, so still 2 to 1
+Die area                           31,661 um2
+================================== ================= ===========================
+
+The flow sizes the core from the frozen cell area (``frozen_cell_area`` in
+the flow settings), so that the die, the power grid and the bump feed
+points stay fixed through later repair and ECOs.

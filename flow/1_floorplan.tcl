@@ -234,7 +234,7 @@ if {[llength $fit_faults]} {
 # Outline and rows
 # ============================================================================
 
-set core_w [core_width $cell_area]
+set core_w [core_width $frozen_cell_area]
 set core_h [expr {$core_w * $aspect_ratio}]
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y

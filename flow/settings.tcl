@@ -49,6 +49,10 @@ set tracks_file      $platform_dir/openRoad/make_tracks.tcl
 set utilization      0.54
 set aspect_ratio     2.0
 
+# The outline was fixed at RTL freeze from that netlist's cell area after
+# scan, so later netlists keep the die that the bumps and grid assume
+set frozen_cell_area 7282.0
+
 # Die margin around the core; y is twice x so that the die is 2:1 as well
 set core_margin_x    1.08
 set core_margin_y    2.16
@@ -181,12 +185,14 @@ set clock_buffers    {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                       BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set trunk_buffer     BUFx16f_ASAP7_75t_L
 set tap_buffer       BUFx16f_ASAP7_75t_L
+set macro_buffer     BUFx12f_ASAP7_75t_L
+set clock_gate_cell  ICGx5_ASAP7_75t_L
 
 # Clock wires are estimated on M5 (19 ohm/um), not on the platform's mean
 set clock_rc_layer   M5
 
 # Trunk buffers stand at most trunk_stage apart along their branch (um)
-set trunk_stage      50.0
+set trunk_stage      160.0
 
 # Branches of the trunk from the clock pin, each with its route and taps.
 # The east branch runs along the south edge at trunk_south_y above the
@@ -211,12 +217,50 @@ set clock_max_skew   50
 set clock_max_slew   60
 set clock_tree_rule  root_only
 
+# A clock gate moves up its tap's tree when its last register arrives
+# over gate_lift_threshold after the mean (ps)
+set gate_lift_threshold 25
+
+# Delay buffers ahead of early taps (ps)
+set tap_pad_buffer   BUFx4f_ASAP7_75t_L
+set tap_tolerance    12
+set tap_pad_limit    8
+
 # ============================================================================
 # Repair after the tree
 # ============================================================================
+
+# Buffer given to a port that meets logic
+set port_buffer      BUFx4f_ASAP7_75t_R
 
 # Hold is repaired to hold_margin past the constraints' 8 ps, for the gap
 # between the flow's extraction and sign-off's (ps)
 set hold_margin      10
 set setup_margin     0
 set post_cts_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Clock nets above the leaves: the east branch takes M6, the spine M7
+set route_clock_layers {M6 M7}
+
+# Reach of the via and metal blockages on each side of a west pin edge (um)
+set pin_edge_reach   0.1
+
+# Detailed routing starts only when the slow corner's setup slack after
+# global-route repair is above route_setup_floor (ps)
+set route_setup_floor -25
+set droute_iterations 64
+
+# M8 and M9 carry only the grid and have no resistance in the platform;
+# these are the extraction rules' values, in the units of its other layers
+set top_layer_rc     {M8 8.4e-3 M9 8.9e-3}
+
+# ============================================================================
+# Finish
+# ============================================================================
+
+set fill_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                      FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
