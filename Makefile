@@ -27,11 +27,17 @@ LAYOUT_ENV    = NETLIST=$(SYNTH_NETLIST) SDC=$(LIF_SDC) TABLE_ORIENT=$(TABLE_ORI
 FLOW_COMMON  := flow/settings.tcl flow/common.tcl
 
 .PHONY: floorplan scan place picture power-sources check-floorplan \
-        check-floorplan-selftest clean-flow flow-stamps
+        check-floorplan-selftest clean-flow flow-stamps cts route finish eco gds \
+        clock-report clock-report-selftest
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan:      $(FLOW_DIR)/2_scan.odb
 place:     $(FLOW_DIR)/3_place.odb
+cts:       $(FLOW_DIR)/4_cts.odb
+route:     $(FLOW_DIR)/6_droute.odb
+finish:    $(FLOW_DIR)/7_finish.odb
+eco:       $(FLOW_DIR)/8_eco.odb
+gds:       $(FLOW_DIR)/lif.gds
 picture:   $(PICTURE) $(DENSITY_MAP)
 
 # ============================================================================
@@ -140,6 +146,118 @@ check-floorplan-selftest: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/2_scan.def
 	    $(CHECK_FLOORPLAN) > $(LOG_DIR)/selftest_$$(basename $$case .tcl).log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] || [ -z "$$expect" ] || \
 	     ! grep -q "^FAIL $$expect" $(LOG_DIR)/selftest_$$(basename $$case .tcl).log; then \
+	    echo "selftest: $$case was not rejected for $$expect"; exit 1; \
+	  fi; \
+	  echo "selftest: $$case rejected for $$expect"; \
+	done
+
+# ============================================================================
+# Clock tree and repair at both corners
+# ============================================================================
+
+FLOW_CORNERS := $(FLOW_COMMON) flow/corners.tcl flow/clock_tree.tcl flow/routing.tcl
+
+$(STAMP_DIR)/4_cts.md5: flow-stamps $(FLOW_DIR)/3_place.odb
+	$(call flow_stamp,$(FLOW_DIR)/3_place.odb $(LIF_SDC) $(FLOW_CORNERS) flow/4_cts.tcl,PNR=$(PNR))
+
+$(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/4_cts.md5
+	$(call run_stage,4_cts)
+	@head -4 $(REPORT_DIR)/4_cts_timing.rpt | tail -2
+
+# ============================================================================
+# Global and detailed routing
+# ============================================================================
+
+$(STAMP_DIR)/5_groute.md5: flow-stamps $(FLOW_DIR)/4_cts.odb
+	$(call flow_stamp,$(FLOW_DIR)/4_cts.odb $(LIF_SDC) $(FLOW_CORNERS) flow/5_groute.tcl,PNR=$(PNR))
+
+$(FLOW_DIR)/5_groute.odb: $(STAMP_DIR)/5_groute.md5
+	$(call run_stage,5_groute)
+	@head -4 $(REPORT_DIR)/5_groute_timing.rpt | tail -2
+
+$(STAMP_DIR)/6_droute.md5: flow-stamps $(FLOW_DIR)/5_groute.odb
+	$(call flow_stamp,$(FLOW_DIR)/5_groute.odb $(LIF_SDC) $(FLOW_CORNERS) flow/6_droute.tcl,PNR=$(PNR))
+
+$(FLOW_DIR)/6_droute.odb: $(STAMP_DIR)/6_droute.md5
+	$(call run_stage,6_droute)
+	@head -4 $(REPORT_DIR)/6_droute_timing.rpt | tail -2
+
+# ============================================================================
+# Fill and final views
+# ============================================================================
+
+$(STAMP_DIR)/7_finish.md5: flow-stamps $(FLOW_DIR)/6_droute.odb
+	$(call flow_stamp,$(FLOW_DIR)/6_droute.odb $(FLOW_COMMON) flow/7_finish.tcl,PNR=$(PNR))
+
+$(FLOW_DIR)/7_finish.odb: $(STAMP_DIR)/7_finish.md5
+	$(call run_stage,7_finish)
+
+# ============================================================================
+# ECO on the finished database
+# ============================================================================
+
+$(STAMP_DIR)/8_eco.md5: flow-stamps $(FLOW_DIR)/7_finish.odb
+	$(call flow_stamp,$(FLOW_DIR)/7_finish.odb $(LIF_SDC) $(FLOW_CORNERS) flow/8_eco.tcl,PNR=$(PNR))
+
+$(FLOW_DIR)/8_eco.odb: $(STAMP_DIR)/8_eco.md5
+	$(call run_stage,8_eco)
+	@head -4 $(REPORT_DIR)/8_eco_timing.rpt | tail -2
+
+$(FLOW_DIR)/8_eco.def $(FLOW_DIR)/8_eco.v $(FLOW_DIR)/8_eco.spef: $(FLOW_DIR)/8_eco.odb
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+# The final DEF merged with the kit's cell layouts in KLayout. The macros
+# have no layout and stay empty, as black boxes.
+KLAYOUT      := klayout
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_2048x39.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
+GDS_CELLS    := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY    := fake.*
+
+$(STAMP_DIR)/gds.md5: flow-stamps $(FLOW_DIR)/8_eco.def
+	$(call flow_stamp,$(FLOW_DIR)/8_eco.def scripts/merge_gds.py,$(GDS_EMPTY))
+
+$(FLOW_DIR)/lif.gds: $(STAMP_DIR)/gds.md5
+	@mkdir -p $(LOG_DIR)
+	@$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def_file=$(FLOW_DIR)/8_eco.def -rd top=lif_top \
+	  -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" \
+	  -rd gds_files="$(GDS_CELLS)" -rd empty='$(GDS_EMPTY)' > $(LOG_DIR)/gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	@tail -2 $(LOG_DIR)/gds.log
+
+# ============================================================================
+# Clock report
+# ============================================================================
+
+# Insertion delay and skew of clk on the routed design, at each corner
+CLOCK_STAGE  ?= 8_eco
+CLOCK_REPORT  = CLOCK_DEF=$(FLOW_DIR)/$(CLOCK_STAGE).def CLOCK_SPEF=$(FLOW_DIR)/$(CLOCK_STAGE).spef \
+                SDC=$(LIF_SDC) openroad -threads 4 -exit -no_splash scripts/clock_report.tcl
+
+clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	@for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_REPORT=$(REPORT_DIR)/clock_$$corner.rpt \
+	    $(CLOCK_REPORT) > $(LOG_DIR)/clock_$$corner.log 2>&1 & \
+	done; wait; \
+	status=0; for corner in slow fast; do \
+	  grep -E '^(FAIL|ERROR|CLOCK REPORT)' $(LOG_DIR)/clock_$$corner.log; \
+	  grep -q '^CLOCK REPORT PASS' $(LOG_DIR)/clock_$$corner.log || status=1; \
+	done; exit $$status
+
+# Each case sets a limit that the design cannot meet; the report must fail
+# on it, naming that limit
+clock-report-selftest: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+	@mkdir -p $(LOG_DIR)
+	@for case in tests/cases/clock_report_*.env; do \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  log=$(LOG_DIR)/selftest_$$(basename $$case .env).log; \
+	  env $$(grep -v '^#' $$case) CLOCK_CORNER=slow CLOCK_REPORT=$$log.rpt $(CLOCK_REPORT) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] || [ -z "$$expect" ] || ! grep -q "^FAIL slow $$expect" $$log; then \
 	    echo "selftest: $$case was not rejected for $$expect"; exit 1; \
 	  fi; \
 	  echo "selftest: $$case rejected for $$expect"; \

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 source [file join $flow_dir corners.tcl]
-source [file join $flow_dir timing_report.tcl]
+source [file join $flow_dir clock_tree.tcl]
 
 set_thread_count $thread_count
 read_corner_libraries
@@ -88,6 +88,64 @@ set clk_net     [port_net clk]
 set cfg_clk_net [port_net cfg_clk]
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every port that switches meets a buffer or an inverter and nothing else.
+# A port that meets logic gets a buffer of its own, and every cell on a
+# port is then kept through the repairs, which would otherwise take some
+# of them out.
+proc is_port_cell {inst} {
+  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+
+set port_cells {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || $net eq $clk_net || $net eq $cfg_clk_net} {
+    continue
+  }
+  set logic 0
+  set tied 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      set tied 1
+    } elseif {![is_port_cell $inst]} {
+      set logic 1
+    }
+  }
+  if {$logic && !$tied} {
+    set name "port_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]"
+    set inner [odb::dbNet_create $block "${name}_net"]
+    foreach iterm [$net getITerms] {
+      $iterm connect $inner
+    }
+    set inst [odb::dbInst_create $block [$db findMaster $port_buffer] $name]
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $inner
+    } else {
+      [$inst findITerm A] connect $inner
+      [$inst findITerm Y] connect $net
+    }
+    set pin [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [dbu $core_x0]), [dbu $core_x1] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [dbu $core_y0]), [dbu $core_y1] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts "  buffered port [$bterm getName]"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[is_port_cell [$iterm getInst]]} {
+      lappend port_cells [$iterm getInst]
+    }
+  }
+}
+detailed_placement
+set_dont_touch [lmap inst [lsort -unique $port_cells] {$inst getName}]
+
+# ============================================================================
 # Macro clock pins off the tree
 # ============================================================================
 
@@ -124,15 +182,15 @@ proc add_buffer {name master_name x y input_net} {
   return $output
 }
 
-# Buffers a straight run from one point to the next, no stage longer than
-# trunk_stage; returns the net at the far end
+# Repeaters on a straight run, so that no stretch is longer than
+# trunk_stage; returns the net that reaches the far end
 proc trunk_run {name net from to} {
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set stages [expr {max(1, int(ceil($length / $::trunk_stage - 1e-6)))}]
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set share [expr {double($stage) / $stages}]
+  set stretches [expr {max(1, int(ceil($length / $::trunk_stage - 1e-6)))}]
+  for {set stage 1} {$stage < $stretches} {incr stage} {
+    set share [expr {double($stage) / $stretches}]
     set x [expr {$x0 + ($x1 - $x0) * $share}]
     set y [expr {$y0 + ($y1 - $y0) * $share}]
     set net [add_buffer "${name}_$stage" $::trunk_buffer $x $y $net]
@@ -217,6 +275,8 @@ foreach {branch layer regions} $trunk_branches {
     set points [lsort -real -index 2 $points]
   }
 
+  # A junction buffer on the line feeds each tap's drop and the rest of the
+  # line; the last tap hangs on the line itself
   set net  $root_net
   set here $root_point
   foreach point $points {
@@ -228,6 +288,11 @@ foreach {branch layer regions} $trunk_branches {
     }
     set net  [trunk_run "clock_${branch}_to_$region" $net $here $junction]
     set here $junction
+    if {$point ne [lindex $points end]} {
+      set net [add_buffer "clock_${branch}_at_$region" $trunk_buffer {*}$junction $net]
+      lappend trunk_nets $net
+      lappend trunk_insts [$block findInst "clock_${branch}_at_$region"]
+    }
     set drop [trunk_run "clock_${region}_drop" $net $junction [list $tap_x $tap_y]]
 
     set tap_net [add_buffer "clock_${region}_tap" $tap_buffer $tap_x $tap_y $drop]
@@ -237,7 +302,7 @@ foreach {branch layer regions} $trunk_branches {
       $iterm connect $tap_net
     }
     lappend tap_nets $tap_net
-    puts "  branch $branch ($layer) reaches $region through [$net getName]"
+    puts "  branch $branch ($layer) reaches $region through [$drop getName]"
   }
 }
 
@@ -266,7 +331,6 @@ detailed_placement
 foreach inst $trunk_insts {
   $inst setPlacementStatus FIRM
 }
-set_dont_touch [lmap inst $trunk_insts {$inst getName}]
 
 # ============================================================================
 # Tree below the taps
@@ -291,6 +355,16 @@ foreach box $tile_channels {
 }
 puts "Blocked [llength $tile_channels] tile channels for the tree"
 
+# The gates are sized up to clock_gate_cell in LVT, which takes a level
+# off most gated trees; the tree builder may size them further
+foreach net [concat $tap_nets [list $root_net $cfg_root_net]] {
+  foreach iterm [net_loads $net] {
+    if {[is_clock_gate [$iterm getInst]]} {
+      [$iterm getInst] swapMaster [$db findMaster $clock_gate_cell]
+    }
+  }
+}
+
 # The trees behind the clock gates come first, so that the trees below the
 # taps see the gates' own delay as insertion delay at each gate and
 # balance against it
@@ -304,7 +378,6 @@ clock_tree_synthesis -clk_nets [lmap net $gated {$net getName}] \
   -max_skew $clock_max_skew \
   -max_slew $clock_max_slew \
   -apply_ndr $clock_tree_rule
-write_db /tmp/cts/pass1.odb
 
 puts "Building trees on [llength $tap_nets] taps and cfg_clk"
 clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $cfg_root_net]] {$net getName}] \
@@ -313,7 +386,119 @@ clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $cfg_root_net]]
   -max_skew $clock_max_skew \
   -max_slew $clock_max_slew \
   -apply_ndr $clock_tree_rule
-write_db /tmp/cts/pass2.odb
+
+# ============================================================================
+# Late clock gates lifted
+# ============================================================================
+
+# Nets from a tap down to the given net, one for each level of the tree
+proc feed_chain {net} {
+  set chain [list $net]
+  while {![string match $::tap_name_pattern [[[net_driver $net] getInst] getName]]} {
+    set net [[[[net_driver $net] getInst] findITerm A] getNet]
+    set chain [linsert $chain 0 $net]
+  }
+  return $chain
+}
+
+# A gate whose registers are spread wide arrives late at the last of them.
+# Its clock input moves up the chain of nets from its tap, as far as it
+# must for that register to come within gate_lift_threshold of the mean
+# arrival of all registers.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set registers {}
+foreach tap_net $tap_nets {
+  set tap_name [[[net_driver $tap_net] getInst] getName]
+  set registers [concat $registers [clock_sinks_below [output_of [get_cells $tap_name]]]]
+}
+set target [mean_late_arrival $registers]
+
+set lift_file [open $report_dir/4_cts_gate_lifts.rpt w]
+puts $lift_file [format "%-56s %9s %9s %9s" gate before after target]
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} {
+    continue
+  }
+  set clock_input [$inst findITerm CLK]
+  set driver [net_driver [$clock_input getNet]]
+  if {$driver eq "NULL" || [catch {feed_chain [$clock_input getNet]} chain]} {
+    continue
+  }
+  set gate [get_cells -quiet [$inst getName]]
+  if {[llength $gate] != 1} {
+    error "the timer does not find the clock gate [$inst getName]"
+  }
+  set gated_registers [clock_sinks_below [output_of $gate]]
+  if {![llength $gated_registers]} {
+    continue
+  }
+  set before [tcl::mathfunc::max {*}[lmap pin $gated_registers {late_arrival $pin}]]
+  if {$before - $target <= $gate_lift_threshold} {
+    continue
+  }
+  set behind [expr {$before - [late_arrival [get_pins -of_objects $gate -filter "name == CLK"]]}]
+  set best [lindex $chain 0]
+  foreach net [lreverse [lrange $chain 0 end-1]] {
+    set arrival [late_arrival [output_of [get_cells [[[net_driver $net] getInst] getName]]]]
+    if {$arrival + $behind - $target <= $gate_lift_threshold} {
+      set best $net
+      break
+    }
+  }
+  $clock_input connect $best
+  estimate_parasitics -placement
+  set after [tcl::mathfunc::max {*}[lmap pin $gated_registers {late_arrival $pin}]]
+  puts $lift_file [format "%-56s %9.1f %9.1f %9.1f" [plain_name [$inst getName]] $before $after $target]
+}
+close $lift_file
+
+# ============================================================================
+# Taps balanced
+# ============================================================================
+
+# An early tap gets delay buffers ahead of it, one at a time, until its
+# registers' mean arrival is within tap_tolerance of the latest tap's
+set_propagated_clock [all_clocks]
+
+set tap_sinks {}
+foreach tap_net $tap_nets {
+  set tap_name [[[net_driver $tap_net] getInst] getName]
+  dict set tap_sinks $tap_name [clock_sinks_below [output_of [get_cells $tap_name]]]
+}
+
+for {set round 0} {$round < $tap_pad_limit} {incr round} {
+  estimate_parasitics -placement
+  set arrivals {}
+  dict for {tap_name sinks} $tap_sinks {
+    dict set arrivals $tap_name [mean_late_arrival $sinks]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set padded 0
+  dict for {tap_name arrival} $arrivals {
+    puts [format "  round %d: %-24s mean arrival %6.1f ps" $round $tap_name $arrival]
+    if {$latest - $arrival <= $tap_tolerance} {
+      continue
+    }
+    set tap [$block findInst $tap_name]
+    set input [$tap findITerm A]
+    lassign [iterm_xy $input] x y
+    set pad_name "${tap_name}_pad_$round"
+    set pad_net [add_buffer $pad_name $tap_pad_buffer $x [expr {$y - $row_h}] [$input getNet]]
+    $input connect $pad_net
+    lappend trunk_insts [$block findInst $pad_name]
+    incr padded
+  }
+  if {!$padded} {
+    break
+  }
+}
+detailed_placement
+foreach inst $trunk_insts {
+  $inst setPlacementStatus FIRM
+}
+set_dont_touch [lmap inst $trunk_insts {$inst getName}]
 
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
@@ -323,60 +508,148 @@ foreach blockage $channel_blockages {
 # Macro clock pins on the register tree
 # ============================================================================
 
-# Leaf nets of the ungated tree: driven by a clock buffer, below a tap
-# without a clock gate on the way, with a register on them
-proc ungated_leaves {net} {
+# Each macro gets a buffer beside its clock pins, fed from the input net of
+# the nearest leaf buffer of the ungated tree, so that it arrives with the
+# registers of that leaf. Its pins load 25 fF each, too much for a leaf.
+proc ungated_leaf_buffers {net} {
   set leaves {}
-  set has_register 0
   foreach iterm [net_loads $net] {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if {[is_flop_master $master]} {
-      set has_register 1
-    } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      set driver [net_driver $net]
+      if {$driver ne "NULL"} {
+        lappend leaves [$driver getInst]
+      }
+    } elseif {[string match BUF* [$master getName]]} {
       set output [$inst findITerm Y]
       if {[$output getNet] ne "NULL"} {
-        set leaves [concat $leaves [ungated_leaves [$output getNet]]]
+        set leaves [concat $leaves [ungated_leaf_buffers [$output getNet]]]
       }
     }
   }
-  if {$has_register} {
-    lappend leaves $net
-  }
-  return $leaves
+  return [lsort -unique $leaves]
 }
 
-set leaf_nets {}
+set leaf_buffers {}
 foreach tap_net $tap_nets {
-  set leaf_nets [concat $leaf_nets [ungated_leaves $tap_net]]
+  foreach inst [ungated_leaf_buffers $tap_net] {
+    if {![string match $tap_name_pattern [$inst getName]]} {
+      lappend leaf_buffers $inst
+    }
+  }
 }
-if {![llength $leaf_nets]} {
-  error "the register tree has no ungated leaf net"
+if {![llength $leaf_buffers]} {
+  error "the register tree has no ungated leaf buffer"
 }
 
-set hang_file [open $report_dir/4_cts_macro_clocks.rpt w]
-puts $hang_file [format "%-60s %-5s %-40s %8s" macro pin leaf_net distance]
+set pins_by_macro {}
 foreach iterm $macro_clock_pins {
-  lassign [iterm_xy $iterm] pin_x pin_y
+  dict lappend pins_by_macro [$iterm getInst] $iterm
+}
+
+set macro_buffers {}
+set hang_file [open $report_dir/4_cts_macro_clocks.rpt w]
+dict for {macro iterms} $pins_by_macro {
+  lassign [iterm_xy [lindex $iterms 0]] pin_x pin_y
+
+  # Beside the pins, or for a bank macro in the rows between tiles at the
+  # nearer end of its channel
+  set point [list $pin_x $pin_y]
+  foreach box $tile_channels {
+    lassign $box x0 y0 x1 y1
+    if {$pin_x >= $x0 - 1.0 && $pin_x <= $x1 + 1.0 && $pin_y > $y0 && $pin_y < $y1} {
+      set point [list [expr {($x0 + $x1) / 2}] [expr {$y1 - $pin_y < $pin_y - $y0 ? $y1 + $macro_halo + $row_h : $y0 - $macro_halo - 2 * $row_h}]]
+    }
+  }
+
   set best ""
   set best_distance 1e9
-  foreach net $leaf_nets {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || [string match INV* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    lassign [iterm_xy $driver] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  foreach inst $leaf_buffers {
+    lassign [iterm_xy [$inst findITerm A]] x y
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $inst
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts $hang_file [format "%-60s %-5s %-40s %8.1f" [plain_name [[$iterm getInst] getName]] \
-                     [[$iterm getMTerm] getName] [$best getName] $best_distance]
+  set feed [[$best findITerm A] getNet]
+  set name "clock_macro_[llength [$block getInsts]]"
+  set macro_net [add_buffer $name $macro_buffer {*}$point $feed]
+  foreach iterm $iterms {
+    $iterm connect $macro_net
+  }
+  lappend macro_buffers [$block findInst $name]
+}
+
+# Each macro buffer then moves along the chain of nets from its tap down
+# to that leaf, to the net whose arrival plus the buffer's own delay comes
+# nearest the registers' mean arrival
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set macro_masters [list $table_master $bank_master $map_master]
+set registers {}
+dict for {tap_name sinks} $tap_sinks {
+  foreach pin [clock_sinks_below [output_of [get_cells $tap_name]]] {
+    if {[get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]] ni $macro_masters} {
+      lappend registers $pin
+    }
+  }
+}
+set target [mean_late_arrival $registers]
+
+puts $hang_file [format "%-40s %-36s %9s %9s %9s" buffer feed arrival target distance]
+foreach inst $macro_buffers {
+  set name [$inst getName]
+  set input [$inst findITerm A]
+  set macro_pins [get_pins -of_objects [get_nets "${name}_net"] -filter "direction == input"]
+  set delay [expr {[tcl::mathfunc::max {*}[lmap pin $macro_pins {late_arrival $pin}]] - \
+                   [late_arrival [get_pins $name/A]]}]
+  set best ""
+  set best_error 1e9
+  foreach net [feed_chain [$input getNet]] {
+    set driver [[[net_driver $net] getInst] getName]
+    set error [expr {abs([late_arrival [output_of [get_cells $driver]]] + $delay - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  $input connect $best
+  estimate_parasitics -placement
+  set arrival [tcl::mathfunc::max {*}[lmap pin $macro_pins {late_arrival $pin}]]
+  lassign [iterm_xy $input] x y
+  lassign [iterm_xy [net_driver $best]] driver_x driver_y
+  puts $hang_file [format "%-40s %-36s %9.1f %9.1f %9.1f" $name [$best getName] $arrival $target \
+                     [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
 }
 close $hang_file
+
+# The tree is legalized once and then held: repairs may neither move nor
+# resize its cells
+proc clock_cells {net} {
+  set cells {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match BUF* $name] || [string match INV* $name] || [is_clock_gate $inst]} {
+      lappend cells $inst
+      set output [$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "Y"}]]
+      if {[$output getNet] ne "NULL"} {
+        set cells [concat $cells [clock_cells [$output getNet]]]
+      }
+    }
+  }
+  return $cells
+}
+
+detailed_placement
+set clock_insts [concat [clock_cells $clk_net] [clock_cells $cfg_clk_net]]
+foreach inst $clock_insts {
+  $inst setPlacementStatus FIRM
+}
+set_dont_touch [lmap inst $clock_insts {$inst getName}]
 
 # ============================================================================
 # Constraints behind the tree
@@ -395,38 +668,26 @@ report_clock_latency -digits 1 > $report_dir/4_cts_latency_built.rpt
 # Repair at both corners
 # ============================================================================
 
+# Setup in functional mode; hold with scan_en free, so that the shift
+# paths are repaired too
 repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
 # No clock cell may stand in a tile channel
-proc clock_cells {net} {
-  set cells {}
-  foreach iterm [net_loads $net] {
-    set inst [$iterm getInst]
-    set name [[$inst getMaster] getName]
-    if {[string match BUF* $name] || [string match INV* $name] || [is_clock_gate $inst]} {
-      lappend cells $inst
-      set output [$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "Y"}]]
-      if {[$output getNet] ne "NULL"} {
-        set cells [concat $cells [clock_cells [$output getNet]]]
-      }
-    }
-  }
-  return $cells
-}
-
 set misplaced 0
-foreach inst [concat [clock_cells $clk_net] [clock_cells $cfg_clk_net]] {
+foreach inst $clock_insts {
   if {[is_clock_gate $inst]} {
     continue
   }
   lassign [inst_box_um $inst] x0 y0 x1 y1
   foreach box $tile_channels {
     lassign $box bx0 by0 bx1 by1
-    if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} {
+    if {$x1 > $bx0 + 1e-3 && $x0 < $bx1 - 1e-3 && $y1 > $by0 + 1e-3 && $y0 < $by1 - 1e-3} {
       puts "clock buffer [$inst getName] stands in a tile channel"
       incr misplaced
     }

@@ -38,18 +38,20 @@ proc read_corner_libraries {} {
 proc corner_slacks {corner delay} {
   set ends [find_timing_paths -corner $corner -path_delay $delay \
               -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
-  set worst [expr {[llength $ends] ? [[lindex $ends 0] slack] : 0.0}]
+  set worst [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e12 : 0.0}]
   set total 0.0
   set failing 0
   foreach end $ends {
-    if {[$end slack] < 0} {
-      set total [expr {$total + [$end slack]}]
+    set slack [expr {[$end slack] * 1e12}]
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
       incr failing
     }
   }
   return [list $worst $total $failing]
 }
 
+# Slacks come back in seconds, whatever the unit of the libraries.
 # One line per corner, in ps, then the worst paths and limit violations.
 # Returns a dict of the figures for the run table.
 proc report_corner_timing {file_name title} {

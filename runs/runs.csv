@@ -5,3 +5,12 @@ synth-1-stash48,2026-12-20,d091410,synthesis,-2.2,-2.2,,,,6256.5,33976,"STASH_DE
 place-1,2026-12-20,d091410,place,-35.7,-35.7,-8.7,2,,7380,,"first placement, 31,123-cell netlist before synth-1, table R0; chain 7 ended on a crossing register (record 001); area is the movable area at legalization and the placed count was not kept; hold by ideal clocks"
 place-2,2026-12-20,d091410,place,23.1,0.0,-5.3,0,,7372.5,37587,"synth-1 netlist, table R0, chain tails settled; R0 side of the orientation trial (record 003); cells placed with buffers and ties, taps left out"
 place-3,2026-12-20,d091410,place,47.0,0.0,-6.0,0,,7395.0,37777,"synth-1 netlist, table MX, adopted (record 003); check-floorplan and signoff --early pass; cells placed with buffers and ties, taps left out"
+route-1,2026-12-20,10cbbbf,droute,,,,0,565,,,"first detailed route (make place netlist of 17:23); all violations at the west pin edges of the R0 bank macros; extraction refused; record 004"
+route-1b,2026-12-20,10cbbbf,droute,,,,0,1283,,,"trial on a copy of the floorplan script, east bank macros 6 sites west so that an M5 track crosses each pin; worse; record 004"
+route-1c,2026-12-20,10cbbbf,droute,,,,0,591,,,"trial on a copy of the settings, core M5 straps moved out of the tile channels; record 004"
+route-1d,2026-12-20,10cbbbf,droute,64.8,0.0,2.2,0,1295,,,"trial with both changes of route-1b and route-1c; timed on an extraction that kept the connection faults; record 004"
+route-2,2026-12-20,10cbbbf,eco,135.8,0.0,13.7,0,0,,,"V4/M5 blockage along west pin edges, first clean route; ECO added 1,400 hold buffers (fast hold 5.6 to 13.7 ps); clock SS 365.4 ps insertion and 81.3 ps skew, both over, FF 228.7/57.9 (record 005)"
+route-3,2026-12-20,10cbbbf,eco,63.2,0.0,11.2,0,0,8754.3,47599,"macro clock buffers BUFx12f fed by arrival, trunk stage 160 um; clock SS 334.1/68.1 ps, FF 214.9/49.1 ps (record 005); partial sign-off: slack and clocks pass, electrical fails port_buffers on 9 ports; cells without fill, taps and macros"
+route-3b,2026-12-20,e10c6ef,eco,72.4,0.0,11.2,0,0,,,"port buffers in the clock-tree stage (81 ports that met logic), else as route-3; clock SS 348.6/62.5 ps, FF 223.5/51.2 ps; the bank readback gates give the latest registers"
+route-3c,2026-12-20,e10c6ef,eco,71.4,0.0,13.7,0,0,,,"52 clock gates lifted up their taps' trees at a threshold of 15 ps over the mean; the lifts loaded the upper nets: clock SS 362.9/98.6 ps over both limits, FF 229.0/65.2 ps; threshold set back (record 005)"
+route-4,2026-12-20,9faacee,eco,85.5,0.0,13.1,0,0,8670.3,46631,"gate lift at 25 ps (3 gates); clock SS 334.2/49.1 ps, FF 213.6/41.8 ps (record 005); partial sign-off passes slack, electrical and clocks: setup +102.2 ps, hold +12.2 ps, mean clock arrival 276.8 ps, skew 47.7 ps, port skew 15.9 ps, clock slew 53.8 ps (record 006); layout scripts uncommitted"

@@ -50,6 +50,7 @@ source $rc_file
 
 # Only a routed design's own parasitics count; the estimate is for trials
 if {$parasitics eq "estimate"} {
+  set_wire_rc -clock -layer $clock_rc_layer
   estimate_parasitics -placement
   set parasitics_note "placement estimate"
 } elseif {[file exists $parasitics]} {
@@ -100,13 +101,12 @@ report_worst_slack -max
 
 set sinks {}
 foreach pin [all_registers -clock_pins] {
-  set instance [get_cells -of_objects $pin]
-  if {[is_clock_gate $instance]} {
+  if {[is_clock_gate [get_cells -of_objects $pin]]} {
     continue
   }
   set time [late_arrival $pin]
   if {$time ne ""} {
-    dict set sinks [get_full_name $pin] $time
+    dict set sinks $pin $time
   }
 }
 if {[dict size $sinks] == 0} {
@@ -128,58 +128,81 @@ set insertion [dict get $sinks $latest_pin]
 set skew [expr {$insertion - [dict get $sinks $earliest_pin]}]
 
 # ============================================================================
-# Branch of a sink
+# Branches
 # ============================================================================
 
-proc driver_of {pin} {
-  set net [get_nets -of_objects $pin]
-  foreach candidate [get_pins -of_objects $net -filter "direction == output"] {
-    return $candidate
-  }
-  foreach port [get_ports -of_objects $net] {
-    return $port
-  }
-  return ""
+proc output_pins {instance} {
+  return [get_pins -of_objects $instance -filter "direction == output"]
 }
 
-proc clock_input_of {instance} {
-  foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
-    if {[late_arrival $pin] ne ""} {
-      return $pin
+proc load_pins {net} {
+  return [get_pins -of_objects $net -filter "direction == input"]
+}
+
+# Sinks below each tap, found by walking down its clock network
+proc walk_down {pin tap} {
+  foreach load [load_pins [get_nets -of_objects $pin]] {
+    set instance [get_cells -of_objects $load]
+    if {[dict exists $::sinks $load]} {
+      dict set ::tap_of $load $tap
+      continue
+    }
+    set cell [get_name [get_lib_cells -of_objects $instance]]
+    if {[is_clock_gate $instance] || [string match BUF* $cell] || [string match INV* $cell]} {
+      foreach output [output_pins $instance] {
+        walk_down $output $tap
+      }
     }
   }
-  return ""
 }
 
-# Pins from the clock port to a sink: port, then input and output of
-# every cell on the way, then the sink
+set tap_of {}
+set taps [get_cells -quiet $tap_name_pattern]
+if {![llength $taps]} {
+  puts "ERROR no tap matches $tap_name_pattern"
+  exit 2
+}
+foreach tap $taps {
+  foreach output [output_pins $tap] {
+    walk_down $output [get_full_name $tap]
+  }
+}
+
+# Pins from the clock port to a sink: the port, then the input and output
+# of every cell on the way, then the sink
 proc clock_path {sink} {
   set path [list $sink]
-  set pin [get_pins $sink]
+  set pin $sink
   for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [driver_of $pin]
-    if {$driver eq ""} {
-      error "no driver ahead of [get_full_name $pin]"
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+      set port [get_ports -quiet -of_objects $net]
+      if {![llength $port]} {
+        error "no driver ahead of [get_full_name $pin]"
+      }
+      return [linsert $path 0 $port]
     }
-    if {[get_ports -quiet [get_full_name $driver]] ne "" && [llength [get_cells -quiet -of_objects $driver]] == 0} {
-      return [linsert $path 0 [get_full_name $driver]]
+    set driver [lindex $driver 0]
+    set path [linsert $path 0 $driver]
+    set pin ""
+    foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+      if {[late_arrival $input] ne ""} {
+        set pin $input
+        break
+      }
     }
-    set path [linsert $path 0 [get_full_name $driver]]
-    set pin [clock_input_of [get_cells -of_objects $driver]]
     if {$pin eq ""} {
       error "no clock input on [get_full_name [get_cells -of_objects $driver]]"
     }
-    set path [linsert $path 0 [get_full_name $pin]]
+    set path [linsert $path 0 $pin]
   }
-  error "the clock path to $sink is over 64 cells deep"
+  error "the clock path to [get_full_name $sink] is over 64 cells deep"
 }
 
-proc pin_time {name} {
-  set object [get_pins -quiet $name]
-  if {$object eq ""} {
-    return 0.0
-  }
-  return [late_arrival $object]
+proc pin_time {pin} {
+  set time [late_arrival $pin]
+  return [expr {$time eq "" ? 0.0 : $time}]
 }
 
 # Segments: trunk (port to the tap's output), tree (tap to the clock gate,
@@ -188,21 +211,18 @@ proc branch_segments {sink} {
   set path [clock_path $sink]
   set tap_output ""
   set gate_input ""
-  foreach name $path {
-    set instance [get_cells -quiet -of_objects [get_pins -quiet $name]]
-    if {$instance eq ""} {
-      continue
+  foreach pin [lrange $path 1 end] {
+    set instance [get_cells -of_objects $pin]
+    set direction [get_property $pin direction]
+    if {[string match $::tap_name_pattern [get_full_name $instance]] && $direction eq "output"} {
+      set tap_output $pin
     }
-    set cell_name [get_full_name $instance]
-    if {[string match $::tap_name_pattern $cell_name] && [get_property [get_pins $name] direction] eq "output"} {
-      set tap_output $name
-    }
-    if {[is_clock_gate $instance] && [get_property [get_pins $name] direction] eq "input"} {
-      set gate_input $name
+    if {[is_clock_gate $instance] && $direction eq "input"} {
+      set gate_input $pin
     }
   }
   if {$tap_output eq ""} {
-    error "the clock path to $sink passes no tap"
+    error "the clock path to [get_full_name $sink] passes no tap"
   }
   if {$gate_input eq ""} {
     set gate_input [lindex $path end-2]
@@ -210,14 +230,14 @@ proc branch_segments {sink} {
   set at_tap  [pin_time $tap_output]
   set at_gate [pin_time $gate_input]
   set at_sink [pin_time $sink]
-  set tap [get_full_name [get_cells -of_objects [get_pins $tap_output]]]
-  return [list $tap $at_tap [expr {$at_gate - $at_tap}] [expr {$at_sink - $at_gate}] $gate_input $path]
+  return [list $at_tap [expr {$at_gate - $at_tap}] [expr {$at_sink - $at_gate}] $path]
 }
 
 # ============================================================================
 # Report
 # ============================================================================
 
+set failures {}
 set out [open $report_file w]
 puts $out "Clock $clock_name at corner $corner, late arrivals with the constraints' derates"
 puts $out "Design [file tail $def_file], parasitics from $parasitics_note"
@@ -229,35 +249,35 @@ puts $out [format "%-28s %10.1f %10.1f" skew_ps $skew $max_skew]
 puts $out [format "%-28s %10.1f" earliest_ps [dict get $sinks $earliest_pin]]
 puts $out ""
 
-# Arrivals by tap, the macros' clock pins apart
+set macro_masters [list $table_master $bank_master $map_master]
 set by_tap {}
-set failures {}
 dict for {pin time} $sinks {
-  if {[catch {branch_segments $pin} segments]} {
-    lappend failures "untraced $pin: $segments"
+  if {![dict exists $tap_of $pin]} {
+    lappend failures "[get_full_name $pin] is below no tap"
     continue
   }
-  set tap [lindex $segments 0]
-  set instance [get_cells -of_objects [get_pins $pin]]
-  set cell_name [get_name [get_lib_cells -of_objects $instance]]
-  set group [expr {$cell_name in [list $table_master $bank_master $map_master] ? "$tap macros" : $tap}]
+  set cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
+  set group [dict get $tap_of $pin]
+  if {$cell in $macro_masters} {
+    append group " (macros)"
+  }
   dict lappend by_tap $group $time
 }
 puts $out "Arrivals by tap (ps)"
 puts $out ""
-puts $out [format "%-40s %6s %9s %9s %9s" tap sinks earliest latest spread]
+puts $out [format "%-32s %6s %9s %9s %9s" tap sinks earliest latest spread]
 foreach group [lsort [dict keys $by_tap]] {
   set times [dict get $by_tap $group]
   set low  [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
-  puts $out [format "%-40s %6d %9.1f %9.1f %9.1f" $group [llength $times] $low $high [expr {$high - $low}]]
+  puts $out [format "%-32s %6d %9.1f %9.1f %9.1f" $group [llength $times] $low $high [expr {$high - $low}]]
 }
 puts $out ""
 
 set budgets [list trunk $trunk_budget tree $tree_budget gate_and_leaf $leaf_budget]
 foreach {title pin} [list "Longest branch" $latest_pin "Shortest branch" $earliest_pin] {
-  lassign [branch_segments $pin] tap at_tap tree leaf gate_input path
-  puts $out "$title, to $pin"
+  lassign [branch_segments $pin] at_tap tree leaf path
+  puts $out "$title, to [get_full_name $pin]"
   puts $out ""
   puts $out [format "%-16s %9s %9s" segment delay_ps budget_ps]
   foreach {segment delay} [list trunk $at_tap tree $tree gate_and_leaf $leaf] {
@@ -266,21 +286,25 @@ foreach {title pin} [list "Longest branch" $latest_pin "Shortest branch" $earlie
   puts $out [format "%-16s %9.1f %9.1f" total [expr {$at_tap + $tree + $leaf}] $max_insertion]
   puts $out ""
   puts $out [format "  %-80s %9s" pin arrival_ps]
-  foreach name $path {
-    puts $out [format "  %-80s %9.1f" $name [pin_time $name]]
+  puts $out [format "  %-80s %9.1f" [get_full_name [lindex $path 0]] 0.0]
+  foreach step [lrange $path 1 end] {
+    puts $out [format "  %-80s %9.1f" [get_full_name $step] [pin_time $step]]
   }
   puts $out ""
 }
 
 if {$insertion > $max_insertion} {
-  lappend failures [format "insertion %.1f ps over %.1f ps at %s" $insertion $max_insertion $latest_pin]
+  lappend failures [format "insertion %.1f ps over %.1f ps at %s" $insertion $max_insertion [get_full_name $latest_pin]]
 }
 if {$skew > $max_skew} {
-  lappend failures [format "skew %.1f ps over %.1f ps, %s to %s" $skew $max_skew $earliest_pin $latest_pin]
+  lappend failures [format "skew %.1f ps over %.1f ps, %s to %s" $skew $max_skew [get_full_name $earliest_pin] [get_full_name $latest_pin]]
 }
-foreach failure $failures {
+foreach failure [lrange $failures 0 19] {
   puts $out "FAIL $failure"
   puts "FAIL $corner $failure"
+}
+if {[llength $failures] > 20} {
+  puts $out "FAIL [expr {[llength $failures] - 20}] more"
 }
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
 puts $out "CLOCK REPORT $verdict"
