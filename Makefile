@@ -263,6 +263,23 @@ clock-report-selftest: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	  echo "selftest: $$case rejected for $$expect"; \
 	done
 
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+HANDOFF_DIR := $(FLOW_DIR)/handoff
+
+.PHONY: handoff
+handoff: $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/lif.gds
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	@for corner in slow fast; do \
+	  HANDOFF_CORNER=$$corner $(LAYOUT_ENV) $(PNR) -exit -no_splash flow/9_handoff.tcl \
+	    > $(LOG_DIR)/9_handoff_$$corner.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/9_handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/lif.gds $(FLOW_DIR)/8_eco.spef $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
 

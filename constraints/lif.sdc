@@ -64,7 +64,11 @@ if {![info exists ::scan_en_free] || !$::scan_en_free} {
 # Drivers and loads
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views for the level above leave the drivers out, since that level
+# drives the ports itself and would count the driver twice
+if {![info exists ::port_drivers] || $::port_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # ============================================================================

@@ -143,8 +143,10 @@ The findings against the architecture are given in the next table.
        clock cells are LVT or SLVT, and the longest branch has a budget of
        150 ps trunk, 120 ps tree, 60 ps gate and leaf and 20 ps margin. An
        orientation trial decides R0 against MX for the table.
-     - Open. The insertion and skew script, which reports the longest
-       branch by segment, comes with the clock tree.
+     - ``make clock-report`` on every routed run, with the longest branch
+       by segment. Run route-5 gives 336 ps of insertion and 76 ps of skew
+       at SS, 216 and 60 ps at FF. The orientation trial chose MX (run
+       record 003).
    * - 13
      - Soft blockages in every channel between macros, found by query,
        covered the tile channels and the table channel, which hold the
@@ -179,7 +181,7 @@ Five further cases are given in the next table.
        item or of an item already in the queue. Each row appears once in a
        commit, and a key's new version goes to another bank or to the
        stash.
-     - ``+test=review``.
+     - ``+test=protocol``.
    * - B
      - The reset forces the subinterface table's enables low
        asynchronously, which can cut a slot write and corrupt a row. The

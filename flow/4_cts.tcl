@@ -5,6 +5,7 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 source [file join $flow_dir corners.tcl]
 source [file join $flow_dir clock_tree.tcl]
+source [file join $flow_dir .. tools cts_bounds.tcl]
 
 set_thread_count $thread_count
 read_corner_libraries
@@ -372,19 +373,19 @@ set gated {}
 foreach net [concat $tap_nets [list $root_net $cfg_root_net]] {
   set gated [concat $gated [gated_nets $net]]
 }
+set tree_bounds [tree_bound_options $clock_max_skew $clock_max_slew]
+
 puts "Building trees on [llength $gated] gated nets"
 clock_tree_synthesis -clk_nets [lmap net $gated {$net getName}] \
   -buf_list $clock_buffers \
-  -max_skew $clock_max_skew \
-  -max_slew $clock_max_slew \
+  {*}$tree_bounds \
   -apply_ndr $clock_tree_rule
 
 puts "Building trees on [llength $tap_nets] taps and cfg_clk"
 clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $cfg_root_net]] {$net getName}] \
   -buf_list $clock_buffers \
   -root_buf $tap_buffer \
-  -max_skew $clock_max_skew \
-  -max_slew $clock_max_slew \
+  {*}$tree_bounds \
   -apply_ndr $clock_tree_rule
 
 # ============================================================================
