@@ -103,12 +103,16 @@ set tap_distance     25.0
 # ============================================================================
 
 # Rails and straps: layer, width, spacing, pitch, offset (um)
+# M7 at half the first pitch, and M8 and M9, which carry no signal, at their
+# widest straps with the wide-metal spacing (67% cover). The first grid
+# dropped 3.9% at virus power, spread over the dense engine region (run
+# record 007).
 set grid_straps {
   M5  0.120  0.072   5.400  0.300
   M6  0.288  0.096   5.400  0.513
-  M7  0.544  0.544  10.800  1.000
-  M8  1.600  2.400   8.000  2.000
-  M9  1.600  2.400   8.000  2.000
+  M7  0.544  0.544   5.400  1.000
+  M8  2.000  1.000   6.000  2.000
+  M9  2.000  1.000   6.000  2.000
 }
 set grid_rail_width  0.018
 

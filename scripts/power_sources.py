@@ -46,6 +46,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--layer", default="M9")
+    parser.add_argument("--step", type=float, default=2.0, help="feed point spacing along a strap under a pad, um")
     args = parser.parse_args()
     (args.pitch,), args.origin, (args.pad,) = settings(["bump_pitch", "bump_origin", "bump_pad"])
 
@@ -75,8 +76,15 @@ def main():
                      and strap[2] <= min(y, die[3]) and strap[3] >= min(y, die[3])]
             if not under:
                 sys.exit(f"power_sources.py: no {net} strap under the bump at ({x:.1f}, {y:.1f})")
+            # The pad lands on the whole length of each strap under it, so
+            # the feed points run along the strap across the pad
             for strap in under:
-                sources[net].append((round((strap[0] + strap[1]) / 2, 3), round(min(y, strap[3]), 3)))
+                low = max(y - args.pad / 2, strap[2], die[1])
+                high = min(y + args.pad / 2, strap[3], die[3])
+                count = max(1, int((high - low) / args.step))
+                for step in range(count):
+                    point_y = low + (step + 0.5) * (high - low) / count
+                    sources[net].append((round((strap[0] + strap[1]) / 2, 3), round(point_y, 3)))
             bumps += 1
             row += 1
             y += args.pitch
@@ -84,7 +92,7 @@ def main():
         x += args.pitch
 
     print(f"# {bumps} bumps at a {args.pitch:g} um pitch on a {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um die, "
-          f"feed points on the {args.layer} straps under each {args.pad:g} um pad")
+          f"feed points every {args.step:g} um along the {args.layer} straps under each {args.pad:g} um pad")
     for net in ("VDD", "VSS"):
         points = ", ".join(f'["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in sources[net])
         print(f"sources.{net} = [{points}]")

@@ -84,11 +84,11 @@ reason = "register-port reset, asserted asynchronously, released through its two
 # ------------------------------------------------------------------
 
 # One full commit's prepare and retire writes under a lookup every cycle.
-# Feed points lie on the M9 straps under each bump's 16 um pad, from
-# scripts/power_sources.py on the placed die.
+# Feed points lie every 2 um along the M9 straps under each bump's 16 um
+# pad, from scripts/power_sources.py on the routed die.
 [power]
 workload = "test=virus"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
-sources.VDD = [["M9", 31.080, 25.000], ["M9", 23.080, 25.000], ["M9", 31.080, 125.000], ["M9", 23.080, 125.000], ["M9", 31.080, 225.000], ["M9", 23.080, 225.000], ["M9", 79.080, 75.000], ["M9", 71.080, 75.000], ["M9", 79.080, 175.000], ["M9", 71.080, 175.000], ["M9", 119.080, 25.000], ["M9", 119.080, 125.000], ["M9", 119.080, 225.000]]
-sources.VSS = [["M9", 27.080, 75.000], ["M9", 19.080, 75.000], ["M9", 27.080, 175.000], ["M9", 19.080, 175.000], ["M9", 83.080, 25.000], ["M9", 75.080, 25.000], ["M9", 67.080, 25.000], ["M9", 83.080, 125.000], ["M9", 75.080, 125.000], ["M9", 67.080, 125.000], ["M9", 83.080, 225.000], ["M9", 75.080, 225.000], ["M9", 67.080, 225.000], ["M9", 123.080, 75.000], ["M9", 123.080, 175.000]]
+sources.VDD = [["M9", 30.080, 18.000], ["M9", 30.080, 20.000], ["M9", 30.080, 22.000], ["M9", 30.080, 24.000], ["M9", 30.080, 26.000], ["M9", 30.080, 28.000], ["M9", 30.080, 30.000], ["M9", 30.080, 32.000], ["M9", 24.080, 18.000], ["M9", 24.080, 20.000], ["M9", 24.080, 22.000], ["M9", 24.080, 24.000], ["M9", 24.080, 26.000], ["M9", 24.080, 28.000], ["M9", 24.080, 30.000], ["M9", 24.080, 32.000], ["M9", 18.080, 18.000], ["M9", 18.080, 20.000], ["M9", 18.080, 22.000], ["M9", 18.080, 24.000], ["M9", 18.080, 26.000], ["M9", 18.080, 28.000], ["M9", 18.080, 30.000], ["M9", 18.080, 32.000], ["M9", 30.080, 118.000], ["M9", 30.080, 120.000], ["M9", 30.080, 122.000], ["M9", 30.080, 124.000], ["M9", 30.080, 126.000], ["M9", 30.080, 128.000], ["M9", 30.080, 130.000], ["M9", 30.080, 132.000], ["M9", 24.080, 118.000], ["M9", 24.080, 120.000], ["M9", 24.080, 122.000], ["M9", 24.080, 124.000], ["M9", 24.080, 126.000], ["M9", 24.080, 128.000], ["M9", 24.080, 130.000], ["M9", 24.080, 132.000], ["M9", 18.080, 118.000], ["M9", 18.080, 120.000], ["M9", 18.080, 122.000], ["M9", 18.080, 124.000], ["M9", 18.080, 126.000], ["M9", 18.080, 128.000], ["M9", 18.080, 130.000], ["M9", 18.080, 132.000], ["M9", 30.080, 218.000], ["M9", 30.080, 220.000], ["M9", 30.080, 222.000], ["M9", 30.080, 224.000], ["M9", 30.080, 226.000], ["M9", 30.080, 228.000], ["M9", 30.080, 230.000], ["M9", 30.080, 232.000], ["M9", 24.080, 218.000], ["M9", 24.080, 220.000], ["M9", 24.080, 222.000], ["M9", 24.080, 224.000], ["M9", 24.080, 226.000], ["M9", 24.080, 228.000], ["M9", 24.080, 230.000], ["M9", 24.080, 232.000], ["M9", 18.080, 218.000], ["M9", 18.080, 220.000], ["M9", 18.080, 222.000], ["M9", 18.080, 224.000], ["M9", 18.080, 226.000], ["M9", 18.080, 228.000], ["M9", 18.080, 230.000], ["M9", 18.080, 232.000], ["M9", 78.080, 68.000], ["M9", 78.080, 70.000], ["M9", 78.080, 72.000], ["M9", 78.080, 74.000], ["M9", 78.080, 76.000], ["M9", 78.080, 78.000], ["M9", 78.080, 80.000], ["M9", 78.080, 82.000], ["M9", 72.080, 68.000], ["M9", 72.080, 70.000], ["M9", 72.080, 72.000], ["M9", 72.080, 74.000], ["M9", 72.080, 76.000], ["M9", 72.080, 78.000], ["M9", 72.080, 80.000], ["M9", 72.080, 82.000], ["M9", 66.080, 68.000], ["M9", 66.080, 70.000], ["M9", 66.080, 72.000], ["M9", 66.080, 74.000], ["M9", 66.080, 76.000], ["M9", 66.080, 78.000], ["M9", 66.080, 80.000], ["M9", 66.080, 82.000], ["M9", 78.080, 168.000], ["M9", 78.080, 170.000], ["M9", 78.080, 172.000], ["M9", 78.080, 174.000], ["M9", 78.080, 176.000], ["M9", 78.080, 178.000], ["M9", 78.080, 180.000], ["M9", 78.080, 182.000], ["M9", 72.080, 168.000], ["M9", 72.080, 170.000], ["M9", 72.080, 172.000], ["M9", 72.080, 174.000], ["M9", 72.080, 176.000], ["M9", 72.080, 178.000], ["M9", 72.080, 180.000], ["M9", 72.080, 182.000], ["M9", 66.080, 168.000], ["M9", 66.080, 170.000], ["M9", 66.080, 172.000], ["M9", 66.080, 174.000], ["M9", 66.080, 176.000], ["M9", 66.080, 178.000], ["M9", 66.080, 180.000], ["M9", 66.080, 182.000], ["M9", 120.080, 18.000], ["M9", 120.080, 20.000], ["M9", 120.080, 22.000], ["M9", 120.080, 24.000], ["M9", 120.080, 26.000], ["M9", 120.080, 28.000], ["M9", 120.080, 30.000], ["M9", 120.080, 32.000], ["M9", 120.080, 118.000], ["M9", 120.080, 120.000], ["M9", 120.080, 122.000], ["M9", 120.080, 124.000], ["M9", 120.080, 126.000], ["M9", 120.080, 128.000], ["M9", 120.080, 130.000], ["M9", 120.080, 132.000], ["M9", 120.080, 218.000], ["M9", 120.080, 220.000], ["M9", 120.080, 222.000], ["M9", 120.080, 224.000], ["M9", 120.080, 226.000], ["M9", 120.080, 228.000], ["M9", 120.080, 230.000], ["M9", 120.080, 232.000]]
+sources.VSS = [["M9", 33.080, 68.000], ["M9", 33.080, 70.000], ["M9", 33.080, 72.000], ["M9", 33.080, 74.000], ["M9", 33.080, 76.000], ["M9", 33.080, 78.000], ["M9", 33.080, 80.000], ["M9", 33.080, 82.000], ["M9", 27.080, 68.000], ["M9", 27.080, 70.000], ["M9", 27.080, 72.000], ["M9", 27.080, 74.000], ["M9", 27.080, 76.000], ["M9", 27.080, 78.000], ["M9", 27.080, 80.000], ["M9", 27.080, 82.000], ["M9", 21.080, 68.000], ["M9", 21.080, 70.000], ["M9", 21.080, 72.000], ["M9", 21.080, 74.000], ["M9", 21.080, 76.000], ["M9", 21.080, 78.000], ["M9", 21.080, 80.000], ["M9", 21.080, 82.000], ["M9", 33.080, 168.000], ["M9", 33.080, 170.000], ["M9", 33.080, 172.000], ["M9", 33.080, 174.000], ["M9", 33.080, 176.000], ["M9", 33.080, 178.000], ["M9", 33.080, 180.000], ["M9", 33.080, 182.000], ["M9", 27.080, 168.000], ["M9", 27.080, 170.000], ["M9", 27.080, 172.000], ["M9", 27.080, 174.000], ["M9", 27.080, 176.000], ["M9", 27.080, 178.000], ["M9", 27.080, 180.000], ["M9", 27.080, 182.000], ["M9", 21.080, 168.000], ["M9", 21.080, 170.000], ["M9", 21.080, 172.000], ["M9", 21.080, 174.000], ["M9", 21.080, 176.000], ["M9", 21.080, 178.000], ["M9", 21.080, 180.000], ["M9", 21.080, 182.000], ["M9", 81.080, 18.000], ["M9", 81.080, 20.000], ["M9", 81.080, 22.000], ["M9", 81.080, 24.000], ["M9", 81.080, 26.000], ["M9", 81.080, 28.000], ["M9", 81.080, 30.000], ["M9", 81.080, 32.000], ["M9", 75.080, 18.000], ["M9", 75.080, 20.000], ["M9", 75.080, 22.000], ["M9", 75.080, 24.000], ["M9", 75.080, 26.000], ["M9", 75.080, 28.000], ["M9", 75.080, 30.000], ["M9", 75.080, 32.000], ["M9", 69.080, 18.000], ["M9", 69.080, 20.000], ["M9", 69.080, 22.000], ["M9", 69.080, 24.000], ["M9", 69.080, 26.000], ["M9", 69.080, 28.000], ["M9", 69.080, 30.000], ["M9", 69.080, 32.000], ["M9", 81.080, 118.000], ["M9", 81.080, 120.000], ["M9", 81.080, 122.000], ["M9", 81.080, 124.000], ["M9", 81.080, 126.000], ["M9", 81.080, 128.000], ["M9", 81.080, 130.000], ["M9", 81.080, 132.000], ["M9", 75.080, 118.000], ["M9", 75.080, 120.000], ["M9", 75.080, 122.000], ["M9", 75.080, 124.000], ["M9", 75.080, 126.000], ["M9", 75.080, 128.000], ["M9", 75.080, 130.000], ["M9", 75.080, 132.000], ["M9", 69.080, 118.000], ["M9", 69.080, 120.000], ["M9", 69.080, 122.000], ["M9", 69.080, 124.000], ["M9", 69.080, 126.000], ["M9", 69.080, 128.000], ["M9", 69.080, 130.000], ["M9", 69.080, 132.000], ["M9", 81.080, 218.000], ["M9", 81.080, 220.000], ["M9", 81.080, 222.000], ["M9", 81.080, 224.000], ["M9", 81.080, 226.000], ["M9", 81.080, 228.000], ["M9", 81.080, 230.000], ["M9", 81.080, 232.000], ["M9", 75.080, 218.000], ["M9", 75.080, 220.000], ["M9", 75.080, 222.000], ["M9", 75.080, 224.000], ["M9", 75.080, 226.000], ["M9", 75.080, 228.000], ["M9", 75.080, 230.000], ["M9", 75.080, 232.000], ["M9", 69.080, 218.000], ["M9", 69.080, 220.000], ["M9", 69.080, 222.000], ["M9", 69.080, 224.000], ["M9", 69.080, 226.000], ["M9", 69.080, 228.000], ["M9", 69.080, 230.000], ["M9", 69.080, 232.000], ["M9", 123.080, 68.000], ["M9", 123.080, 70.000], ["M9", 123.080, 72.000], ["M9", 123.080, 74.000], ["M9", 123.080, 76.000], ["M9", 123.080, 78.000], ["M9", 123.080, 80.000], ["M9", 123.080, 82.000], ["M9", 117.080, 68.000], ["M9", 117.080, 70.000], ["M9", 117.080, 72.000], ["M9", 117.080, 74.000], ["M9", 117.080, 76.000], ["M9", 117.080, 78.000], ["M9", 117.080, 80.000], ["M9", 117.080, 82.000], ["M9", 123.080, 168.000], ["M9", 123.080, 170.000], ["M9", 123.080, 172.000], ["M9", 123.080, 174.000], ["M9", 123.080, 176.000], ["M9", 123.080, 178.000], ["M9", 123.080, 180.000], ["M9", 123.080, 182.000], ["M9", 117.080, 168.000], ["M9", 117.080, 170.000], ["M9", 117.080, 172.000], ["M9", 117.080, 174.000], ["M9", 117.080, 176.000], ["M9", 117.080, 178.000], ["M9", 117.080, 180.000], ["M9", 117.080, 182.000]]
