@@ -31,8 +31,9 @@ ci-rules:
 # Function
 # ============================================================================
 
+# Coverage joins the bench and mutants from RTL freeze on
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 	bash tools/xcheck.sh
 
 # ============================================================================

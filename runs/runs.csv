@@ -14,3 +14,6 @@ route-3,2026-12-20,10cbbbf,eco,63.2,0.0,11.2,0,0,8754.3,47599,"macro clock buffe
 route-3b,2026-12-20,e10c6ef,eco,72.4,0.0,11.2,0,0,,,"port buffers in the clock-tree stage (81 ports that met logic), else as route-3; clock SS 348.6/62.5 ps, FF 223.5/51.2 ps; the bank readback gates give the latest registers"
 route-3c,2026-12-20,e10c6ef,eco,71.4,0.0,13.7,0,0,,,"52 clock gates lifted up their taps' trees at a threshold of 15 ps over the mean; the lifts loaded the upper nets: clock SS 362.9/98.6 ps over both limits, FF 229.0/65.2 ps; threshold set back (record 005)"
 route-4,2026-12-20,9faacee,eco,85.5,0.0,13.1,0,0,8670.3,46631,"gate lift at 25 ps (3 gates); clock SS 334.2/49.1 ps, FF 213.6/41.8 ps (record 005); partial sign-off passes slack, electrical and clocks: setup +102.2 ps, hold +12.2 ps, mean clock arrival 276.8 ps, skew 47.7 ps, port skew 15.9 ps, clock slew 53.8 ps (record 006); layout scripts uncommitted"
+route-5,2026-12-20,cd690fd,eco,117.3,0.0,11.7,0,0,8626.5,46129,"frozen netlist, no gate over the lift threshold; clock SS 336.3/75.8 ps, FF 216.0/59.7 ps, latest again behind a bank readback gate (102 ps gate and leaf); partial sign-off passes slack, electrical and clocks: setup +130.5 ps, hold +10.0 ps, mean clock arrival 265.4 ps, skew 71.8 ps, port skew 27.4 ps, clock slew 38.9 ps"
+signoff-1,2026-12-20,8299141,signoff,130.5,0.0,10.0,0,0,8626.5,46129,"first whole sign-off run on route-5 (29 min): 27 checks pass; ir fails at 3.93% VDD and 3.87% VSS against 2.4%, and record has no row yet; power 102.8 mW in the virus window (record 007)"
+route-6,2026-12-20,09bf7c8,eco,104.0,0.0,33.4,0,0,,,"grid with M7 at 5.4 um and M8/M9 straps of 2.0 um at a 6.0 um pitch; the first try at 1.6 um and 0.4 um spacing left 182 wide-metal spacing faults on M8 and stopped at detailed routing; IR rerun on the sign-off script with pad feed points: 1.75% VDD, 1.56% VSS (record 007)"
