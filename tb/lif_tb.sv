@@ -1836,38 +1836,36 @@ module lif_tb;
       check_model_reg(A_STATUS);
     end
 
-    // Stash writes to entries 32 and up land while every lookup is for a
-    // key in the entry 32 below, whose match a wrong landing compare would
-    // replace
+    // Every free stash entry is filled, eight a commit, while lookups run
+    // on the low entries; a write that lands in the wrong entry then shows
+    // in a lookup or in the read-back of the whole stash
     begin
-      int        low_entry;
-      bit [33:0] low_key;
-      bit [33:0] high_key;
-      bit [10:0] pointer;
-      low_entry = -1;
-      for (int e = 0; e < 16 && low_entry < 0; e++)
-        if (!model.current.stash[e][47] && !taken_stash[e] &&
-            !model.current.stash[e + 32][47] && !taken_stash[e + 32] && e + 32 < stash_depth)
-          low_entry = e;
-      if (low_entry < 0)
-        fail("no free stash entry pair for the landing case");
-      else begin
-        do low_key = random_world_key(); while (key_known(low_key));
-        new_pointer(pointer);
-        void'(stage_stash_add(low_entry, low_key, pointer));
-        pool_keys.push_back(low_key);
+      bit [33:0] stash_keys [$];
+      int        entry;
+      int        staged;
+      entry = 0;
+      while (entry < stash_depth) begin
         keys.delete();
-        keys.push_back(low_key);
-        focused_commit(keys);
-
-        do high_key = random_world_key(); while (key_known(high_key) || high_key == low_key);
-        new_pointer(pointer);
-        void'(stage_stash_add(low_entry + 32, high_key, pointer));
-        pool_keys.push_back(high_key);
-        focus_percent = 100;
-        focused_commit(keys);
-        note($sformatf("stash entry %0d written beside lookups of entry %0d", low_entry + 32, low_entry));
+        staged = 0;
+        for (; entry < stash_depth && staged < QUEUE_DEPTH; entry++) begin
+          if (!model.current.stash[entry][47] && !taken_stash[entry]) begin
+            do key = random_world_key(); while (key_known(key));
+            new_pointer(pointer);
+            void'(stage_stash_add(entry, key, pointer));
+            pool_keys.push_back(key);
+            stash_keys.push_back(key);
+            staged++;
+          end
+        end
+        if (staged > 0) begin
+          foreach (stash_keys[k])
+            if (k < 8)
+              keys.push_back(stash_keys[k]);
+          focus_percent = 100;
+          focused_commit(keys);
+        end
       end
+      note($sformatf("stash filled with %0d new entries", stash_keys.size()));
     end
 
     focus_percent = 0;
