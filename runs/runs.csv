@@ -17,3 +17,4 @@ route-4,2026-12-20,9faacee,eco,85.5,0.0,13.1,0,0,8670.3,46631,"gate lift at 25 p
 route-5,2026-12-20,cd690fd,eco,117.3,0.0,11.7,0,0,8626.5,46129,"frozen netlist, no gate over the lift threshold; clock SS 336.3/75.8 ps, FF 216.0/59.7 ps, latest again behind a bank readback gate (102 ps gate and leaf); partial sign-off passes slack, electrical and clocks: setup +130.5 ps, hold +10.0 ps, mean clock arrival 265.4 ps, skew 71.8 ps, port skew 27.4 ps, clock slew 38.9 ps"
 signoff-1,2026-12-20,8299141,signoff,130.5,0.0,10.0,0,0,8626.5,46129,"first whole sign-off run on route-5 (29 min): 27 checks pass; ir fails at 3.93% VDD and 3.87% VSS against 2.4%, and record has no row yet; power 102.8 mW in the virus window (record 007)"
 route-6,2026-12-20,09bf7c8,eco,104.0,0.0,33.4,0,0,,,"grid with M7 at 5.4 um and M8/M9 straps of 2.0 um at a 6.0 um pitch; the first try at 1.6 um and 0.4 um spacing left 182 wide-metal spacing faults on M8 and stopped at detailed routing; IR rerun on the sign-off script with pad feed points: 1.75% VDD, 1.56% VSS (record 007)"
+signoff-2,2026-12-20,09bf7c8,signoff,115.9,0.0,9.4,0,0,8689.8,46449,"second whole sign-off run, on route-6, with --record: SIGNOFF PASS, 28 checks; IR 1.89% VDD and 1.59% VSS (13.3 mV); power 103.0 mW; the project's clock report reads 352.6 ps of insertion at SS against 350 (open) and 76.0 ps of skew"
