@@ -62,3 +62,21 @@ ci-layout: place eq check-floorplan check-floorplan-selftest vt-share scan-shift
 
 ci-early: $(FLOW_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(CI_DIR)/early
+
+# ============================================================================
+# Full sign-off, outside CI
+# ============================================================================
+
+# Rebuilds from the RTL to the GDS and hand-off views, runs the project's
+# own checks on the routed design and then the whole sign-off command
+.PHONY: signoff signoff-scripts
+signoff-scripts: gds handoff
+	$(MAKE) clock-report
+	bash tools/scan_shift.sh $(FLOW_DIR)/8_eco.v $(FLOW_DIR)/reports/3_scan_chains.rpt build/scan_routed
+	bash tools/xcheck.sh $(FLOW_DIR)/8_eco.v
+	$(PYTHON) scripts/vt_share.py $(FLOW_DIR)/8_eco.def
+	$(MAKE) check-floorplan
+
+signoff: signoff-scripts
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/lif
+
