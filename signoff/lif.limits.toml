@@ -108,3 +108,11 @@ min    = 100.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 13
+
+# Outline fixed at RTL freeze: a 125.82 x 251.64 um die, twice as tall as
+# wide, from the frozen netlist's cell area after scan plus the macro area
+# at 54% of the core
+[[goal]]
+figure = "die_area_um2"
+min    = 31661.0
+max    = 31662.0
