@@ -1,0 +1,46 @@
+#!/bin/bash
+# ----------------------------------------------------------------------------
+# virus_writes.sh    Table writes inside the power virus window
+# ----------------------------------------------------------------------------
+
+# Usage: tools/virus_writes.sh [THREADS] [OUT_DIR]
+# Passes only when Poppy exits 0 and the log ends in BENCH PASS and
+# VIRUS WRITES PASS.
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root" || exit 1
+
+threads=${1:-8}
+out=${2:-build/virus}
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+mkdir -p "$out"
+
+if ! command -v poppy >/dev/null 2>&1; then
+  echo "virus writes: poppy not found"
+  echo "VIRUS WRITES FAIL"
+  exit 1
+fi
+
+# The RTL's clock gate is the kit's LVT cell, which the kit models only as
+# its RVT twin
+sed "s/_ASAP7_75t_R\b/_ASAP7_75t_L/g" "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/seq_L.v"
+{
+  echo "$out/seq_L.v"
+  grep -v '^[[:space:]]*#' macros/files.f
+  grep -v '^[[:space:]]*#' rtl/files.f
+  echo tb/lif_ref_model.sv
+  echo tb/lif_tb.sv
+  echo tests/virus/lif_virus_writes.sv
+} > "$out/files.f"
+
+poppy sim --threads "$threads" --build-threads "$threads" -f "$out/files.f" \
+  --top lif_virus_writes +test=virus +period_ns=1.0 > "$out/virus.log" 2>&1
+status=$?
+grep -E '^(FIGURE|ERROR|BENCH|VIRUS)' "$out/virus.log"
+if [ $status -ne 0 ] || ! grep -q '^BENCH PASS' "$out/virus.log" \
+   || ! grep -q '^VIRUS WRITES PASS' "$out/virus.log"; then
+  echo "virus writes: failed, see $out/virus.log"
+  exit 1
+fi
+exit 0
