@@ -197,9 +197,16 @@ module lif_tb;
   bit          taken_map   [MAP_ROWS];
   int          next_subif  = 1;
 
-  // Virus figures
-  realtime     power_from = 0.0;
-  realtime     power_to   = 0.0;
+  // Virus figures. A commit's first write leaves the engine's write
+  // register 11 core cycles after the first edge that samples its request.
+  // The banks and the stash then write for 16 cycles in each phase, around
+  // 13 cycles of flip and drain.
+  localparam int POWER_START_CYCLES  = 11;
+  localparam int POWER_WINDOW_CYCLES = 45;
+
+  realtime     request_edge = 0.0;
+  realtime     power_from   = 0.0;
+  realtime     power_to     = 0.0;
   longint      rate_cycles  = 0;
   longint      rate_results = 0;
   bit          rate_window  = 0;
@@ -237,6 +244,7 @@ module lif_tb;
                rate_cycles == 0 ? 0 : int'((100 * rate_results) / rate_cycles));
       $display("FIGURE power_from_ns %0.1f", power_from);
       $display("FIGURE power_to_ns %0.1f", power_to);
+      $display("FIGURE virus_window_cycles %0d", int'((power_to - power_from) / period_ns));
     end
     if (errors == 0)
       $display("BENCH PASS");
@@ -2763,9 +2771,20 @@ module lif_tb;
     stage_virus_swap(rows_a, rows_b, ~pattern, 1);
     push_changes();
     changes.delete();
+    fork
+      begin
+        @(posedge cfg_req);
+        @(posedge clk);
+        request_edge = $realtime;
+      end
+    join_none
     write_reg(A_CONTROL, C_COMMIT);
-    power_from = access_req_time;
-    power_to   = power_from + 48.0 * period_ns;
+    if (request_edge == 0.0)
+      fail("bench error: the commit request was not seen");
+
+    // Power window, from the first prepare write to the last retire write
+    power_from = request_edge + POWER_START_CYCLES * period_ns;
+    power_to   = power_from + POWER_WINDOW_CYCLES * period_ns;
     wait_commit();
     stage_virus_swap(rows_b, rows_a, pattern, 0);
     push_changes();
