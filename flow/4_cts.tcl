@@ -164,6 +164,106 @@ foreach iterm $macro_clock_pins {
 puts "Took [llength $macro_clock_pins] macro clock pins off the clock net"
 
 # ============================================================================
+# Clock gates split by placement
+# ============================================================================
+
+# A gate whose registers lie spread over the block, or are too many for
+# it to drive alone, drives them through a tree of its own, and the tap
+# trees then delay every other register to match that tree. Each placed
+# cluster of such a gate's registers gets a copy of the gate beside it,
+# with the same enable and test inputs, and drives the cluster directly,
+# as a leaf buffer would.
+proc sink_clusters {points span count} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {(max($width, $height) <= $span && [llength $points] <= $count) || [llength $points] < 2} {
+    return [list $points]
+  }
+
+  # Cut across the longer side at the widest gap, or at the median where
+  # the registers are spread evenly
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set points [lsort -real -index $axis $points]
+  set cut [expr {[llength $points] / 2}]
+  set widest 0.0
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    set gap [expr {[lindex $points $index $axis] - [lindex $points $index-1 $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set gap_cut $index
+    }
+  }
+  if {$widest >= $span / 4} {
+    set cut $gap_cut
+  }
+  return [concat [sink_clusters [lrange $points 0 $cut-1] $span $count] \
+                 [sink_clusters [lrange $points $cut end] $span $count]]
+}
+
+set split_file [open $report_dir/4_cts_gate_splits.rpt w]
+puts $split_file [format "%-64s %6s %8s %8s %6s" gate sinks width height parts]
+set split_count 0
+foreach iterm [net_loads $clk_net] {
+  set gate [$iterm getInst]
+  if {![is_clock_gate $gate]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set points {}
+  foreach load [net_loads $gated_net] {
+    lappend points [list $load {*}[iterm_xy $load]]
+  }
+  if {![llength $points]} {
+    continue
+  }
+  set clusters [sink_clusters $points $gate_split_span $gate_split_sinks]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  puts $split_file [format "%-64s %6d %8.1f %8.1f %6d" [plain_name [$gate getName]] [llength $points] \
+                      [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+                      [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}] [llength $clusters]]
+
+  # The first cluster keeps the gate, each other one gets a copy, and
+  # every gate stands at the middle of its cluster
+  set part 0
+  foreach cluster $clusters {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $cluster {
+      set sum_x [expr {$sum_x + [lindex $point 1]}]
+      set sum_y [expr {$sum_y + [lindex $point 2]}]
+    }
+    set x [dbu [expr {$sum_x / [llength $cluster]}]]
+    set y [dbu [expr {$sum_y / [llength $cluster]}]]
+    if {$part == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_part$part"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block "[$gated_net getName]_part$part"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      foreach point $cluster {
+        [lindex $point 0] connect $copy_net
+      }
+      incr split_count
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr part
+  }
+}
+close $split_file
+puts "Split clock gates: $split_count copies added"
+
+# ============================================================================
 # Buffers placed by hand
 # ============================================================================
 
@@ -349,12 +449,61 @@ foreach west [macros_of $bank_master] {
     }
   }
 }
-set channel_blockages {}
-foreach box $tile_channels {
-  lassign $box x0 y0 x1 y1
-  lappend channel_blockages [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+proc block_channels {} {
+  set blockages {}
+  foreach box $::tile_channels {
+    lassign $box x0 y0 x1 y1
+    lappend blockages [odb::dbBlockage_create [ord::get_db_block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  }
+  return $blockages
 }
+set channel_blockages [block_channels]
 puts "Blocked [llength $tile_channels] tile channels for the tree"
+
+# Clock cells below a net: buffers, inverters and gates, walked down
+proc clock_cells {net} {
+  set cells {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match BUF* $name] || [string match INV* $name] || [is_clock_gate $inst]} {
+      lappend cells $inst
+      set output [$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "Y"}]]
+      if {[$output getNet] ne "NULL"} {
+        set cells [concat $cells [clock_cells [$output getNet]]]
+      }
+    }
+  }
+  return $cells
+}
+
+# Legalization after the tree leaves the clock gates beside their
+# registers, inside the channels too. A clock buffer that it moves into a
+# channel goes to the channel's nearer end, and the rows are legalized
+# again. Blockages are not used here: they would move every cell out of
+# the channels, registers included, by up to 60 um.
+proc legalize_clear_of_channels {} {
+  detailed_placement
+  set moved 0
+  foreach inst [clock_cells $::clk_net] {
+    if {[is_clock_gate $inst]} {
+      continue
+    }
+    lassign [inst_box_um $inst] x0 y0 x1 y1
+    foreach box $::tile_channels {
+      lassign $box bx0 by0 bx1 by1
+      if {$x1 > $bx0 + 1e-3 && $x0 < $bx1 - 1e-3 && $y1 > $by0 + 1e-3 && $y0 < $by1 - 1e-3} {
+        set y [expr {$by1 - $y1 < $y0 - $by0 ? $by1 + $::macro_halo : $by0 - $::macro_halo - ($y1 - $y0)}]
+        $inst setLocation [dbu $x0] [dbu $y]
+        incr moved
+      }
+    }
+  }
+  if {$moved} {
+    puts "Moved $moved clock buffers out of tile channels"
+    detailed_placement
+  }
+}
 
 # The gates are sized up to clock_gate_cell in LVT, which takes a level
 # off most gated trees; the tree builder may size them further
@@ -387,6 +536,10 @@ clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $cfg_root_net]]
   -root_buf $tap_buffer \
   {*}$tree_bounds \
   -apply_ndr $clock_tree_rule
+
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # ============================================================================
 # Late clock gates lifted
@@ -460,7 +613,10 @@ close $lift_file
 # ============================================================================
 
 # An early tap gets delay buffers ahead of it, one at a time, until its
-# registers' mean arrival is within tap_tolerance of the latest tap's
+# registers' mean arrival is within tap_tolerance of the latest tap's. A
+# buffer stays only where it brings the tap nearer that mean and leaves
+# the tap's last register no later than the latest register of any tap,
+# so that the padding never adds to the insertion delay.
 set_propagated_clock [all_clocks]
 
 set tap_sinks {}
@@ -469,25 +625,53 @@ foreach tap_net $tap_nets {
   dict set tap_sinks $tap_name [clock_sinks_below [output_of [get_cells $tap_name]]]
 }
 
-for {set round 0} {$round < $tap_pad_limit} {incr round} {
+proc tap_arrivals {tap_sinks} {
   estimate_parasitics -placement
   set arrivals {}
   dict for {tap_name sinks} $tap_sinks {
-    dict set arrivals $tap_name [mean_late_arrival $sinks]
+    set times [lmap pin $sinks {late_arrival $pin}]
+    set mean [expr {[tcl::mathfunc::double [tcl::mathop::+ {*}$times]] / [llength $times]}]
+    dict set arrivals $tap_name [list $mean [tcl::mathfunc::max {*}$times]]
   }
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  return $arrivals
+}
+
+set finished {}
+for {set round 0} {$round < $tap_pad_limit} {incr round} {
+  set arrivals [tap_arrivals $tap_sinks]
+  set latest_mean 0.0
+  set latest_sink 0.0
+  dict for {tap_name figures} $arrivals {
+    lassign $figures mean last
+    set latest_mean [expr {max($latest_mean, $mean)}]
+    set latest_sink [expr {max($latest_sink, $last)}]
+  }
   set padded 0
-  dict for {tap_name arrival} $arrivals {
-    puts [format "  round %d: %-24s mean arrival %6.1f ps" $round $tap_name $arrival]
-    if {$latest - $arrival <= $tap_tolerance} {
+  dict for {tap_name figures} $arrivals {
+    lassign $figures mean last
+    puts [format "  round %d: %-24s mean arrival %6.1f ps, last %6.1f ps" $round $tap_name $mean $last]
+    if {$latest_mean - $mean <= $tap_tolerance || $tap_name in $finished} {
       continue
     }
     set tap [$block findInst $tap_name]
     set input [$tap findITerm A]
+    set feed [$input getNet]
     lassign [iterm_xy $input] x y
     set pad_name "${tap_name}_pad_$round"
-    set pad_net [add_buffer $pad_name $tap_pad_buffer $x [expr {$y - $row_h}] [$input getNet]]
+    set pad_net [add_buffer $pad_name $tap_pad_buffer $x [expr {$y - $row_h}] $feed]
     $input connect $pad_net
+
+    lassign [dict get [tap_arrivals $tap_sinks] $tap_name] new_mean new_last
+    if {abs($latest_mean - $new_mean) >= $latest_mean - $mean || $new_last > $latest_sink} {
+      puts [format "  round %d: %-24s pad taken out again (mean %6.1f ps, last %6.1f ps)" \
+              $round $tap_name $new_mean $new_last]
+      $input connect $feed
+      set pad [$block findInst $pad_name]
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+      lappend finished $tap_name
+      continue
+    }
     lappend trunk_insts [$block findInst $pad_name]
     incr padded
   }
@@ -495,15 +679,12 @@ for {set round 0} {$round < $tap_pad_limit} {incr round} {
     break
   }
 }
-detailed_placement
+legalize_clear_of_channels
 foreach inst $trunk_insts {
   $inst setPlacementStatus FIRM
 }
 set_dont_touch [lmap inst $trunk_insts {$inst getName}]
 
-foreach blockage $channel_blockages {
-  odb::dbBlockage_destroy $blockage
-}
 
 # ============================================================================
 # Macro clock pins on the register tree
@@ -629,23 +810,7 @@ close $hang_file
 
 # The tree is legalized once and then held: repairs may neither move nor
 # resize its cells
-proc clock_cells {net} {
-  set cells {}
-  foreach iterm [net_loads $net] {
-    set inst [$iterm getInst]
-    set name [[$inst getMaster] getName]
-    if {[string match BUF* $name] || [string match INV* $name] || [is_clock_gate $inst]} {
-      lappend cells $inst
-      set output [$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "Y"}]]
-      if {[$output getNet] ne "NULL"} {
-        set cells [concat $cells [clock_cells [$output getNet]]]
-      }
-    }
-  }
-  return $cells
-}
-
-detailed_placement
+legalize_clear_of_channels
 set clock_insts [concat [clock_cells $clk_net] [clock_cells $cfg_clk_net]]
 foreach inst $clock_insts {
   $inst setPlacementStatus FIRM

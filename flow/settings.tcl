@@ -221,6 +221,13 @@ set clock_max_skew   50
 set clock_max_slew   60
 set clock_tree_rule  root_only
 
+# A clock gate gets a copy for each cluster of at most gate_split_sinks
+# registers within gate_split_span (um), so that it drives them as a leaf
+# buffer would: 24 registers over 35 um of wire gave 22 ps and a 49 ps
+# slew behind an ICGx5 at the tree stage's estimate
+set gate_split_span  30.0
+set gate_split_sinks 24
+
 # A clock gate moves up its tap's tree when its last register arrives
 # over gate_lift_threshold after the mean (ps)
 set gate_lift_threshold 25
