@@ -35,6 +35,7 @@ ci-rules:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 	bash tools/xcheck.sh
+	bash tools/virus_writes.sh $(THREADS) $(CI_DIR)/virus
 
 # ============================================================================
 # Layout through placement
@@ -67,16 +68,44 @@ ci-early: $(FLOW_DIR)/3_place.def
 # Full sign-off, outside CI
 # ============================================================================
 
-# Rebuilds from the RTL to the GDS and hand-off views, runs the project's
-# own checks on the routed design and then the whole sign-off command
-.PHONY: signoff signoff-scripts
-signoff-scripts: gds handoff
-	$(MAKE) clock-report
-	bash tools/scan_shift.sh $(FLOW_DIR)/8_eco.v $(FLOW_DIR)/reports/3_scan_chains.rpt build/scan_routed
-	bash tools/xcheck.sh $(FLOW_DIR)/8_eco.v
-	$(PYTHON) scripts/vt_share.py $(FLOW_DIR)/8_eco.def
-	$(MAKE) check-floorplan
+# Rebuilds from the RTL to the GDS and hand-off views, then runs every
+# project check on the routed design and the whole sign-off command. Each
+# step runs even when an earlier one failed, unless it needs what failed;
+# one summary closes the run, and any failure fails it. A recorded run is
+# make signoff SIGNOFF_FLAGS=--record.
+SIGNOFF_OUT     := build/signoff/lif
+SIGNOFF_LOGS    := build/signoff/steps
+SIGNOFF_SUMMARY := build/signoff/summary.txt
+IR_SUPPLY       := 0.70
+IR_LIMIT        := 2.4
+SIGNOFF_FLAGS   ?=
 
-signoff: signoff-scripts
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/lif
-
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS) doc/images
+	@: > $(SIGNOFF_SUMMARY); failed=0; \
+	step() { \
+	  name=$$1; shift; \
+	  if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then result=PASS; else result=FAIL; failed=1; fi; \
+	  printf '%-16s %s  %s\n' "$$name" "$$result" "$(SIGNOFF_LOGS)/$$name.log" | tee -a $(SIGNOFF_SUMMARY); \
+	}; \
+	step layout $(MAKE) gds handoff; \
+	if [ $$failed -eq 0 ]; then \
+	  step clock-report $(MAKE) clock-report; \
+	  step scan-shift bash tools/scan_shift.sh $(FLOW_DIR)/8_eco.v $(FLOW_DIR)/reports/3_scan_chains.rpt build/scan_routed; \
+	  step xcheck bash tools/xcheck.sh $(FLOW_DIR)/8_eco.v; \
+	  step vt-share $(PYTHON) scripts/vt_share.py $(FLOW_DIR)/8_eco.def; \
+	  step floorplan $(MAKE) check-floorplan; \
+	  step virus-writes bash tools/virus_writes.sh $(THREADS) build/signoff/virus; \
+	  step signoff signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
+	  if ! grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff.log; then \
+	    failed=1; echo "signoff          verdict is not SIGNOFF PASS" | tee -a $(SIGNOFF_SUMMARY); fi; \
+	  step ir-map-vdd $(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv \
+	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vdd.png; \
+	  step ir-map-vss $(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv --ground \
+	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vss.png; \
+	fi; \
+	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/signoff.log 2>/dev/null | tail -1; \
+	if [ $$failed -eq 0 ]; then echo "make signoff: every step passed"; \
+	else echo "make signoff: a step failed, see $(SIGNOFF_SUMMARY)"; fi; \
+	exit $$failed
