@@ -264,21 +264,57 @@ clock-report-selftest: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	done
 
 # ============================================================================
-# Hand-off views
+# Hand-off views and timing
 # ============================================================================
 
-HANDOFF_DIR := $(FLOW_DIR)/handoff
+# Each session reads one mode at one corner. The timing views are of func
+# alone, each mode gets its SDC, and both modes are reported at both
+# corners. The sessions run one at a time on HANDOFF_THREADS.
+HANDOFF_DIR     := $(FLOW_DIR)/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_VIEWS   := func:slow func:fast shift:slow
+HANDOFF_TIMING  := func:slow func:fast shift:slow shift:fast
+HANDOFF_REPORTS := $(foreach view,$(HANDOFF_TIMING),$(HANDOFF_DIR)/lif_timing_$(subst :,_,$(view)).rpt)
+HANDOFF_FILES   := $(addprefix $(HANDOFF_DIR)/,lif.gds lif.lef lif_slow.lib lif_fast.lib lif.v lif_lvs.v \
+                     lif.spef lif_func.sdc lif_shift.sdc) $(HANDOFF_REPORTS)
+HANDOFF_RUN      = HANDOFF_THREADS=$(HANDOFF_THREADS) SDC=$(LIF_SDC) FLOW_DIR=$(FLOW_DIR) $(PNR) -exit -no_splash
 
-.PHONY: handoff
-handoff: $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/lif.gds
+.PHONY: handoff handoff-notes
+
+handoff: $(HANDOFF_FILES)
+
+$(STAMP_DIR)/handoff.md5: flow-stamps $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.spef $(FLOW_DIR)/lif.gds
+	$(call flow_stamp,$(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.spef $(FLOW_DIR)/lif.gds $(LIF_SDC) \
+	  $(FLOW_COMMON) flow/corners.tcl flow/9_handoff.tcl scripts/handoff_timing.tcl,PNR=$(PNR))
+
+$(HANDOFF_FILES) &: $(STAMP_DIR)/handoff.md5
+	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
-	@for corner in slow fast; do \
-	  HANDOFF_CORNER=$$corner $(LAYOUT_ENV) $(PNR) -exit -no_splash flow/9_handoff.tcl \
-	    > $(LOG_DIR)/9_handoff_$$corner.log 2>&1 \
-	    || { tail -20 $(LOG_DIR)/9_handoff_$$corner.log; exit 1; }; \
+	@for view in $(HANDOFF_VIEWS); do \
+	  mode=$${view%:*}; corner=$${view#*:}; log=$(LOG_DIR)/9_handoff_$${mode}_$$corner.log; \
+	  SIGNOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(HANDOFF_RUN) flow/9_handoff.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; echo "hand-off views of $$mode at $$corner failed, see $$log"; exit 1; }; \
 	done
-	cp $(FLOW_DIR)/lif.gds $(FLOW_DIR)/8_eco.spef $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
+	@for view in $(HANDOFF_TIMING); do \
+	  mode=$${view%:*}; corner=$${view#*:}; log=$(LOG_DIR)/9_timing_$${mode}_$$corner.log; \
+	  SIGNOFF_MODE=$$mode HANDOFF_CORNER=$$corner TIMING_REPORT=$(HANDOFF_DIR)/lif_timing_$${mode}_$$corner.rpt \
+	    $(HANDOFF_RUN) scripts/handoff_timing.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; echo "timing of $$mode at $$corner failed, see $$log"; exit 1; }; \
+	  grep -E '^(func|shift) ' $$log; \
+	done
+	@cp $(FLOW_DIR)/lif.gds $(HANDOFF_DIR)/lif.gds
+	@cp $(FLOW_DIR)/8_eco.spef $(HANDOFF_DIR)/lif.spef
+	@for file in $(HANDOFF_FILES); do \
+	  test -s $$file || { echo "hand-off: $$file was not written"; exit 1; }; \
+	done
+	@ls -l $(HANDOFF_DIR)
+
+# Timing excerpts and the pin table of the integration notes, from the
+# hand-off files of one run of runs/runs.csv (make handoff-notes RUN=route-6)
+handoff-notes: $(HANDOFF_FILES)
+	@test -n "$(RUN)" || { echo "handoff-notes: name the run of the database, as RUN=route-6"; exit 1; }
+	$(PYTHON) scripts/timing_excerpts.py --run $(RUN) --out runs/timing_excerpts.rst $(HANDOFF_REPORTS)
+	$(PYTHON) scripts/pin_table.py --run $(RUN) --doc doc/integration.rst $(HANDOFF_DIR)/lif.lef
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -1,15 +1,16 @@
 # ----------------------------------------------------------------------------
-# 9_handoff.tcl    Abstract, timing view and netlist for integration
+# 9_handoff.tcl    Abstract, timing views, netlists and SDC for integration
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 source [file join $flow_dir corners.tcl]
 
-set_thread_count $thread_count
+set_thread_count [require_env HANDOFF_THREADS]
 
 # One corner a session: with several loaded, the fast view takes the slow
 # clock-to-output and hides hold misses at the level above
 set corner [require_env HANDOFF_CORNER]
+set mode   [require_env SIGNOFF_MODE]
 set handoff_dir $build_dir/handoff
 file mkdir $handoff_dir
 
@@ -22,7 +23,8 @@ foreach lib [corner_lib_files [dict get $corner_process $corner]] {
 read_db $build_dir/8_eco.odb
 
 # The views are written without the port drivers, which the level above
-# supplies itself
+# supplies itself. A driver left in would be counted into every arc of the
+# clock port as well.
 set ::clock_tree_built 1
 set ::port_drivers 0
 read_sdc [require_env SDC]
@@ -30,13 +32,29 @@ set_propagated_clock [all_clocks]
 read_spef $build_dir/8_eco.spef
 
 # ============================================================================
-# Views
+# Timing view and constraints
 # ============================================================================
 
-write_timing_model -library_name lif_$corner $handoff_dir/lif_$corner.lib
+if {$mode eq "func"} {
+  write_timing_model -library_name lif_$corner $handoff_dir/lif_$corner.lib
+}
 
+# The port budgets count from a register at the mean clock arrival, and the
+# slow corner picks that register
 if {$corner eq "slow"} {
+  write_sdc $handoff_dir/lif_$mode.sdc
+}
+
+# ============================================================================
+# Abstract and netlists
+# ============================================================================
+
+if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $handoff_dir/lif.lef
-  write_verilog $handoff_dir/lif.v
-  write_sdc $handoff_dir/lif.sdc
+
+  # Timing netlist without the cells that have no timing view
+  write_verilog -remove_cells [concat $fill_cells $tap_master] $handoff_dir/lif.v
+
+  # Layout netlist with supplies, taps and fill
+  write_verilog -include_pwr_gnd $handoff_dir/lif_lvs.v
 }
