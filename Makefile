@@ -28,7 +28,7 @@ FLOW_COMMON  := flow/settings.tcl flow/common.tcl
 
 .PHONY: floorplan scan place picture power-sources check-floorplan \
         check-floorplan-selftest clean-flow flow-stamps cts route finish eco gds \
-        clock-report clock-report-selftest
+        clock-report clock-report-selftest region-report
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan:      $(FLOW_DIR)/2_scan.odb
@@ -136,6 +136,17 @@ check-floorplan: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/2_scan.def
 	  $(CHECK_FLOORPLAN) > $(LOG_DIR)/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|ERROR|CHECK)' $(LOG_DIR)/check_floorplan.log; \
 	  grep -q '^CHECK FLOORPLAN PASS' $(LOG_DIR)/check_floorplan.log && [ $$status -eq 0 ]
+
+# Spread and pull of every unit of the specification's region table, on
+# the placement or, with REGION_DEF, another database of the run
+REGION_DEF ?= $(FLOW_DIR)/3_place.def
+
+region-report: $(REGION_DEF)
+	@mkdir -p $(REPORT_DIR)
+	@DEF=$(REGION_DEF) $(OPENROAD) -exit -no_splash scripts/measure_regions.tcl \
+	  > $(REPORT_DIR)/regions_$$(basename $(REGION_DEF) .def).rpt 2>&1; status=$$?; \
+	  grep -v '^\[INFO' $(REPORT_DIR)/regions_$$(basename $(REGION_DEF) .def).rpt; \
+	  [ $$status -eq 0 ] && grep -q '^Pull' $(REPORT_DIR)/regions_$$(basename $(REGION_DEF) .def).rpt
 
 # Each case spoils one target; the check must fail on it, naming that target
 check-floorplan-selftest: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/2_scan.def

@@ -121,20 +121,21 @@ Unit                          Content                                          R
 ============================= ================================================ ==========================
 Ingress                       ACC registers, ``desc_ready``, slot insertion    west edge
 Member map                    64x64 macro, slot select, key (MMR, MMS)         west edge
-Hash                          four XOR folds of the key                        west edge, beside the key
-Bank tiles (4)                two 128x64 macros, index and key registers,      bank column
-                              write registers, collision forward, compare
-Stash                         ``STASH_DEPTH`` entries, write register,         west of the bank column
+Hash                          four XOR folds of the key                        in the bank tiles
+Bank tiles (4)                two 128x64 macros, index and key registers,      bank column and its west
+                              write registers, collision forward, compare      side
+Stash                         ``STASH_DEPTH`` entries, write register,         south edge
                               parallel compare
-Merge                         priority merge, multiple-hit count, table        table channel
+Merge                         priority merge, multiple-hit count, table        below the bank column
                               address (MRG, SRD)
 Subinterface table            two 2048x39 macros, row capture (SDT)            east side
-Result                        RES registers                                    south-east
-Engine and staging queues     ten queues, phase control, engine write          south centre
+Result                        RES registers                                    east edge, below the table
+Engine and staging queues     ten queues, phase control, engine write          west half
                               registers
-Register block                handshake, clock-domain crossing, registers,     north-west
-                              read-back capture
-Clock, reset and scan         clock entry, reset synchronizers                 south-west corner
+Register block                handshake, clock-domain crossing, registers,     west centre, read-back
+                              read-back capture                                below the bank column
+Clock, reset and scan         clock entry, reset synchronizers                 pins at the south-west
+                                                                               corner
 ============================= ================================================ ==========================
 
 The staging queues are the largest block of standard-cell area. A bank
@@ -449,8 +450,8 @@ Subinterface table two ``fakeram7_2048x39`` face to face, west one  52.7 x 170.6
                    mirrored (MY)
 Bank tile          two ``fakeregfile_128x64`` face to face, west    28.7 x 37.6    134
                    one mirrored (MY)
-Bank column        four tiles stacked, halos abutting (4 um         28.7 x 150.4   538
-                   between macros)
+Bank column        four tiles stacked, at least 4 um between        28.7 x 150.4   538
+                   macros
 Member map         ``fakeregfile_64x64``, mirrored (MY) so its      12.4 x 32.0
                    pins face east
 ================== ================================================ ============== ===============
@@ -462,61 +463,259 @@ the merge in a 121 um core and does not fit a 105 um one at all.
 Regions
 -------
 
-The regions follow the data flow from the west pins to the east pins. The
-next table places them in um from the core's south-west corner for the
-planned outline (W = 120.8, H = 241.6).
+The placer is not fenced. The macros are fixed by the floorplan script, and
+every unit of standard cells settles where its nets pull it, so the
+regions below are measured from the layout and not imposed. Timing,
+congestion and IR drop meet their limits without fences. In um from the
+core's south-west corner of the frozen outline (123.66 x 247.32, section
+`RTL freeze`_), the table covers x 72.95 to 121.63 and y 77.79 to 244.39,
+the bank column x 44.23 to 68.95 and y 95.04 to 245.28 with tile 0 at the
+top and a tile pitch of 38.88, and the member map x 2.05 to 10.41 and
+y 79.92 to 107.92.
+
+A unit holds the cells under its instances. Synthesis leaves the gates of
+the smaller modules unnamed in ``u_lookup`` and ``u_control``. Each such
+gate is counted in the unit of its own module whose registers its output
+cone reaches most, or else the unit whose registers feed it most. Buffers
+that the flow adds belong to no unit (267 um2 at placement, 1,267 um2 with
+the clock tree after the ECO).
+
+A region is the box that holds 90% of its unit's cell area, bounded by
+equal area quantiles of the cell centres in x and in y. It was measured on
+the placement of route-6 and on the ECO database of route-6, and the two
+boxes are joined and rounded outward to whole um. The floorplan check reads
+the regions from this table and requires at least 85% of every unit's cell
+area within its region grown by 1 um. The pull of a unit is the number of
+its nets, through the flow's buffers and without scan inputs or nets of
+more than 64 pins, that reach a macro, a port group or another unit, also
+on the placement of route-6. ``make region-report`` repeats the
+measurement. The regions are given in the next table, with the cell area
+and its centroid at placement and after the ECO.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 22 16
+   :widths: 13 22 8 8 9 12 28
 
    * - Region
-     - x
-     - y
+     - Instances
+     - x (um)
+     - y (um)
      - Area (um2)
-   * - Subinterface table
-     - W - 52.7 to W (68.1 to 120.8)
-     - H - 172.6 to H - 2 (69.0 to 239.6)
-     - 666 in the channel
-   * - Merge and table address
-     - in the table channel
-     - beside the table's address pins
-     - in the channel
-   * - Result stage
-     - W - 52.7 to W (68.1 to 120.8)
-     - 0 to H - 173.6 (68.0)
-     - 3,584
-   * - Bank column
-     - W - 83 to W - 54 (37.8 to 66.8)
-     - H - 152.4 to H - 2 (89.2 to 239.6)
-     - 538 in the tile channels
-   * - Engine and staging queues
-     - 15 to W - 55 (65.8)
-     - 0 to 70
-     - 3,556
-   * - Ingress, member map, key and hash
-     - 0 to 15, and 0 to W - 85 (35.8) above y 70
-     - 30 to 110
-     - 2,032
+     - Centroid (um)
+     - Reason
+   * - Ingress
+     - ``u_lookup/u_ingress``
+     - 0 to 26
+     - 38 to 78
+     - 26.2 and 26.7
+     - (5.2, 54.6) and (5.3, 54.8)
+     - ACC registers at the descriptor pins (64 nets, west edge at y 46.2
+       to 77.7), feeding the key (35) and the stage flags (40).
+   * - Member map and key
+     - ``u_lookup/u_member_map``
+     - 5 to 67
+     - 37 to 82
+     - 123.0 and 126.4
+     - (23.4, 70.6) and (23.5, 70.5)
+     - 205 nets to the member map, whose pins face east at x 10.4, and 72
+       write nets from the map queue. The key registers reach east toward
+       the tiles.
+   * - Stage control
+     - ``u_lookup/u_sideband``
+     - 15 to 111
+     - 38 to 103
+     - 154.6 and 158.0
+     - (81.1, 53.8) and (80.9, 54.2)
+     - Valid bits and slot flags of MMR to SDT, strung along the pipeline
+       from the ingress (40 nets) to the result stage (52) below the
+       column and the table, so the region is a band and not a block.
+   * - Bank tile 0
+     - ``u_lookup/g_bank[0].u_tile``
+     - 36 to 71
+     - 90 to 246
+     - 183.9 and 188.6
+     - (49.5, 210.0) and (46.2, 211.7)
+     - 384 nets to its two macros and 112 write nets from its queues. The
+       write registers stand west of the column and the key, forward and
+       compare registers in the tile channel, while the pointer and part
+       of the read-back run down the column to the merge.
+   * - Bank tile 1
+     - ``u_lookup/g_bank[1].u_tile``
+     - 33 to 67
+     - 91 to 209
+     - 182.9 and 186.8
+     - (47.4, 174.8) and (44.5, 174.5)
+     - As tile 0, beside its macros at y 172 to 206 (384 and 112 nets),
+       with the pointer and read-back down to the merge.
+   * - Bank tile 2
+     - ``u_lookup/g_bank[2].u_tile``
+     - 33 to 98
+     - 88 to 170
+     - 182.7 and 188.0
+     - (49.8, 128.9) and (53.5, 128.0)
+     - As tile 0, beside its macros at y 133 to 167 (384 and 112 nets).
+       After the ECO the region reaches east to the merge.
+   * - Bank tile 3
+     - ``u_lookup/g_bank[3].u_tile``
+     - 54 to 97
+     - 68 to 118
+     - 183.7 and 187.1
+     - (64.7, 84.1) and (65.5, 83.8)
+     - 382 nets to the lowest pair of macros (y 95 to 129) and 112 write
+       nets from its queues, which lie south of it, so the whole tile sits
+       at and below the column's south end, beside the merge.
    * - Stash
-     - 0 to W - 85 (35.8)
-     - 110 to H - 60 (181.6)
-     - 2,563
+     - ``u_lookup/u_stash``
+     - 31 to 107
+     - 2 to 39
+     - 1,513.6 and 1,541.7
+     - (70.4, 19.4) and (70.4, 19.4)
+     - No macro or port pulls it. Its nets go north to the stash queue
+       (57 write nets), the read-back capture (52), the merge and the
+       tiles, and as the largest lookup unit it fills the free band along
+       the south edge.
+   * - Merge
+     - ``u_lookup/u_merge``
+     - 57 to 98
+     - 73 to 102
+     - 9.5 and 10.0
+     - (84.9, 92.6) and (85.4, 91.7)
+     - Hits and pointers of the four tiles (12 nets each) and the stash
+       (13) meet below the column, next to the table's address pins at
+       its south end (y 86 to 104 in MX).
+   * - Subinterface table
+     - ``u_lookup/u_subif_table``
+     - 96 to 99
+     - 106 to 145
+     - 29.0 and 29.4
+     - (97.2, 127.1) and (97.2, 128.5)
+     - Row capture in the table channel, 39 nets from each macro and 78
+       on to the result stage and 79 to the read-back capture.
+   * - Result stage
+     - ``u_lookup/u_result``
+     - 96 to 120
+     - 56 to 103
+     - 70.6 and 65.5
+     - (107.1, 72.7) and (107.1, 72.5)
+     - RES registers at the result pins (128 nets, east edge at y 61.7 to
+       75.8) below the table, with 78 nets from the row capture.
+   * - Read-back capture
+     - ``u_lookup/u_readback``
+     - 40 to 98
+     - 74 to 132
+     - 62.0 and 62.4
+     - (61.2, 95.9) and (60.3, 94.9)
+     - Between its sources and the register block: 85 nets to the
+       register block, 79 to the row capture, 66 to the member map and
+       about 53 to each tile.
+   * - Map queue
+     - ``u_control/u_engine/g_queue[0].u_queue``,
+       ``u_control/u_engine/u_map_walker``
+     - 2 to 19
+     - 29 to 64
+     - 296.8 and 301.0
+     - (10.0, 46.6) and (10.2, 46.8)
+     - 72 write nets to the member map, south of the macro on the west
+       edge.
+   * - Tile 0 queues
+     - ``u_control/u_engine/g_queue[1].u_queue``,
+       ``u_control/u_engine/g_queue[2].u_queue``,
+       ``u_control/u_engine/g_bank[0].u_bank_walker``,
+       ``u_control/u_engine/g_bank[1].u_bank_walker``
+     - 3 to 35
+     - 164 to 235
+     - 902.1 and 913.3
+     - (19.7, 203.5) and (19.7, 203.2)
+     - 112 write nets to tile 0, whose write registers face them from
+       the west side of the column at the tile's height.
+   * - Tile 1 queues
+     - ``u_control/u_engine/g_queue[3].u_queue``,
+       ``u_control/u_engine/g_queue[4].u_queue``,
+       ``u_control/u_engine/g_bank[2].u_bank_walker``,
+       ``u_control/u_engine/g_bank[3].u_bank_walker``
+     - 3 to 34
+     - 130 to 195
+     - 903.8 and 914.3
+     - (18.7, 161.6) and (18.7, 161.5)
+     - 112 write nets to tile 1 and 39 item nets from the register
+       block, below the tile 0 queues.
+   * - Tile 2 queues
+     - ``u_control/u_engine/g_queue[5].u_queue``,
+       ``u_control/u_engine/g_queue[6].u_queue``,
+       ``u_control/u_engine/g_bank[4].u_bank_walker``,
+       ``u_control/u_engine/g_bank[5].u_bank_walker``
+     - 8 to 53
+     - 65 to 128
+     - 906.0 and 917.5
+     - (28.1, 93.1) and (28.0, 93.1)
+     - 112 write nets to tile 2 and 60 item nets from the register block.
+       The queues above push them south of the tile.
+   * - Tile 3 queues
+     - ``u_control/u_engine/g_queue[7].u_queue``,
+       ``u_control/u_engine/g_queue[8].u_queue``,
+       ``u_control/u_engine/g_bank[6].u_bank_walker``,
+       ``u_control/u_engine/g_bank[7].u_bank_walker``
+     - 19 to 107
+     - 48 to 75
+     - 903.9 and 914.5
+     - (70.4, 60.4) and (70.1, 60.4)
+     - 112 write nets to tile 3, whose write registers lie below the
+       column, so the queues spread east in a band under the column and
+       the table, north of the stash.
+   * - Stash queue
+     - ``u_control/u_engine/g_queue[9].u_queue``,
+       ``u_control/u_engine/u_stash_walker``
+     - 20 to 87
+     - 28 to 52
+     - 438.6 and 443.9
+     - (47.2, 42.6) and (47.1, 42.6)
+     - 57 write nets to the stash, on its north side.
+   * - Engine control
+     - ``u_control/u_engine``
+     - 20 to 36
+     - 62 to 104
+     - 17.5 and 17.6
+     - (29.6, 79.2) and (29.6, 79.2)
+     - Phase control of all ten queues (33 nets to the tile 3 queues, 20
+       to the register block), in the middle of the queues' stack.
    * - Register block
-     - 0 to W - 85 (35.8)
-     - H - 60 to H (181.6 to 241.6)
-     - 2,148
-   * - Clock, reset and scan
-     - 0 to 15
-     - 0 to 30
-     - 450
+     - ``u_control/u_regs``, ``u_control/u_cfg_port``
+     - 31 to 47
+     - 88 to 156
+     - 220.6 and 228.2
+     - (38.0, 117.1) and (37.9, 116.8)
+     - 85 nets to the read-back capture, 99 item nets to the tile 1 and
+       tile 2 queues and 78 write nets to the table hold it in the middle
+       of the west half, with its centroid about 130 um south of its pins
+       on the north edge (x 29.1 to 42.0).
+   * - Core reset
+     - ``u_core_reset``
+     - 12 to 15
+     - 67 to 68
+     - 0.8 and 0.8
+     - (13.4, 67.4) and (13.7, 67.2)
+     - Its output fans out over the whole ``clk`` domain, and the
+       placer put the four cells beside the ingress, about 70 um north of
+       ``rst_n``.
+   * - Register reset
+     - ``u_cfg_reset``
+     - 34 to 36
+     - 242 to 243
+     - 0.8 and 0.8
+     - (35.3, 242.5) and (35.3, 242.5)
+     - At ``cfg_rst_n`` on the north edge.
 
-The member map stands against the west edge inside the ingress region, and
-its footprint takes 397 um2 of it. The clock and reset pins lie within
-10 um of the south-west corner. The floorplan script derives every place
-from the outline and the LEF sizes by query. At the small outline the
-engine region ends 2 um below the bank column (y 55.1) and the result stage
-ends 1 um below the table (y 35.9).
+The lookup units follow the data flow from the west pins to the east
+pins below the bank column, and the ten staging queues stack down the west
+half in tile order, each level with or just south of the write registers
+of its tile. Regions
+overlap where units share space, chiefly under the column's south end,
+where the tile 3 logic, the merge, the read-back capture and the stage
+flags meet. The member map stands against the west edge at y 79.92 to
+107.92, inside the band of 30 to 110 um that the floorplan keeps for it,
+and the clock and reset pins lie within 10 um of the south-west corner. The
+floorplan script derives every macro place from the outline and the LEF
+sizes by query.
 
 The fit of the macro groups at both ends of the range is shown in the next
 table, which the floorplan check repeats on every run.
@@ -544,10 +743,11 @@ Every macro has its pins facing logic, lies on the placement grid, and is
 placed R0 or MY. The table may take MX and R180 instead, as the orientation
 trial decides. In R0 the table's read data leaves from the south of each
 macro, toward the result corner, and its address and clock pins are at the
-north end. Flipped (MX), the clock pins move about 150 um closer to the
-block's clock pin, but the read data then needs a transport stage to reach
-the result stage. The trial placement compares the two on insertion delay
-and on the read-data path.
+north end. Flipped (MX), the clock and address pins move to the south end,
+about 160 um closer to the block's clock pin and beside the merge, and the
+read data leaves from the north end. The trial placement compared the two
+on insertion delay and on the read-data path, and the table is placed MX
+(east macro) and R180 (west macro) with no transport stage.
 
 Soft placement blockages cover only the gaps between tiles and between the
 bank column and the table. The tile channels and the table channel hold the

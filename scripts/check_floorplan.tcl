@@ -33,6 +33,13 @@ set table_master  fakeram7_2048x39
 set bank_master   fakeregfile_128x64
 set map_master    fakeregfile_64x64
 
+# Unit regions come from the specification's region table; a unit keeps at
+# least region_share of its cell area within its region grown by
+# region_margin (um)
+set spec_file     doc/specification.rst
+set region_share  0.85
+set region_margin 1.0
+
 # ============================================================================
 # Results
 # ============================================================================
@@ -62,6 +69,12 @@ proc require_env {name} {
 # ============================================================================
 
 source flow/settings.tcl
+source scripts/floorplan_units.tcl
+
+if {[catch {read_region_table $spec_file} regions]} {
+  puts "ERROR $regions"
+  exit 2
+}
 
 foreach lef $lef_files {
   read_lef $lef
@@ -360,6 +373,21 @@ foreach gap $gaps {
   }
   result blockages [expr {$covered >= 0.95 * [area $gap]}] \
     [format "gap at (%.3f, %.3f) %.0f%% covered" {*}[lrange $gap 0 1] [expr {100 * $covered / [area $gap]}]]
+}
+
+# ============================================================================
+# Unit regions
+# ============================================================================
+
+set unit_of [unit_cells $block $regions]
+foreach region $regions {
+  lassign $region name prefixes box
+  lassign $box x0 y0 x1 y1
+  set points [unit_points $block $unit_of $name]
+  set share [share_inside $points [grow $box $region_margin]]
+  result regions [expr {[llength $points] > 0 && $share >= $region_share}] \
+    [format "%s: %.1f%% of %.1f um2 (%d cells) in x %s to %s, y %s to %s" \
+       $name [expr {100 * $share}] [points_area $points] [llength $points] $x0 $x1 $y0 $y1]
 }
 
 # ============================================================================
