@@ -208,7 +208,7 @@ $(FLOW_DIR)/7_finish.odb: $(STAMP_DIR)/7_finish.md5
 # ============================================================================
 
 $(STAMP_DIR)/8_eco.md5: flow-stamps $(FLOW_DIR)/7_finish.odb
-	$(call flow_stamp,$(FLOW_DIR)/7_finish.odb $(LIF_SDC) $(FLOW_CORNERS) flow/8_eco.tcl,PNR=$(PNR))
+	$(call flow_stamp,$(FLOW_DIR)/7_finish.odb $(LIF_SDC) $(FLOW_CORNERS) flow/8_eco.tcl tools/hold_repair.tcl,PNR=$(PNR))
 
 $(FLOW_DIR)/8_eco.odb: $(STAMP_DIR)/8_eco.md5
 	$(call run_stage,8_eco)

@@ -90,30 +90,124 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Cuts one domain's flops into vertical slabs of equal count, one a chain.
-# Each chain runs north along the west half of its slab and back south
-# along the east half, so that both ends lie near the south edge.
+# Clock gate that drives a flop's clock pin, traced back through buffers
+# and inverters; "" for a flop on the clock itself
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Items {x y inst} in the order of a walk from the point from, each step
+# to the nearest item left
+proc nearest_walk {items from} {
+  lassign $from x y
+  set order {}
+  while {[llength $items]} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach item $items {
+      set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set item [lindex $items $best]
+    set items [lreplace $items $best $best]
+    lappend order $item
+    lassign $item x y
+  }
+  return $order
+}
+
+# The registers of one clock gate are taken in one run, because the trees
+# of two gates arrive up to 40 ps apart at FF and a link between them needs
+# hold buffers. Gates are cut by their mean place into vertical slabs of
+# about equal count. Each slab is walked north through its west half and
+# back south through its east half, and within a gate the walk steps to the
+# nearest register left. The walk is then cut into chains of equal length.
 proc order_chains {flops chain_count} {
-  set by_x {}
+  set groups {}
   foreach inst $flops {
     lassign [inst_center $inst] x y
-    lappend by_x [list $x $y $inst]
+    dict lappend groups [clock_gate_of $inst] [list $x $y $inst]
   }
-  set by_x  [lsort -integer -index 0 $by_x]
-  set total [llength $by_x]
+
+  # Gates by mean place
+  set gates {}
+  dict for {gate items} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach item $items {
+      incr sum_x [lindex $item 0]
+      incr sum_y [lindex $item 1]
+    }
+    set count [llength $items]
+    lappend gates [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $gate $count]
+  }
+  set gates [lsort -integer -index 0 $gates]
+
+  # Slabs
+  set total [llength $flops]
+  set slabs {}
+  set placed 0
+  foreach gate $gates {
+    set count [lindex $gate 3]
+    set slab [expr {min($chain_count - 1, ($placed + $count / 2) * $chain_count / $total)}]
+    dict lappend slabs $slab $gate
+    incr placed $count
+  }
+
+  # Walk
+  set walk {}
+  set here ""
+  for {set slab 0} {$slab < $chain_count} {incr slab} {
+    if {![dict exists $slabs $slab]} {
+      continue
+    }
+    set members [dict get $slabs $slab]
+    set half  [expr {[llength $members] / 2}]
+    set north [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]]
+    set south [lsort -integer -decreasing -index 1 [lrange $members $half end]]
+    foreach gate [concat $north $south] {
+      lassign $gate x y name
+      if {$here eq ""} {
+        set here [list $x 0]
+      }
+      foreach item [nearest_walk [dict get $groups $name] $here] {
+        lappend walk [lindex $item 2]
+        set here [lrange $item 0 1]
+      }
+    }
+  }
+
+  # Equal lengths
   set chains {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $total / $chain_count}]
     set last  [expr {($chain + 1) * $total / $chain_count - 1}]
-    set slab  [lrange $by_x $first $last]
-    set half  [expr {[llength $slab] / 2}]
-    set north [lsort -integer -index 1 [lrange $slab 0 [expr {$half - 1}]]]
-    set south [lsort -integer -decreasing -index 1 [lrange $slab $half end]]
-    set order {}
-    foreach item [concat $north $south] {
-      lappend order [lindex $item 2]
-    }
-    lappend chains $order
+    lappend chains [lrange $walk $first $last]
   }
   return $chains
 }

@@ -18,11 +18,13 @@ route-5,2026-12-20,cd690fd,eco,117.3,0.0,11.7,0,0,8626.5,46129,"frozen netlist, 
 signoff-1,2026-12-20,8299141,signoff,130.5,0.0,10.0,0,0,8626.5,46129,"first whole sign-off run on route-5 (29 min): 27 checks pass; ir fails at 3.93% VDD and 3.87% VSS against 2.4%, and record has no row yet; power 102.8 mW in the virus window (record 007)"
 route-6,2026-12-20,09bf7c8,eco,104.0,0.0,33.4,0,0,,,"grid with M7 at 5.4 um and M8/M9 straps of 2.0 um at a 6.0 um pitch; the first try at 1.6 um and 0.4 um spacing left 182 wide-metal spacing faults on M8 and stopped at detailed routing; IR rerun on the sign-off script with pad feed points: 1.75% VDD, 1.56% VSS (record 007)"
 signoff-2,2026-12-20,09bf7c8,signoff,115.9,0.0,9.4,0,0,8689.8,46449,"second whole sign-off run, on route-6, with --record: SIGNOFF PASS, 28 checks; IR 1.89% VDD and 1.59% VSS (13.3 mV); power 103.0 mW; the project's clock report reads 352.6 ps of insertion at SS against 350 (open) and 76.0 ps of skew"
-cts-a,2026-12-20,ecd2db7,cts,,,,,,,,"route-6 placement; clock gates split at 40 um only (160 copies); clock report at the tree stage, placement estimate: SS 354.0/83.6 ps (record 008)"
-cts-b,2026-12-20,ecd2db7,cts,,,,,,,,"at most 24 registers within 30 um per gate (673 copies): SS 326.0/70.6 ps at the estimate; a copy of bank 2's hash gate legalized 38 um from its registers (record 008)"
-cts-c,2026-12-20,ecd2db7,cts,,,,,,,,"as cts-b with the gates held in place: legalization failed (DPL-0033), upsized gates over tap cells (record 008)"
-cts-d,2026-12-20,ecd2db7,cts,,,,,,,,"as cts-b, no channel blockages when legalizing after the tree: SS 302.3/46.8 ps, FF 196.0/41.2 ps at the estimate (record 008)"
-cts-e,2026-12-20,ecd2db7,cts,,,,,,,,"as cts-d, every gate at its cluster's middle: SS 301.4/48.6 ps, FF 186.5/32.5 ps at the estimate; 2 tree buffers legalized into a tile channel (record 008)"
-cts-f,2026-12-20,ecd2db7,cts,,,,,,,,"as cts-e, legalized with the gates held and the channels blocked: cells moved up to 59.8 um, SS 316.0/62.9 ps at the estimate (record 008)"
-route-7,2026-12-20,cc812d2,eco,143.7,0.0,12.2,0,0,8630.6,43550,"cts-e with clock buffers moved out of the channels by name (cts-g): clock SS 292.5/49.2 ps, FF 181.2/31.7 ps; hold buffers 2,347 at the tree stage, 1,304 at global route, 1,467 in the ECO; hold at FF; cells without fill, taps and macros (record 008)"
+cts-a,2026-12-20,ecd2db7,cts,,,,,,,,"route-6 placement; clock gates split at 40 um only (160 copies); clock report at the tree stage, placement estimate: SS 354.0/83.6 ps (record 009)"
+cts-b,2026-12-20,ecd2db7,cts,,,,,,,,"at most 24 registers within 30 um per gate (673 copies): SS 326.0/70.6 ps at the estimate; a copy of bank 2's hash gate legalized 38 um from its registers (record 009)"
+cts-c,2026-12-20,ecd2db7,cts,,,,,,,,"as cts-b with the gates held in place: legalization failed (DPL-0033), upsized gates over tap cells (record 009)"
+cts-d,2026-12-20,ecd2db7,cts,,,,,,,,"as cts-b, no channel blockages when legalizing after the tree: SS 302.3/46.8 ps, FF 196.0/41.2 ps at the estimate (record 009)"
+cts-e,2026-12-20,ecd2db7,cts,,,,,,,,"as cts-d, every gate at its cluster's middle: SS 301.4/48.6 ps, FF 186.5/32.5 ps at the estimate; 2 tree buffers legalized into a tile channel (record 009)"
+cts-f,2026-12-20,ecd2db7,cts,,,,,,,,"as cts-e, legalized with the gates held and the channels blocked: cells moved up to 59.8 um, SS 316.0/62.9 ps at the estimate (record 009)"
+route-7,2026-12-20,cc812d2,eco,143.7,0.0,12.2,0,0,8630.6,43550,"cts-e with clock buffers moved out of the channels by name (cts-g): clock SS 292.5/49.2 ps, FF 181.2/31.7 ps; hold buffers 2,347 at the tree stage, 1,304 at global route, 1,467 in the ECO; hold at FF; cells without fill, taps and macros (record 009)"
 signoff-3,2026-12-20,001eb99,signoff,151.9,0.0,10.1,0,0,8630.6,43550,"whole make signoff on route-7 with --record (26 min): SIGNOFF PASS, 28 checks, and every project step passed (clock report, scan shift and four-state check on the routed netlist, SLVT share, floorplan check, virus write count, IR maps); IR 1.77% VDD and 1.61% VSS; power 105.0 mW in the 45-cycle virus window"
+hold-1,2026-12-20,ecd2db7,eco,115.0,0.0,13.2,0,0,8313.3,41684,"scan chains take each clock gate's registers in one run: 204 links between gates against 10,027; hold buffers 2,523 against 7,399 in route-6 (ECO 604 against 1,432); hold at FF; chain lengths unchanged; scan shift, floorplan check and equivalence pass; layout scripts uncommitted (record 009)"
+hold-2,2026-12-20,ecd2db7,eco,128.9,0.0,10.9,0,0,8267.5,41083,"hold-1 with the ECO padding only the ends under the hold margin: 3 ECO buffers, 1,922 hold buffers in all; hold at FF; clock SS 342.9/67.1 ps, FF 210.5/45.9 ps; scan shift and floorplan check pass; partial sign-off (slack, clocks) passes: setup +141.8 ps, hold +9.0 ps; layout scripts uncommitted (record 009)"
