@@ -762,12 +762,20 @@ Clock tree
 ``clk`` enters at the south-west corner. Its farthest sinks are the table's
 clock pins, about 100 um east and 230 um north of the pin in R0, and the
 result registers in the south-east. The trunk therefore splits at the pin.
-An east branch runs along the south on M6 to the engine and the result
-stage, and a north spine runs on M7 to taps at the stash, the bank column
-and the table channel. Both are buffered and routed at double width and
-spacing. The tree below each tap is built with a skew bound. The macro
-clock pins hang on the register tree. Clock buffers are kept out of the
-bank-tile channels, where the virus load is densest.
+An east branch runs along the south on M6 to taps south-west and
+south-east of the table, and a north spine runs on M7 to taps at the
+middle and the north of the bank column. Both are buffered and routed at
+double width and spacing. The tree below each tap is built with a skew
+bound. The macro clock pins hang on the register tree. Clock buffers are
+kept out of the bank-tile channels, where the virus load is densest.
+
+Every clock gate drives at most 24 registers within 30 um and stands among
+them. A gate whose registers are more, or spread wider, gets a copy for
+each such cluster, with the same enable and test inputs. A gate then
+drives its registers as a leaf buffer would, so the tree below a tap needs
+no delay to balance its ungated registers against the gated ones. A tap
+gets delay buffers ahead of it only where they bring its mean arrival
+nearer the latest tap's without making its last register the latest.
 
 Insertion delay must stay within 350 ps at SS from the pin, and skew within
 80 ps over every sink, macro clock pins included. The next table shares the
@@ -812,8 +820,10 @@ gated.
 Scan
 ----
 
-Eight scan chains are stitched by location after global placement. Chains
-0 to 6 hold ``clk`` registers and chain 7 the ``cfg_clk`` registers, so no
+Eight scan chains are stitched by location after global placement,
+taking the registers of one clock gate in one run, so that a shift path
+between neighbours mostly shares their clock down to the gate. Chains 0 to
+6 hold ``clk`` registers and chain 7 the ``cfg_clk`` registers, so no
 chain crosses domains, and no chain ends on a synchronizer's first stage.
 Synchronizers and reset synchronizers sit behind their own wrappers. Shift
 runs at 100 MHz on both clocks, and ``scan_en`` gets its own buffer tree.
@@ -886,9 +896,13 @@ write and five writes an item, so the 80 items take about 10,000 cycles,
 against 8 to 16 cycles of writes on each port in each of prepare and retire.
 Activity averaged over the whole run would leave the write ports idle over
 99% of the time and nearly omit the engine. The power window is therefore
-one full commit, from its first prepare write to its last retire write, in
-which every write port is busy for 8 (member map) to 16 cycles of each
-phase while lookups run every cycle. The run prints the window's ends as
+one full commit, from the cycle of its first prepare write to that of its
+last retire write, 45 cycles in all. Every bank macro and the stash are
+written for 16 cycles of each phase and the member map for 8, because a
+member-map row holds both slots, while lookups run every cycle. No port
+writes in the 13 cycles of flip and drain between the phases. Only
+register slots write the subinterface table, so it is only read in the
+window. The run prints the window's ends as
 ``FIGURE power_from_ns`` and ``FIGURE power_to_ns``, and sign-off's power
 and IR checks take that window by name. The run also prints
 ``FIGURE lookup_rate_pct``, results per cycle over the same window in
