@@ -28,3 +28,4 @@ route-7,2026-12-20,cc812d2,eco,143.7,0.0,12.2,0,0,8630.6,43550,"cts-e with clock
 signoff-3,2026-12-20,001eb99,signoff,151.9,0.0,10.1,0,0,8630.6,43550,"whole make signoff on route-7 with --record (26 min): SIGNOFF PASS, 28 checks, and every project step passed (clock report, scan shift and four-state check on the routed netlist, SLVT share, floorplan check, virus write count, IR maps); IR 1.77% VDD and 1.61% VSS; power 105.0 mW in the 45-cycle virus window"
 hold-1,2026-12-20,ecd2db7,eco,115.0,0.0,13.2,0,0,8313.3,41684,"scan chains take each clock gate's registers in one run: 204 links between gates against 10,027; hold buffers 2,523 against 7,399 in route-6 (ECO 604 against 1,432); hold at FF; chain lengths unchanged; scan shift, floorplan check and equivalence pass; layout scripts uncommitted (record 009)"
 hold-2,2026-12-20,ecd2db7,eco,128.9,0.0,10.9,0,0,8267.5,41083,"hold-1 with the ECO padding only the ends under the hold margin: 3 ECO buffers, 1,922 hold buffers in all; hold at FF; clock SS 342.9/67.1 ps, FF 210.5/45.9 ps; scan shift and floorplan check pass; partial sign-off (slack, clocks) passes: setup +141.8 ps, hold +9.0 ps; layout scripts uncommitted (record 009)"
+route-8,2026-12-20,806a281,eco,97.9,0.0,10.3,0,0,8501.6,41269,"route-7 tree with the scan chains by clock gate and the ECO padding only missed ends: hold buffers 2,160 at the tree stage, 637 at global route, 6 in the ECO; clock SS 308.6/53.8 ps, FF 197.7/44.1 ps; latest sinks are the north bank macros; hold at FF; cell area summed from the LEF, cells without fill, taps and macros (record 009)"
