@@ -114,6 +114,16 @@ $(PICTURE) $(DENSITY_MAP) &: $(STAMP_DIR)/picture.md5
 	  > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 	@cat $(REPORT_DIR)/3_place_density.rpt
 
+# The routed picture of the README, from the ECO's database
+ROUTED_PICTURE := doc/images/lif_routed.png
+
+.PHONY: routed-picture
+routed-picture: $(FLOW_DIR)/8_eco.def
+	@mkdir -p $(REPORT_DIR)
+	$(PYTHON) scripts/picture.py --def $(FLOW_DIR)/8_eco.def --image $(ROUTED_PICTURE) \
+	  --density-image $(REPORT_DIR)/8_eco_density.png --density $(REPORT_DIR)/8_eco_density.rpt \
+	  > $(LOG_DIR)/routed_picture.log 2>&1 || { tail -20 $(LOG_DIR)/routed_picture.log; exit 1; }
+
 # ============================================================================
 # Power sources
 # ============================================================================

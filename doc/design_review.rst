@@ -144,11 +144,12 @@ The findings against the architecture are given in the next table.
        150 ps trunk, 120 ps tree, 60 ps gate and leaf and 20 ps margin. An
        orientation trial decides R0 against MX for the table.
      - ``make clock-report`` on every routed run, with the longest branch
-       by segment. Run route-5 gave 336 ps of insertion and 76 ps of skew
-       at SS. Run route-6, with the denser grid of the IR fix, gives 352.6
-       ps and 76.0 ps at SS and 214.9 and 47.5 ps at FF, so insertion is
-       still open by 2.6 ps. The orientation trial chose MX (run record
-       003).
+       by segment. Run route-6 gave 352.6 ps of insertion and 76.0 ps of
+       skew at SS, over the limit, because deep trees behind widely spread
+       clock gates made the tree builder delay every other register.
+       With every gate split by register cluster (run record 008), run
+       route-8 gives 308.6 ps and 53.8 ps at SS and 197.7 and 44.1 ps at
+       FF. The orientation trial chose MX (run record 003).
    * - 13
      - Soft blockages in every channel between macros, found by query,
        covered the tile channels and the table channel, which hold the

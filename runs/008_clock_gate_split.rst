@@ -1,6 +1,6 @@
-=====================================
+======================================
 008 Clock tree: gates split by cluster
-=====================================
+======================================
 
 .. sectnum::
 
