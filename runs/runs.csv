@@ -30,3 +30,4 @@ hold-1,2026-12-20,ecd2db7,eco,115.0,0.0,13.2,0,0,8313.3,41684,"scan chains take 
 hold-2,2026-12-20,ecd2db7,eco,128.9,0.0,10.9,0,0,8267.5,41083,"hold-1 with the ECO padding only the ends under the hold margin: 3 ECO buffers, 1,922 hold buffers in all; hold at FF; clock SS 342.9/67.1 ps, FF 210.5/45.9 ps; scan shift and floorplan check pass; partial sign-off (slack, clocks) passes: setup +141.8 ps, hold +9.0 ps; layout scripts uncommitted (record 009)"
 route-8,2026-12-20,806a281,eco,97.9,0.0,10.3,0,0,8501.6,41269,"route-7 tree with the scan chains by clock gate and the ECO padding only missed ends: hold buffers 2,160 at the tree stage, 637 at global route, 6 in the ECO; clock SS 308.6/53.8 ps, FF 197.7/44.1 ps; latest sinks are the north bank macros; hold at FF; cell area summed from the LEF, cells without fill, taps and macros (record 009)"
 signoff-4,2026-12-20,9d4f137,signoff,110.8,0.0,9.3,0,0,8501.6,41269,"whole make signoff on route-8 with --record (28 min): the sign-off command ended in SIGNOFF PASS, 28 checks; clock report SS 308.6/53.8 ps, FF 197.7/44.1 ps; IR 1.77% VDD and 1.79% VSS; power 105.3 mW; every project step passed but the floorplan check, whose core reset region (4 cells, measured on route-6) held 50% of them; the region was widened to take in route-8 and the check passes on the same placement"
+release-1.0,2026-12-20,55be34d,signoff,110.8,0.0,9.3,0,0,8501.6,41269,"make signoff SIGNOFF_FLAGS=--release on the release commit, route-8 rebuilt unchanged (26 min): SIGNOFF PASS with the release bars, 29 checks, the record check within 2% of signoff-4; every project step passed: clock report SS 308.6/53.8 ps and FF 197.7/44.1 ps, scan shift and four-state check on the routed netlist, SLVT 0.0%, floorplan check, virus write count, IR maps 1.77% VDD and 1.79% VSS; tagged v1.0"
