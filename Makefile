@@ -158,6 +158,21 @@ region-report: $(REGION_DEF)
 	  grep -v '^\[INFO' $(REPORT_DIR)/regions_$$(basename $(REGION_DEF) .def).rpt; \
 	  [ $$status -eq 0 ] && grep -q '^Pull' $(REPORT_DIR)/regions_$$(basename $(REGION_DEF) .def).rpt
 
+# Power, cells and clock wire of a sign-off run on this flow's layout;
+# POWER_RUN names the sign-off output folder
+POWER_RUN   ?= build/signoff/lif
+POWER_LEFS  := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+                 asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+                 fakeram7_2048x39.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
+
+.PHONY: power-breakdown
+power-breakdown: $(FLOW_DIR)/8_eco.def
+	@mkdir -p $(REPORT_DIR)
+	$(PYTHON) scripts/power_breakdown.py --signoff $(POWER_RUN) --def $(FLOW_DIR)/8_eco.def \
+	  --stage "tree stage=$(FLOW_DIR)/4_cts.def" --stage "global route=$(FLOW_DIR)/5_groute.def" \
+	  $(addprefix --lef ,$(POWER_LEFS)) --rc $(PLATFORM_DIR)/setRC.tcl > $(REPORT_DIR)/power_breakdown.rst
+	@cat $(REPORT_DIR)/power_breakdown.rst
+
 # Each case spoils one target; the check must fail on it, naming that target
 check-floorplan-selftest: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/2_scan.def
 	@mkdir -p $(LOG_DIR)

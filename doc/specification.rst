@@ -913,6 +913,32 @@ and IR checks take that window by name. The run also prints
 percent, which must be 100, and every run prints ``FIGURE latency_cycles``,
 its longest latency.
 
+Power and area budget
+---------------------
+
+Sign-off reports the power of the virus window in groups. The clock,
+sequential and combinational groups are the cells that the layout
+controls. The macro group holds two parts. One is the internal power of
+the kit's macro Liberty views, which sign-off reads as it reads any
+cell's. The other is the estimate of section `IR budget`_, 29.5 mW, which
+sign-off adds to each instance. Both count the same accesses, so their sum
+overstates the macros' power. IR drop is judged at that sum, which is
+pessimistic, and the integration notes give the power at the estimate
+alone beside it.
+
+The budgets of the next table hold for every layout after release 1.0.
+They were set from the breakdown of the release-1.0 run (run record 011).
+Cell area counts the placed cells without fill, taps and macros, from
+their LEF sizes.
+
+=========================================== ============= ===============
+Item                                        Budget        Release 1.0
+=========================================== ============= ===============
+Clock, sequential and combinational power   18.0 mW       20.1 mW
+Hold buffers                                1,000         2,803
+Cell area                                   8,300 um2     8,501.6 um2
+=========================================== ============= ===============
+
 Timing
 ======
 
