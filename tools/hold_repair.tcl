@@ -3,9 +3,9 @@
 # ----------------------------------------------------------------------------
 
 # The layout tool's hold repair also pads ends that meet the margin, to keep
-# slack in hand for wires still to come. On the routed design only the
-# repair's own buffers are still to be wired, so there it pads only the
+# slack in hand for wires still to come. The flow repairs hold again on the
+# global routes and on the routed design, so every repair pads only the
 # ends that miss the margin.
-proc routed_hold_options {} {
+proc hold_repair_options {} {
   return [list -hold_missed_only]
 }
