@@ -191,7 +191,7 @@ check-floorplan-selftest: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/2_scan.def
 # Clock tree and repair at both corners
 # ============================================================================
 
-FLOW_CORNERS := $(FLOW_COMMON) flow/corners.tcl flow/clock_tree.tcl flow/routing.tcl
+FLOW_CORNERS := $(FLOW_COMMON) flow/corners.tcl flow/clock_tree.tcl flow/routing.tcl tools/hold_repair.tcl
 
 $(STAMP_DIR)/4_cts.md5: flow-stamps $(FLOW_DIR)/3_place.odb
 	$(call flow_stamp,$(FLOW_DIR)/3_place.odb $(LIF_SDC) $(FLOW_CORNERS) flow/4_cts.tcl,PNR=$(PNR))
@@ -233,7 +233,7 @@ $(FLOW_DIR)/7_finish.odb: $(STAMP_DIR)/7_finish.md5
 # ============================================================================
 
 $(STAMP_DIR)/8_eco.md5: flow-stamps $(FLOW_DIR)/7_finish.odb
-	$(call flow_stamp,$(FLOW_DIR)/7_finish.odb $(LIF_SDC) $(FLOW_CORNERS) flow/8_eco.tcl tools/hold_repair.tcl,PNR=$(PNR))
+	$(call flow_stamp,$(FLOW_DIR)/7_finish.odb $(LIF_SDC) $(FLOW_CORNERS) flow/8_eco.tcl,PNR=$(PNR))
 
 $(FLOW_DIR)/8_eco.odb: $(STAMP_DIR)/8_eco.md5
 	$(call run_stage,8_eco)

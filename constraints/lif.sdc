@@ -72,6 +72,17 @@ if {![info exists ::port_drivers] || $::port_drivers} {
 set_load 4 [all_outputs]
 
 # ============================================================================
+# Design rules
+# ============================================================================
+
+# Data slews stay under a quarter of the core period at every corner, well
+# inside the cells' own 320 ps limit, and the level above may rely on that
+# edge rate at the ports. Tighter bounds did not pay: 200 ps with a fanout
+# limit of 64 cost about 2,000 repair buffers for the 8 pins of route-8
+# over 200 ps (run record 011).
+set_max_transition 250 [current_design]
+
+# ============================================================================
 # Derates
 # ============================================================================
 

@@ -770,8 +770,10 @@ An east branch runs along the south on M6 to taps south-west and
 south-east of the table, and a north spine runs on M7 to taps at the
 middle and the north of the bank column. Both are buffered and routed at
 double width and spacing. The tree below each tap is built with a skew
-bound. The macro clock pins hang on the register tree. Clock buffers are
-kept out of the bank-tile channels, where the virus load is densest.
+bound. The macro clock pins hang on the register tree, 40 ps ahead of the
+registers' mean arrival at SS, because the macros' write and address
+inputs have over 200 ps of setup slack and long hold times. Clock buffers
+are kept out of the bank-tile channels, where the virus load is densest.
 
 Every clock gate drives at most 24 registers within 30 um and stands among
 them. A gate whose registers are more, or spread wider, gets a copy for
@@ -780,6 +782,11 @@ drives its registers as a leaf buffer would, so the tree below a tap needs
 no delay to balance its ungated registers against the gated ones. A tap
 gets delay buffers ahead of it only where they bring its mean arrival
 nearer the latest tap's without making its last register the latest.
+The gates are ICGx5 cells in LVT, which the tree builder may size, though
+not into the DC cells, which are over twice as large. The descriptor
+registers' gates are hung high enough in the tree that their registers
+arrive no later than the mean, since the descriptor inputs' minimum delay
+counts from the mean.
 
 Insertion delay must stay within 350 ps at SS from the pin, and skew within
 80 ps over every sink, macro clock pins included. The next table shares the
@@ -953,7 +960,8 @@ FF        0.77 V, 0 C       minimum    setup and hold
 TT        0.70 V, 25 C      typical    power and IR only
 ========= ================= ========== ===============================
 
-Clock uncertainty is 30 ps for setup and 8 ps for hold. Port budgets are
+Clock uncertainty is 30 ps for setup and 8 ps for hold. Data slews are
+bounded at 250 ps in both modes. Port budgets are
 relative to the mean clock arrival at the registers. The next table gives
 them with the time that is left inside the block after the budget and the
 setup uncertainty.

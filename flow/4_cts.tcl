@@ -173,35 +173,6 @@ puts "Took [llength $macro_clock_pins] macro clock pins off the clock net"
 # cluster of such a gate's registers gets a copy of the gate beside it,
 # with the same enable and test inputs, and drives the cluster directly,
 # as a leaf buffer would.
-proc sink_clusters {points span count} {
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {(max($width, $height) <= $span && [llength $points] <= $count) || [llength $points] < 2} {
-    return [list $points]
-  }
-
-  # Cut across the longer side at the widest gap, or at the median where
-  # the registers are spread evenly
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set points [lsort -real -index $axis $points]
-  set cut [expr {[llength $points] / 2}]
-  set widest 0.0
-  for {set index 1} {$index < [llength $points]} {incr index} {
-    set gap [expr {[lindex $points $index $axis] - [lindex $points $index-1 $axis]}]
-    if {$gap > $widest} {
-      set widest $gap
-      set gap_cut $index
-    }
-  }
-  if {$widest >= $span / 4} {
-    set cut $gap_cut
-  }
-  return [concat [sink_clusters [lrange $points 0 $cut-1] $span $count] \
-                 [sink_clusters [lrange $points $cut end] $span $count]]
-}
-
 set split_file [open $report_dir/4_cts_gate_splits.rpt w]
 puts $split_file [format "%-64s %6s %8s %8s %6s" gate sinks width height parts]
 set split_count 0
@@ -506,7 +477,8 @@ proc legalize_clear_of_channels {} {
 }
 
 # The gates are sized up to clock_gate_cell in LVT, which takes a level
-# off most gated trees; the tree builder may size them further
+# off most gated trees; the tree builder may size them further, but not
+# into the large DC cells
 foreach net [concat $tap_nets [list $root_net $cfg_root_net]] {
   foreach iterm [net_loads $net] {
     if {[is_clock_gate [$iterm getInst]]} {
@@ -514,6 +486,7 @@ foreach net [concat $tap_nets [list $root_net $cfg_root_net]] {
     }
   }
 }
+set_dont_use $clock_gate_dont_use
 
 # The trees behind the clock gates come first, so that the trees below the
 # taps see the gates' own delay as insertion delay at each gate and
@@ -546,9 +519,13 @@ foreach blockage $channel_blockages {
 # ============================================================================
 
 # Nets from a tap down to the given net, one for each level of the tree
+proc is_tree_top {name} {
+  return [expr {[string match $::tap_name_pattern $name] || $name eq "cfg_clock_root"}]
+}
+
 proc feed_chain {net} {
   set chain [list $net]
-  while {![string match $::tap_name_pattern [[[net_driver $net] getInst] getName]]} {
+  while {![is_tree_top [[[net_driver $net] getInst] getName]]} {
     set net [[[[net_driver $net] getInst] findITerm A] getNet]
     set chain [linsert $chain 0 $net]
   }
@@ -568,6 +545,10 @@ foreach tap_net $tap_nets {
   set registers [concat $registers [clock_sinks_below [output_of [get_cells $tap_name]]]]
 }
 set target [mean_late_arrival $registers]
+set cfg_target [mean_late_arrival [clock_sinks_below [output_of [get_cells cfg_clock_root]]]]
+
+set port_registers [get_fanout -from [get_ports $port_gate_inputs] -endpoints_only -only_cells]
+set port_register_names [lmap cell $port_registers {get_full_name $cell}]
 
 set lift_file [open $report_dir/4_cts_gate_lifts.rpt w]
 puts $lift_file [format "%-56s %9s %9s %9s" gate before after target]
@@ -589,14 +570,30 @@ foreach inst [$block getInsts] {
     continue
   }
   set before [tcl::mathfunc::max {*}[lmap pin $gated_registers {late_arrival $pin}]]
-  if {$before - $target <= $gate_lift_threshold} {
+  set threshold $gate_lift_threshold
+  foreach pin $gated_registers {
+    if {[get_full_name [get_cells -of_objects $pin]] in $port_register_names} {
+      set threshold $port_gate_threshold
+    }
+  }
+
+  # cfg_clk gates move only for their port registers, against that clock's
+  # own mean
+  set gate_target $target
+  if {[[[net_driver [lindex $chain 0]] getInst] getName] eq "cfg_clock_root"} {
+    if {$threshold != $port_gate_threshold} {
+      continue
+    }
+    set gate_target $cfg_target
+  }
+  if {$before - $gate_target <= $threshold} {
     continue
   }
   set behind [expr {$before - [late_arrival [get_pins -of_objects $gate -filter "name == CLK"]]}]
   set best [lindex $chain 0]
   foreach net [lreverse [lrange $chain 0 end-1]] {
     set arrival [late_arrival [output_of [get_cells [[[net_driver $net] getInst] getName]]]]
-    if {$arrival + $behind - $target <= $gate_lift_threshold} {
+    if {$arrival + $behind - $gate_target <= $threshold} {
       set best $net
       break
     }
@@ -604,7 +601,7 @@ foreach inst [$block getInsts] {
   $clock_input connect $best
   estimate_parasitics -placement
   set after [tcl::mathfunc::max {*}[lmap pin $gated_registers {late_arrival $pin}]]
-  puts $lift_file [format "%-56s %9.1f %9.1f %9.1f" [plain_name [$inst getName]] $before $after $target]
+  puts $lift_file [format "%-56s %9.1f %9.1f %9.1f" [plain_name [$inst getName]] $before $after $gate_target]
 }
 close $lift_file
 
@@ -779,7 +776,7 @@ dict for {tap_name sinks} $tap_sinks {
     }
   }
 }
-set target [mean_late_arrival $registers]
+set target [expr {[mean_late_arrival $registers] - $macro_clock_lead}]
 
 puts $hang_file [format "%-40s %-36s %9s %9s %9s" buffer feed arrival target distance]
 foreach inst $macro_buffers {
@@ -840,7 +837,7 @@ repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports $scan_enable_port]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -42,8 +42,12 @@ report_corner_timing $report_dir/5_groute_timing_before.rpt \
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Power recovery: cells that repair sized up while the wires were
+# estimated are sized down where the global routes leave slack
+repair_timing -recover_power 100 -setup_margin $recover_setup_margin
 unset_case_analysis [get_ports $scan_enable_port]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_groute_congestion.rpt
 check_placement -verbose

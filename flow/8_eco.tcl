@@ -5,7 +5,6 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 source [file join $flow_dir corners.tcl]
 source [file join $flow_dir routing.tcl]
-source [file join $flow_dir .. tools hold_repair.tcl]
 
 set_thread_count $thread_count
 read_corner_libraries
@@ -61,7 +60,7 @@ if {$setup_misses || $hold_misses || $limit_misses || $route_misses} {
   set_case_analysis 0 [get_ports $scan_enable_port]
   repair_timing -setup -setup_margin $setup_margin
   unset_case_analysis [get_ports $scan_enable_port]
-  repair_timing -hold -hold_margin $hold_margin {*}[routed_hold_options]
+  repair_hold
 
   # Only new and resized cells move; the rest are locked while legalizing
   set locked {}

@@ -94,3 +94,40 @@ proc inst_box_um {inst} {
   set box [$inst getBBox]
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
+
+# ============================================================================
+# Register clusters
+# ============================================================================
+
+# Points {item x y} (um) cut into clusters of at most count points within
+# span. The tree stage gives each cluster of a clock gate's registers a
+# copy of the gate, and the scan chains take a gate's registers cluster by
+# cluster.
+proc sink_clusters {points span count} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {(max($width, $height) <= $span && [llength $points] <= $count) || [llength $points] < 2} {
+    return [list $points]
+  }
+
+  # Cut across the longer side at the widest gap, or at the median where
+  # the registers are spread evenly
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set points [lsort -real -index $axis $points]
+  set cut [expr {[llength $points] / 2}]
+  set widest 0.0
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    set gap [expr {[lindex $points $index $axis] - [lindex $points $index-1 $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set gap_cut $index
+    }
+  }
+  if {$widest >= $span / 4} {
+    set cut $gap_cut
+  }
+  return [concat [sink_clusters [lrange $points 0 $cut-1] $span $count] \
+                 [sink_clusters [lrange $points $cut end] $span $count]]
+}

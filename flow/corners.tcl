@@ -85,3 +85,12 @@ proc report_corner_timing {file_name title} {
   }
   return $figures
 }
+
+# Hold repair, with the kit's delay cells allowed for this call only
+source [file join $flow_dir .. tools hold_repair.tcl]
+
+proc repair_hold {} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $::hold_margin {*}[hold_repair_options]
+  set_dont_use $::hold_cells
+}

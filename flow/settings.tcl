@@ -190,7 +190,13 @@ set clock_buffers    {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 set trunk_buffer     BUFx16f_ASAP7_75t_L
 set tap_buffer       BUFx16f_ASAP7_75t_L
 set macro_buffer     BUFx12f_ASAP7_75t_L
+
 set clock_gate_cell  ICGx5_ASAP7_75t_L
+
+# The tree builder may size gates, but not into the DC cells: it made 891
+# of 903 gates ICGx8DC, 0.70 um2 each against 0.32 for ICGx5, for at most
+# 24 registers (run record 011)
+set clock_gate_dont_use {ICG*DC_ASAP7_75t_*}
 
 # Clock wires are estimated on M5 (19 ohm/um), not on the platform's mean
 set clock_rc_layer   M5
@@ -232,6 +238,19 @@ set gate_split_sinks 24
 # over gate_lift_threshold after the mean (ps)
 set gate_lift_threshold 25
 
+# An input's minimum delay counts from its clock's mean arrival at the
+# registers, so a capture register clocked after the mean needs hold
+# buffers on its port. Gates of those registers move up until their last
+# register is no later than port_gate_threshold after the mean (ps).
+set port_gate_inputs    {desc_valid desc_data* cfg_write cfg_addr* cfg_wdata*}
+set port_gate_threshold 0
+
+# Macros are clocked macro_clock_lead ahead of the registers' mean arrival
+# (ps). Their write and address inputs have over 200 ps of setup slack, and
+# their hold times took about 1,400 hold buffers when they were clocked at
+# the mean (run record 011).
+set macro_clock_lead 40
+
 # Delay buffers ahead of early taps (ps)
 set tap_pad_buffer   BUFx4f_ASAP7_75t_L
 set tap_tolerance    12
@@ -249,6 +268,16 @@ set port_buffer      BUFx4f_ASAP7_75t_R
 set hold_margin      10
 set setup_margin     0
 set post_cts_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# Hold repair may use the kit's delay cells, which the platform's
+# post_cts_dont_use pattern bars; one gives the delay of two to four
+# buffers (run record 011)
+set hold_cells       {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# After repair on global routes, cells on paths with setup slack are sized
+# down until recover_setup_margin is left (ps). Sign-off read 13 ps more
+# setup slack than the routed flow on route-8, and it must keep 50 ps.
+set recover_setup_margin 75
 
 # ============================================================================
 # Routing

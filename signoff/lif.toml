@@ -5,10 +5,14 @@
 include = "signoff/lif.limits.toml"
 design  = "design.json"
 
+# A trial's layout is judged with -D flow=build/flow/NAME
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/lif.v"
-def   = "build/flow/8_eco.def"
-gds   = "build/flow/lif.gds"
+def   = "$flow/8_eco.def"
+gds   = "$flow/lif.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -21,6 +25,10 @@ sdc  = ["constraints/lif.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/lif.sdc"]
+
+# Design rule that the constraints set in both modes
+[timing]
+max_slew_ns = 0.250
 
 # ------------------------------------------------------------------
 # Macros
