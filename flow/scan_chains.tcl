@@ -141,50 +141,12 @@ proc nearest_walk {items from} {
   return $order
 }
 
-# A gate's registers {x y inst} in the clusters that the tree stage gives
-# a copy of the gate each, nearest cluster first; the registers on the
-# clock itself in one group
-proc gate_clusters {gate items from} {
-  if {$gate eq ""} {
-    return [list $items]
-  }
-  set points [lmap item $items {list $item [um [lindex $item 0]] [um [lindex $item 1]]}]
-  set clusters {}
-  foreach cluster [sink_clusters $points $::gate_split_span $::gate_split_sinks] {
-    lappend clusters [lmap point $cluster {lindex $point 0}]
-  }
-
-  set ordered {}
-  lassign $from x y
-  while {[llength $clusters]} {
-    set best 0
-    set best_distance ""
-    set index 0
-    foreach cluster $clusters {
-      foreach item $cluster {
-        set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
-        if {$best_distance eq "" || $distance < $best_distance} {
-          set best $index
-          set best_distance $distance
-        }
-      }
-      incr index
-    }
-    set cluster [lindex $clusters $best]
-    set clusters [lreplace $clusters $best $best]
-    lappend ordered $cluster
-    lassign [lindex [nearest_walk $cluster [list $x $y]] end] x y
-  }
-  return $ordered
-}
-
 # The registers of one clock gate are taken in one run, because the trees
 # of two gates arrive up to 40 ps apart at FF and a link between them needs
 # hold buffers. Gates are cut by their mean place into vertical slabs of
 # about equal count. Each slab is walked north through its west half and
-# back south through its east half, and within a gate the walk takes the
-# gate's clusters in turn, stepping to the nearest register left, so that
-# few links join two copies of the gate. The walk is then cut into chains of equal length.
+# back south through its east half, and within a gate the walk steps to the
+# nearest register left. The walk is then cut into chains of equal length.
 proc order_chains {flops chain_count} {
   set groups {}
   foreach inst $flops {
@@ -233,11 +195,9 @@ proc order_chains {flops chain_count} {
       if {$here eq ""} {
         set here [list $x 0]
       }
-      foreach cluster [gate_clusters $name [dict get $groups $name] $here] {
-        foreach item [nearest_walk $cluster $here] {
-          lappend walk [lindex $item 2]
-          set here [lrange $item 0 1]
-        }
+      foreach item [nearest_walk [dict get $groups $name] $here] {
+        lappend walk [lindex $item 2]
+        set here [lrange $item 0 1]
       }
     }
   }
