@@ -75,12 +75,12 @@ set_load 4 [all_outputs]
 # Design rules
 # ============================================================================
 
-# Data slews stay under a quarter of the core period at every corner, well
-# inside the cells' own 320 ps limit, and the level above may rely on that
-# edge rate at the ports. Tighter bounds did not pay: 200 ps with a fanout
-# limit of 64 cost about 2,000 repair buffers for the 8 pins of route-8
-# over 200 ps (run record 011).
-set_max_transition 250 [current_design]
+# No maximum transition or fanout is set beyond the cells' own limits
+# (320 ps), which sign-off checks. Route-8's slowest data edge is 218 ps
+# at SS and its widest functional net drives 63 pins. A bound of 200 ps
+# with a fanout of 64 added about 2,000 repair buffers, and even 250 ps,
+# which no pin reached, changed the synthesized netlist and moved 9 of the
+# specification's 22 units out of their regions (run record 011).
 
 # ============================================================================
 # Derates

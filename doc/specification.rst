@@ -960,8 +960,7 @@ FF        0.77 V, 0 C       minimum    setup and hold
 TT        0.70 V, 25 C      typical    power and IR only
 ========= ================= ========== ===============================
 
-Clock uncertainty is 30 ps for setup and 8 ps for hold. Data slews are
-bounded at 250 ps in both modes. Port budgets are
+Clock uncertainty is 30 ps for setup and 8 ps for hold. Port budgets are
 relative to the mean clock arrival at the registers. The next table gives
 them with the time that is left inside the block after the budget and the
 setup uncertainty.

@@ -173,6 +173,35 @@ puts "Took [llength $macro_clock_pins] macro clock pins off the clock net"
 # cluster of such a gate's registers gets a copy of the gate beside it,
 # with the same enable and test inputs, and drives the cluster directly,
 # as a leaf buffer would.
+proc sink_clusters {points span count} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {(max($width, $height) <= $span && [llength $points] <= $count) || [llength $points] < 2} {
+    return [list $points]
+  }
+
+  # Cut across the longer side at the widest gap, or at the median where
+  # the registers are spread evenly
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set points [lsort -real -index $axis $points]
+  set cut [expr {[llength $points] / 2}]
+  set widest 0.0
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    set gap [expr {[lindex $points $index $axis] - [lindex $points $index-1 $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set gap_cut $index
+    }
+  }
+  if {$widest >= $span / 4} {
+    set cut $gap_cut
+  }
+  return [concat [sink_clusters [lrange $points 0 $cut-1] $span $count] \
+                 [sink_clusters [lrange $points $cut end] $span $count]]
+}
+
 set split_file [open $report_dir/4_cts_gate_splits.rpt w]
 puts $split_file [format "%-64s %6s %8s %8s %6s" gate sinks width height parts]
 set split_count 0
@@ -763,7 +792,8 @@ dict for {macro iterms} $pins_by_macro {
 
 # Each macro buffer then moves along the chain of nets from its tap down
 # to that leaf, to the net whose arrival plus the buffer's own delay comes
-# nearest the registers' mean arrival
+# nearest macro_clock_lead ahead of the mean arrival of the registers that
+# launch into the macro
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -776,7 +806,7 @@ dict for {tap_name sinks} $tap_sinks {
     }
   }
 }
-set target [expr {[mean_late_arrival $registers] - $macro_clock_lead}]
+set register_mean [mean_late_arrival $registers]
 
 puts $hang_file [format "%-40s %-36s %9s %9s %9s" buffer feed arrival target distance]
 foreach inst $macro_buffers {
@@ -785,6 +815,22 @@ foreach inst $macro_buffers {
   set macro_pins [get_pins -of_objects [get_nets "${name}_net"] -filter "direction == input"]
   set delay [expr {[tcl::mathfunc::max {*}[lmap pin $macro_pins {late_arrival $pin}]] - \
                    [late_arrival [get_pins $name/A]]}]
+
+  # The lead counts from the registers that launch into the macro's inputs
+  set launch_pins {}
+  foreach macro [lsort -unique [lmap pin $macro_pins {get_cells -of_objects $pin}]] {
+    set inputs [get_pins -of_objects $macro -filter "direction == input && name =~ *_in*"]
+    foreach pin [get_fanin -to $inputs -startpoints_only] {
+      if {![get_property $pin is_port] && [get_property $pin is_register_clock]} {
+        lappend launch_pins $pin
+      }
+    }
+  }
+  if {[llength $launch_pins]} {
+    set target [expr {[mean_late_arrival $launch_pins] - $macro_clock_lead}]
+  } else {
+    set target [expr {$register_mean - $macro_clock_lead}]
+  }
   set best ""
   set best_error 1e9
   foreach net [feed_chain [$input getNet]] {

@@ -245,11 +245,12 @@ set gate_lift_threshold 25
 set port_gate_inputs    {desc_valid desc_data* cfg_write cfg_addr* cfg_wdata*}
 set port_gate_threshold 0
 
-# Macros are clocked macro_clock_lead ahead of the registers' mean arrival
-# (ps). Their write and address inputs have over 200 ps of setup slack, and
-# their hold times took about 1,400 hold buffers when they were clocked at
-# the mean (run record 011).
-set macro_clock_lead 40
+# Macros are clocked macro_clock_lead ahead of the mean arrival of the
+# registers that launch into them (ps). Their write and address inputs have
+# over 200 ps of setup slack, and their 50 ps hold times took about 1,400
+# hold buffers when they were clocked at the registers' mean (run record
+# 011).
+set macro_clock_lead 30
 
 # Delay buffers ahead of early taps (ps)
 set tap_pad_buffer   BUFx4f_ASAP7_75t_L
@@ -275,9 +276,9 @@ set post_cts_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 set hold_cells       {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # After repair on global routes, cells on paths with setup slack are sized
-# down until recover_setup_margin is left (ps). Sign-off read 13 ps more
-# setup slack than the routed flow on route-8, and it must keep 50 ps.
-set recover_setup_margin 75
+# down until recover_setup_margin is left (ps). Routing took up to 30 ps
+# from the recovered paths in the trials, and sign-off must keep 50 ps.
+set recover_setup_margin 100
 
 # ============================================================================
 # Routing

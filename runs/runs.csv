@@ -31,3 +31,17 @@ hold-2,2026-12-20,ecd2db7,eco,128.9,0.0,10.9,0,0,8267.5,41083,"hold-1 with the E
 route-8,2026-12-20,806a281,eco,97.9,0.0,10.3,0,0,8501.6,41269,"route-7 tree with the scan chains by clock gate and the ECO padding only missed ends: hold buffers 2,160 at the tree stage, 637 at global route, 6 in the ECO; clock SS 308.6/53.8 ps, FF 197.7/44.1 ps; latest sinks are the north bank macros; hold at FF; cell area summed from the LEF, cells without fill, taps and macros (record 009)"
 signoff-4,2026-12-20,9d4f137,signoff,110.8,0.0,9.3,0,0,8501.6,41269,"whole make signoff on route-8 with --record (28 min): the sign-off command ended in SIGNOFF PASS, 28 checks; clock report SS 308.6/53.8 ps, FF 197.7/44.1 ps; IR 1.77% VDD and 1.79% VSS; power 105.3 mW; every project step passed but the floorplan check, whose core reset region (4 cells, measured on route-6) held 50% of them; the region was widened to take in route-8 and the check passes on the same placement"
 release-1.0,2026-12-20,55be34d,signoff,110.8,0.0,9.3,0,0,8501.6,41269,"make signoff SIGNOFF_FLAGS=--release on the release commit, route-8 rebuilt unchanged (26 min): SIGNOFF PASS with the release bars, 29 checks, the record check within 2% of signoff-4; every project step passed: clock report SS 308.6/53.8 ps and FF 197.7/44.1 ps, scan shift and four-state check on the routed netlist, SLVT 0.0%, floorplan check, virus write count, IR maps 1.77% VDD and 1.79% VSS; tagged v1.0"
+rec-a,2026-12-21,50431b1,groute,89.6,0.0,10.1,0,,7953.3,39324,"route-8 netlist; tree builder barred from the DC clock gates (891 of 903 were ICGx8DC), macros clocked 40 ps ahead of the registers' mean, descriptor gates lifted to the mean, hold repair with the kit's delay cells, power recovery on global routes to 65 ps: 806 hold buffers at global route against 2,775; layout scripts uncommitted (record 011)"
+rec-b,2026-12-21,50431b1,eco,108.2,0.0,10.1,0,0,8169.5,41937,"rec-a with set_max_transition 200 and set_max_fanout 64 in the constraints: synthesis and placement changed, 4,797 repair buffers against 2,791, 1,245 hold buffers; partial sign-off (power, slack, clocks, electrical): clock 4.15, sequential 6.10, combinational 7.11 mW (17.36 against 20.14), setup +115.7 ps, hold +6.2 ps at FF on the cfg_clk inputs (record 011)"
+rec-c,2026-12-21,50431b1,eco,99.3,0.0,10.0,0,0,8036.1,40663,"rec-b with 250 ps and fanout 64: 3,823 repair buffers, 1,079 hold buffers (record 011)"
+rec-d,2026-12-21,50431b1,eco,124.9,0.0,10.1,0,0,8106.5,40939,"rec-b with 250 ps alone: 3,738 repair buffers, 1,292 hold buffers, 458 of them on scan links between copies of one gate; clock SS 299.7/66.2 ps, FF 182.2/39.0 ps (record 011)"
+rec-e,2026-12-21,50431b1,eco,117.7,0.0,10.1,0,0,8095.9,40914,"rec-d with the scan chains taking a gate's registers cluster by cluster, as the tree stage copies the gate: 1,153 hold buffers, 347 on links between copies (record 011)"
+rec-f,2026-12-21,50431b1,eco,85.7,0.0,10.2,0,0,8042.2,40648,"rec-e with the copies of each split gate on one shared buffer (189 buffers): 962 hold buffers, 100 on scan links; the descriptor gates' buffer was lifted twice by a bug, clock SS 324.3/104.0 ps over the skew limit (record 011)"
+rec-g,2026-12-21,50431b1,eco,61.1,0.0,10.3,0,0,8060.2,40561,"rec-f with the lift bug fixed: 832 hold buffers; clock SS 322.0/75.0 ps, FF 199.5/51.9 ps, the gates behind shared buffers spread 40 to 55 ps within a tap (record 011)"
+rec-h,2026-12-21,50431b1,eco,98.1,0.0,10.3,0,0,8124.2,40899,"rec-g with a tree built on each shared net and recovery to 75 ps: 790 hold buffers; clock SS 327.6/78.9 ps, FF 203.8/54.9 ps; shared buffers dropped (record 011)"
+rec-i,2026-12-21,50431b1,eco,128.9,0.0,10.1,0,0,8050.5,40370,"rec-e with every hold repair padding only the ends under the margin, recovery to 75 ps: 609 hold buffers (tree 456, global route 60, ECO 93); clock SS 286.0/52.0 ps, FF 183.1/40.5 ps (record 011)"
+rec-j,2026-12-21,ab9b74f,eco,115.2,0.0,10.1,0,0,8046.2,40312,"rec-i with the cfg_clk port gates lifted against their own clock's mean: 551 hold buffers; clock SS 283.2/49.4 ps, FF 181.0/38.3 ps; partial sign-off (power, slack, clocks, electrical): clock 4.74, sequential 6.19, combinational 6.48 mW (17.41), setup +125.6 ps, hold +6.6 ps at FF on bank write data into a bank macro clocked 13 ps after its launching registers, where the flow read +10.9 ps (record 011)"
+route-9a,2026-12-21,ab9b74f,eco,,,,,,,,"make signoff --record on ab9b74f: the floorplan check failed, 9 of 22 units outside their regions, because the 250 ps bound changed the synthesized netlist and the placement; rec-d and rec-e fail it alike, rec-a passes; run stopped, bound taken out of the constraints (record 011)"
+route-9b,2026-12-21,ab9b74f,eco,106.2,0.0,10.1,0,0,7969.4,39156,"no slew bound, synthesis as route-8: floorplan check still failed on 5 units, since the chains by gate cluster change the nets that pull the incremental placement; chain order set back (record 011)"
+route-9c,2026-12-21,ab9b74f,eco,148.0,0.0,10.1,0,0,7941.7,38965,"route-9b with the chain order of route-8: floorplan check passes, 449 hold buffers (record 011)"
+route-9d,2026-12-21,ab9b74f,eco,44.5,0.0,9.7,0,0,7931.7,38977,"route-9c with each macro led 30 ps against the registers that launch into it: the buffers reached 5 to 30 ps short of that; power recovery to 75 ps left 44.5 ps after routing on an engine path, and the ECO left one hold end at 9.7 ps after routing 58 buffers (record 011)"

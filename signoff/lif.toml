@@ -26,10 +26,6 @@ sdc  = ["constraints/lif.sdc"]
 name = "shift"
 sdc  = ["constraints/lif.sdc"]
 
-# Design rule that the constraints set in both modes
-[timing]
-max_slew_ns = 0.250
-
 # ------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------
