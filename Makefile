@@ -36,8 +36,8 @@ place:     $(FLOW_DIR)/3_place.odb
 cts:       $(FLOW_DIR)/4_cts.odb
 route:     $(FLOW_DIR)/6_droute.odb
 finish:    $(FLOW_DIR)/7_finish.odb
-eco:       $(FLOW_DIR)/8_eco.odb
-gds:       $(FLOW_DIR)/lif.gds
+eco:       $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.spef
+gds:       $(FLOW_DIR)/lif.gds $(FLOW_DIR)/8_eco.spef
 picture:   $(PICTURE) $(DENSITY_MAP)
 
 # ============================================================================
@@ -228,18 +228,46 @@ $(STAMP_DIR)/7_finish.md5: flow-stamps $(FLOW_DIR)/6_droute.odb
 $(FLOW_DIR)/7_finish.odb: $(STAMP_DIR)/7_finish.md5
 	$(call run_stage,7_finish)
 
+$(FLOW_DIR)/6_droute.spef: $(FLOW_DIR)/6_droute.odb
+$(FLOW_DIR)/7_finish.def: $(FLOW_DIR)/7_finish.odb
+
+# ============================================================================
+# Extraction
+# ============================================================================
+
+# The ECO and the hand-off read parasitics from the open extractor, which
+# sign-off uses too (tools/README.rst)
+EXTRACT = $(OPENROAD) -exit -no_splash flow/extract.tcl
+
+$(STAMP_DIR)/7_extract.md5: flow-stamps $(FLOW_DIR)/7_finish.def
+	$(call flow_stamp,$(FLOW_DIR)/7_finish.def $(FLOW_COMMON) flow/extract.tcl,)
+
+$(FLOW_DIR)/7_finish.spef: $(STAMP_DIR)/7_extract.md5
+	@mkdir -p $(LOG_DIR)
+	@DEF=$(FLOW_DIR)/7_finish.def SPEF=$@ $(EXTRACT) > $(LOG_DIR)/7_extract.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/7_extract.log; exit 1; }
+
 # ============================================================================
 # ECO on the finished database
 # ============================================================================
 
-$(STAMP_DIR)/8_eco.md5: flow-stamps $(FLOW_DIR)/7_finish.odb
-	$(call flow_stamp,$(FLOW_DIR)/7_finish.odb $(LIF_SDC) $(FLOW_CORNERS) flow/8_eco.tcl,PNR=$(PNR))
+$(STAMP_DIR)/8_eco.md5: flow-stamps $(FLOW_DIR)/7_finish.odb $(FLOW_DIR)/7_finish.spef
+	$(call flow_stamp,$(FLOW_DIR)/7_finish.odb $(FLOW_DIR)/7_finish.spef $(LIF_SDC) $(FLOW_CORNERS) flow/8_eco.tcl,PNR=$(PNR))
 
 $(FLOW_DIR)/8_eco.odb: $(STAMP_DIR)/8_eco.md5
 	$(call run_stage,8_eco)
-	@head -4 $(REPORT_DIR)/8_eco_timing.rpt | tail -2
 
-$(FLOW_DIR)/8_eco.def $(FLOW_DIR)/8_eco.v $(FLOW_DIR)/8_eco.spef: $(FLOW_DIR)/8_eco.odb
+$(FLOW_DIR)/8_eco.def $(FLOW_DIR)/8_eco.v: $(FLOW_DIR)/8_eco.odb
+
+$(STAMP_DIR)/8_extract.md5: flow-stamps $(FLOW_DIR)/8_eco.odb
+	$(call flow_stamp,$(FLOW_DIR)/8_eco.def $(LIF_SDC) $(FLOW_CORNERS) flow/extract.tcl flow/8_report.tcl,PNR=$(PNR))
+
+$(FLOW_DIR)/8_eco.spef: $(STAMP_DIR)/8_extract.md5
+	@mkdir -p $(LOG_DIR)
+	@DEF=$(FLOW_DIR)/8_eco.def SPEF=$@ $(EXTRACT) > $(LOG_DIR)/8_extract.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/8_extract.log; exit 1; }
+	$(call run_stage,8_report)
+	@head -4 $(REPORT_DIR)/8_eco_timing.rpt | tail -2
 
 # ============================================================================
 # GDS
@@ -274,7 +302,7 @@ CLOCK_STAGE  ?= 8_eco
 CLOCK_REPORT  = CLOCK_DEF=$(FLOW_DIR)/$(CLOCK_STAGE).def CLOCK_SPEF=$(FLOW_DIR)/$(CLOCK_STAGE).spef \
                 SDC=$(LIF_SDC) openroad -threads 4 -exit -no_splash scripts/clock_report.tcl
 
-clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb $(FLOW_DIR)/$(CLOCK_STAGE).spef
 	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
 	@for corner in slow fast; do \
 	  CLOCK_CORNER=$$corner CLOCK_REPORT=$(REPORT_DIR)/clock_$$corner.rpt \

@@ -831,6 +831,7 @@ foreach inst $macro_buffers {
   } else {
     set target [expr {$register_mean - $macro_clock_lead}]
   }
+
   set best ""
   set best_error 1e9
   foreach net [feed_chain [$input getNet]] {

@@ -126,3 +126,130 @@ descriptor registers were clocked 18 ps after the register that the input
 budget counts from. The scan links between gates of one unit lack little,
 1,669 ps over 398 ends, so sharing the gates' clock path down to one
 buffer would not have removed many buffers.
+
+Causes and fixes
+================
+
+Every trial started from the same placement flow and was judged on its
+routed database by the flow's own extraction, the clock report and the
+hold buffers that each stage added. The trials are rows rec-a to rec-j of
+``runs/runs.csv``.
+
+Clock gates
+-----------
+
+The tree builder sized 891 gates up to ``ICGx8DC`` when it balanced the
+gated branches against the rest of its tree. The DC cells are now barred
+while the tree is built, so that the builder keeps the ``ICGx5`` that the
+flow gives each gate or picks a smaller one. Gate area fell from 632 to
+about 300 um2, and the gates' power with it. Skew stayed within the
+specification's limit, since each copy of a gate is still balanced as a
+sink of its own.
+
+Macro clocks and port registers
+-------------------------------
+
+The macros are now hung on the tree ahead of the registers that launch
+into them. Their write and address inputs have over 200 ps of setup slack
+to give, and their Liberty hold time is 50 ps. In rec-a to rec-j the lead
+was 40 ps against the mean of all registers, but a bank tile whose
+registers arrive early then still clocked its macro after them: the worst
+hold end of rec-j at sign-off was bank 3's write data, launched 13 ps
+before its macro's clock. The lead now counts 30 ps from the mean arrival
+of each macro's own launching registers. The tree offers no net early
+enough for every macro, and the buffers of route-9d reached 5 to 30 ps
+short of their aim. A larger lead is bounded by skew, since the clock
+report counts the macro clock pins with the registers.
+
+The gates of the registers that capture from the descriptor and register
+port inputs are now lifted until their last register arrives no later
+than its clock's mean, the point from which the inputs' minimum delay
+counts. The ``cfg_clk`` inputs had shown the least hold slack of rec-b at
+sign-off (+6.2 ps at FF), where the flow read +10.2 ps, because the two
+picked different reference registers for the port budget. In rec-j they
+came to +19.1 ps.
+
+Hold repair
+-----------
+
+Hold repair may now use the kit's delay cells ``HB1xp67`` to
+``HB4xp67``, which the platform's pattern for unused cells bars. The
+repair still aims at the same 10 ps past the constraints' 8 ps.
+
+The scan links between two copies of one gate lacked hold slack, since
+the copies hang on different leaves of a tap's tree (458 buffers in
+rec-d). Taking a gate's registers into the chains in the clusters that
+the tree stage copies the gate for cut them to 347 (rec-e). A buffer
+shared by the copies of each split gate cut them to 100 (rec-f to rec-h),
+but the tree builder balanced the shared buffers as plain sinks, so the
+gates behind them spread by 40 to 55 ps within a tap and skew rose to
+75.0 and 78.9 ps, over the 72 ps that 1.0 left. The shared buffers were
+dropped. The chain order by cluster was dropped too (route-9b), because
+the chains are stitched before the incremental placement, and their new
+nets pulled 5 units out of the specification's regions.
+
+The last step was the repair itself. After the tree and on the global
+routes it also padded ends that already met the margin, for wires still
+to come. The flow repairs hold again on the global routes and in the ECO,
+so every repair now pads only the ends under the margin (rec-i), as the
+ECO already did: 609 hold buffers against 1,153 in rec-e, with the ECO
+adding 93. The ends that the repairs do mend now sit at the margin,
+though, where sign-off's extraction can read up to 4 ps less than the
+flow's (rec-j, +6.6 ps at sign-off on an end that the flow read at
++10.9 ps). The repairs therefore aim the ends that they mend 5 ps past
+the margin, and leave the others as they are.
+
+Hold at sign-off
+----------------
+
+The whole run signoff-5 on route-9e passed, but its hold slack at FF was
++5.3 ps, under the +9 ps that release 1.0 kept. The end was bank 2's
+write data into its macro, which the flow read at +10.4 ps and so left
+alone. Its lines from both timers, at FF:
+
+::
+
+  ps                                                 signoff-5   flow
+  ^ u_lookup/g_bank[2].u_tile/g_write[1].data_q[40]/CLK  135.2   134.4
+  v u_lookup/g_bank[2].u_tile/g_macro[1].u_bank/u_macro/wdata_in[40]
+                                                         218.2   219.6
+  ^ u_lookup/g_bank[2].u_tile/g_macro[1].u_bank/u_macro/wclk
+                                                         163.7   159.9
+    library hold time                                     50.0    50.0
+    slack                                                 +5.3   +10.4
+
+The data path was 2.2 ps faster and the macro's clock 3.8 ps later at
+sign-off. Both come from extraction: the flow's extractor, with the same
+rules, gave the data nets more capacitance and the macro's clock net less
+delay than sign-off's. A macro buffer hung on the branch of the leaf that
+clocks most of the macro's launching registers (route-9f) did not close
+the gap (+4.7 ps at sign-off, +10.4 ps in the flow) and was taken out. On
+parasitics from OpenROAD's extractor, which sign-off runs, the flow read
+that end at +6.1 ps. The ECO, its timing report, the clock report and the
+hand-off SPEF therefore read OpenROAD's parasitics, extracted from the
+finished and the ECO databases.
+
+Sizing
+------
+
+After setup repair on the global routes, ``repair_timing -recover_power``
+sizes cells down where the routes leave setup slack. At a margin of 65 ps
+(rec-g) the routed design kept 61 ps, and at 75 ps route-9d kept 44.5 ps
+on an engine path from a bank walker's index to its write data, too near
+the 50 ps that sign-off must keep. The margin is now 100 ps (route-9e,
+67.5 ps after routing).
+
+Design rules
+------------
+
+The constraints set no maximum transition or fanout. A bound of 200 ps
+and a fanout of 64 changed synthesis and placement and added about 2,000
+repair buffers (rec-b, 4,797 against 2,791 in rec-a) for the 8 pins of
+route-8 over 200 ps. With 250 ps and 64 (rec-c) it was still 1,000 more,
+and with 250 ps alone (rec-d) 950 more, although no pin of route-8 is
+over 250 ps, because any change of the constraints changes the
+synthesized netlist and with it the placement. That placement put 9 of
+the 22 units of the specification's region table outside their regions
+(route-9a). No bound paid in power or was needed, so none is set, and the
+constraints give the reason. Sign-off still holds every net to the cells'
+own 320 ps and capacitance limits.

@@ -42,6 +42,11 @@ rec-h,2026-12-21,50431b1,eco,98.1,0.0,10.3,0,0,8124.2,40899,"rec-g with a tree b
 rec-i,2026-12-21,50431b1,eco,128.9,0.0,10.1,0,0,8050.5,40370,"rec-e with every hold repair padding only the ends under the margin, recovery to 75 ps: 609 hold buffers (tree 456, global route 60, ECO 93); clock SS 286.0/52.0 ps, FF 183.1/40.5 ps (record 011)"
 rec-j,2026-12-21,ab9b74f,eco,115.2,0.0,10.1,0,0,8046.2,40312,"rec-i with the cfg_clk port gates lifted against their own clock's mean: 551 hold buffers; clock SS 283.2/49.4 ps, FF 181.0/38.3 ps; partial sign-off (power, slack, clocks, electrical): clock 4.74, sequential 6.19, combinational 6.48 mW (17.41), setup +125.6 ps, hold +6.6 ps at FF on bank write data into a bank macro clocked 13 ps after its launching registers, where the flow read +10.9 ps (record 011)"
 route-9a,2026-12-21,ab9b74f,eco,,,,,,,,"make signoff --record on ab9b74f: the floorplan check failed, 9 of 22 units outside their regions, because the 250 ps bound changed the synthesized netlist and the placement; rec-d and rec-e fail it alike, rec-a passes; run stopped, bound taken out of the constraints (record 011)"
-route-9b,2026-12-21,ab9b74f,eco,106.2,0.0,10.1,0,0,7969.4,39156,"no slew bound, synthesis as route-8: floorplan check still failed on 5 units, since the chains by gate cluster change the nets that pull the incremental placement; chain order set back (record 011)"
-route-9c,2026-12-21,ab9b74f,eco,148.0,0.0,10.1,0,0,7941.7,38965,"route-9b with the chain order of route-8: floorplan check passes, 449 hold buffers (record 011)"
-route-9d,2026-12-21,ab9b74f,eco,44.5,0.0,9.7,0,0,7931.7,38977,"route-9c with each macro led 30 ps against the registers that launch into it: the buffers reached 5 to 30 ps short of that; power recovery to 75 ps left 44.5 ps after routing on an engine path, and the ECO left one hold end at 9.7 ps after routing 58 buffers (record 011)"
+route-9b,2026-12-21,ab9b74f,eco,106.2,0.0,10.1,0,0,7969.4,39156,"no slew bound, synthesis as route-8, layout scripts uncommitted: floorplan check still failed on 5 units, since the chains by gate cluster change the nets that pull the incremental placement; chain order set back (record 011)"
+route-9c,2026-12-21,ab9b74f,eco,148.0,0.0,10.1,0,0,7941.7,38965,"route-9b with the chain order of route-8, layout scripts uncommitted: floorplan check passes, 449 hold buffers (record 011)"
+route-9d,2026-12-21,ab9b74f,eco,44.5,0.0,9.7,0,0,7931.7,38977,"route-9c, layout scripts uncommitted, with each macro led 30 ps against the registers that launch into it: the buffers reached 5 to 30 ps short of that; power recovery to 75 ps left 44.5 ps after routing on an engine path, and the ECO left one hold end at 9.7 ps after routing 58 buffers (record 011)"
+route-9e,2026-12-21,a3c6048,eco,67.5,0.0,10.1,0,0,7936.7,39001,"route-9d with power recovery to 100 ps and repaired hold ends aimed 5 ps past the margin: 572 hold buffers; clock SS 288.0/59.7 ps, FF 182.5/42.4 ps (record 011)"
+signoff-5,2026-12-21,a3c6048,signoff,78.9,0.0,5.3,0,0,7936.7,39001,"whole make signoff on route-9e with --record (37 min): SIGNOFF PASS, 28 checks, every project step passed; clock 4.34, sequential 6.12, combinational 6.46 mW (16.92 against 20.14), power 102.0 mW, IR 1.74%; hold +5.3 ps at FF on bank 2's write data into its macro, under the 9 ps that 1.0 kept: the flow read +10.4 ps on that end, and its own extraction read up to 5.7 ps more hold slack than sign-off's on the macros' inputs (record 011)"
+route-9f,2026-12-21,a3c6048,eco,82.6,0.0,10.1,0,0,7928.1,38860,"route-9e, layout scripts uncommitted, with each macro buffer on the branch of the leaf that clocks most of its launching registers: 366 hold buffers; partial sign-off (slack): hold +4.7 ps at FF on bank 3's write address, where the flow read +10.4 ps on its own parasitics and +6.1 ps on OpenROAD's (record 011)"
+route-9g,2026-12-21,a3c6048,eco,81.5,0.0,10.1,0,0,7938.1,39024,"route-9e, layout scripts uncommitted, with the ECO and its report on OpenROAD's parasitics: 595 hold buffers (ECO 83); clock SS 280.0/59.9 ps, FF 174.9/41.8 ps; partial sign-off (slack): hold +7.0 ps at FF from scan_in[3], whose budget counted from another register than sign-off's, since the flow read its constraints before its parasitics; bank macro inputs +8.5 ps, where OpenROAD's extraction had left the vias without resistance (record 011)"
+route-9h,2026-12-21,a3c6048,eco,77.8,0.0,10.1,0,0,7939.4,39047,"route-9g's database from the finished stage on, layout scripts uncommitted: the extraction gives each via the platform's resistance, and the ECO and its report read the parasitics before the constraints and again after them: 618 hold buffers (ECO 106) (record 011)"

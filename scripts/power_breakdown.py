@@ -222,6 +222,18 @@ def main():
     rows.append(["clock + sequential + combinational", f"{logic:.2f}"])
     table("Power by group of the sign-off run (mW)", ["group", "mW"], rows)
 
+    # The macro group splits into the views' own power and the estimate
+    # that sign-off adds to each instance
+    liberty = sum(value[1] + value[2] + value[3] for value in power.values()
+                  if value[0].startswith(("fakeram", "fakeregfile"))) * 1e3
+    added = figures["macro_power_mw"] - liberty
+    rows = [["cells (clock, sequential, combinational)", f"{logic:.2f}"],
+            ["macros, Liberty power", f"{liberty:.2f}"],
+            ["macros, estimate added by sign-off", f"{added:.2f}"],
+            ["total", f"{figures['power_mw']:.2f}"],
+            ["cells and the estimate alone", f"{figures['power_mw'] - liberty:.2f}"]]
+    table("Power at the virus load by part (mW)", ["part", "mW"], rows)
+
     # Cells by class
     count = collections.Counter()
     area = collections.Counter()
