@@ -770,10 +770,11 @@ An east branch runs along the south on M6 to taps south-west and
 south-east of the table, and a north spine runs on M7 to taps at the
 middle and the north of the bank column. Both are buffered and routed at
 double width and spacing. The tree below each tap is built with a skew
-bound. The macro clock pins hang on the register tree, 40 ps ahead of the
-registers' mean arrival at SS, because the macros' write and address
-inputs have over 200 ps of setup slack and long hold times. Clock buffers
-are kept out of the bank-tile channels, where the virus load is densest.
+bound. The macro clock pins hang on the register tree, aimed 30 ps ahead
+of the registers that launch into each macro at SS, because the macros'
+write and address inputs have over 200 ps of setup slack and a 50 ps hold
+time. Clock buffers are kept out of the bank-tile channels, where the
+virus load is densest.
 
 Every clock gate drives at most 24 registers within 30 um and stands among
 them. A gate whose registers are more, or spread wider, gets a copy for
@@ -784,9 +785,9 @@ gets delay buffers ahead of it only where they bring its mean arrival
 nearer the latest tap's without making its last register the latest.
 The gates are ICGx5 cells in LVT, which the tree builder may size, though
 not into the DC cells, which are over twice as large. The descriptor
-registers' gates are hung high enough in the tree that their registers
-arrive no later than the mean, since the descriptor inputs' minimum delay
-counts from the mean.
+registers' gates, and those of the register port's input registers, are
+hung high enough in the tree that their registers arrive no later than
+their clock's mean, since the inputs' minimum delay counts from the mean.
 
 Insertion delay must stay within 350 ps at SS from the pin, and skew within
 80 ps over every sink, macro clock pins included. The next table shares the
@@ -934,17 +935,18 @@ pessimistic, and the integration notes give the power at the estimate
 alone beside it.
 
 The budgets of the next table hold for every layout after release 1.0.
-They were set from the breakdown of the release-1.0 run (run record 011).
+They were set from the breakdown of the release-1.0 run, and release 1.1
+was measured in run signoff-6 (run record 011).
 Cell area counts the placed cells without fill, taps and macros, from
 their LEF sizes.
 
-=========================================== ============= ===============
-Item                                        Budget        Release 1.0
-=========================================== ============= ===============
-Clock, sequential and combinational power   18.0 mW       20.1 mW
-Hold buffers                                1,000         2,803
-Cell area                                   8,300 um2     8,501.6 um2
-=========================================== ============= ===============
+=========================================== ============= =============== ===============
+Item                                        Budget        Release 1.0     Release 1.1
+=========================================== ============= =============== ===============
+Clock, sequential and combinational power   18.0 mW       20.1 mW         16.9 mW
+Hold buffers                                1,000         2,803           618
+Cell area                                   8,300 um2     8,501.6 um2     7,939.4 um2
+=========================================== ============= =============== ===============
 
 Timing
 ======

@@ -24,9 +24,12 @@ read_db $build_dir/8_eco.odb
 
 # The views are written without the port drivers, which the level above
 # supplies itself. A driver left in would be counted into every arc of the
-# clock port as well.
+# clock port as well. The parasitics are read before the constraints, so
+# that the port budgets count from the register that sign-off picks, and
+# again after them for the output loads.
 set ::clock_tree_built 1
 set ::port_drivers 0
+read_spef $build_dir/8_eco.spef
 read_sdc [require_env SDC]
 set_propagated_clock [all_clocks]
 read_spef $build_dir/8_eco.spef

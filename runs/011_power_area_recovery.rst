@@ -253,3 +253,74 @@ the 22 units of the specification's region table outside their regions
 (route-9a). No bound paid in power or was needed, so none is set, and the
 constraints give the reason. Sign-off still holds every net to the cells'
 own 320 ps and capacitance limits.
+
+Result
+======
+
+The committed flow was rebuilt from a clean build by ``make signoff
+SIGNOFF_FLAGS=--record`` on commit dee6798 (route-9, signoff-6, 29
+minutes). The sign-off command ended in SIGNOFF PASS with 28 checks, and
+every project step passed:
+
+::
+
+  layout           PASS
+  clock-report     PASS
+  scan-shift       PASS
+  xcheck           PASS
+  vt-share         PASS
+  floorplan        PASS
+  virus-writes     PASS
+  signoff          PASS
+  ir-map-vdd       PASS
+  ir-map-vss       PASS
+  SIGNOFF PASS lif: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  make signoff: every step passed
+
+The figures before and after are given in the next table. Release 1.0 is
+signoff-4 on route-8 and its release run, 1.1 is signoff-6 on route-9.
+
+========================================= =============== ===============
+Figure                                    1.0             1.1
+========================================= =============== ===============
+clock power                               6.84 mW         4.34 mW
+sequential power                          6.18 mW         6.12 mW
+combinational power                       7.13 mW         6.46 mW
+clock + sequential + combinational        20.14 mW        16.92 mW
+total power at sign-off                   105.26 mW       102.03 mW
+hold buffers                              2,781           618
+cell area                                 8,501.6 um2     7,939.4 um2
+placed cells, fill and taps out           41,269          39,047
+clock gates (area)                        632 um2         283 um2
+leaf buffers (power)                      4.09 mW         2.25 mW
+setup at SS, sign-off                     +110.8 ps       +78.9 ps
+hold at FF, sign-off, both modes          +9.3 ps         +10.1 ps
+clock at SS, insertion and skew           308.6, 53.8 ps  290.7, 62.2 ps
+clock at FF, insertion and skew           197.7, 44.1 ps  185.2, 44.6 ps
+IR at virus power, VDD and VSS            1.77%, 1.79%    1.74%, 1.57%
+SLVT share                                0.0%            0.0%
+========================================= =============== ===============
+
+The hold buffers of 1.0 are counted here as the breakdown counts them,
+by instance name, which finds 2,781 of the 2,803 that record 009 gives.
+The difference was not traced. Every budget of the
+specification is met: 16.9 mW against 18.0 mW, 618 hold buffers against
+1,000 and 7,939.4 um2 against 8,300 um2. Every margin that 1.0 kept still
+holds: setup at SS above 50 ps, hold at FF above 9 ps, insertion under
+340 ps and skew under 72 ps at SS, IR under 2.4%, SLVT under 25%, the
+outline, pins, bumps and grid of 1.0, latency of 9 cycles and a lookup
+rate of 100%. Setup slack fell by 32 ps, most of it spent by the power
+recovery, which sizes cells down to 100 ps on the global routes.
+
+Not done
+========
+
+The 325 ungated registers that are quiet in the virus window (0.41 mW)
+were left as they are, since a gate would save at most 0.14 mW. The
+macro clock buffers are now the largest single consumers outside the
+macros (31 uW each, 0.34 mW in all), because they hang higher in the tree
+than before. The macros reach their 30 ps lead only in part, as the tree
+offers no earlier net near them. The routed stage's own report still uses
+the layout tool's extraction, which reads hold up to 5.7 ps more
+optimistically than sign-off. Whether the 16.9 mW holds for other
+workloads was not measured.

@@ -50,3 +50,5 @@ signoff-5,2026-12-21,a3c6048,signoff,78.9,0.0,5.3,0,0,7936.7,39001,"whole make s
 route-9f,2026-12-21,a3c6048,eco,82.6,0.0,10.1,0,0,7928.1,38860,"route-9e, layout scripts uncommitted, with each macro buffer on the branch of the leaf that clocks most of its launching registers: 366 hold buffers; partial sign-off (slack): hold +4.7 ps at FF on bank 3's write address, where the flow read +10.4 ps on its own parasitics and +6.1 ps on OpenROAD's (record 011)"
 route-9g,2026-12-21,a3c6048,eco,81.5,0.0,10.1,0,0,7938.1,39024,"route-9e, layout scripts uncommitted, with the ECO and its report on OpenROAD's parasitics: 595 hold buffers (ECO 83); clock SS 280.0/59.9 ps, FF 174.9/41.8 ps; partial sign-off (slack): hold +7.0 ps at FF from scan_in[3], whose budget counted from another register than sign-off's, since the flow read its constraints before its parasitics; bank macro inputs +8.5 ps, where OpenROAD's extraction had left the vias without resistance (record 011)"
 route-9h,2026-12-21,a3c6048,eco,77.8,0.0,10.1,0,0,7939.4,39047,"route-9g's database from the finished stage on, layout scripts uncommitted: the extraction gives each via the platform's resistance, and the ECO and its report read the parasitics before the constraints and again after them: 618 hold buffers (ECO 106) (record 011)"
+route-9,2026-12-21,dee6798,eco,77.8,0.0,10.1,0,0,7939.4,39047,"the committed recovery flow, rebuilt by make signoff: as route-9h; 618 hold buffers (tree 484, global route 28, ECO 106), 7,939.4 um2; clock SS 290.7/62.2 ps, FF 185.2/44.6 ps; latest sinks the bank-0 forward registers, earliest the descriptor registers; SLVT 0.0%; scan shift, four-state check and floorplan check pass (record 011)"
+signoff-6,2026-12-21,dee6798,signoff,78.9,0.0,10.1,0,0,7939.4,39047,"whole make signoff on route-9 with --record (29 min): SIGNOFF PASS, 28 checks, every project step passed; clock 4.34, sequential 6.12, combinational 6.46 mW (16.92 against 20.14 in release-1.0), power 102.0 mW, of which the macros' Liberty power 55.6 and the specification's estimate 29.5; IR 1.74% VDD and 1.57% VSS; hold +10.1 ps at FF in both modes; clock report SS 290.7/62.2 ps, FF 185.2/44.6 ps (record 011)"

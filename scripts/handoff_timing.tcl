@@ -19,7 +19,10 @@ foreach lib [corner_lib_files [dict get $corner_process $corner]] {
 }
 read_db $build_dir/8_eco.odb
 
-# Timed as sign-off times the block, with the port drivers and loads
+# Timed as sign-off times the block, with the port drivers and loads. The
+# parasitics come first, so that the port budgets count from the register
+# that sign-off picks as the mean, and again after the output loads.
+read_spef $build_dir/8_eco.spef
 set ::clock_tree_built 1
 read_sdc [require_env SDC]
 set_propagated_clock [all_clocks]
