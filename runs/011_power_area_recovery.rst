@@ -6,8 +6,8 @@
 
 This record holds the breakdown of release 1.0 and the recovery pass that
 followed it. The breakdown reads the release-1.0 sign-off run (commit
-55be34d, route-8) with ``make power-breakdown
-POWER_RUN=build/signoff/signoff-5-release``, which runs
+55be34d, route-8) with ``make power-breakdown POWER_RUN=DIR``, where DIR
+is that run's sign-off output folder. The target runs
 ``scripts/power_breakdown.py`` on sign-off's power table, activity and
 figures and on the flow's DEFs. Power is sign-off's, at the typical corner
 over the 45-cycle virus window. Area is summed from the LEF sizes of the
