@@ -74,6 +74,16 @@ drop 1.74% on VDD and 1.57% on VSS at 102.0 mW, of which the cells take
 clock report gave 290.7 ps of insertion and 62.2 ps of skew at SS, and
 185.2 ps and 44.6 ps at FF.
 
+Release 1.0 from its tag
+========================
+
+Release 1.0 was built again from tag ``v1.0`` on the same day, in a
+worktree of its own and an empty build folder, by ``make signoff``
+(v1.0-rebuild, 31 minutes). It rebuilt route-8 unchanged and ended in
+SIGNOFF PASS with 29 checks, the record check against 1.0's own figures
+among them, and every project step passed: setup +110.8 ps, hold +9.3 ps,
+105.3 mW and 8,501.6 um2, as in release-1.0.
+
 Not checked
 ===========
 

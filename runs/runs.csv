@@ -53,3 +53,4 @@ route-9h,2026-12-21,a3c6048,eco,77.8,0.0,10.1,0,0,7939.4,39047,"route-9g's datab
 route-9,2026-12-21,dee6798,eco,77.8,0.0,10.1,0,0,7939.4,39047,"the committed recovery flow, rebuilt by make signoff: as route-9h; 618 hold buffers (tree 484, global route 28, ECO 106), 7,939.4 um2; clock SS 290.7/62.2 ps, FF 185.2/44.6 ps; latest sinks the bank-0 forward registers, earliest the descriptor registers; SLVT 0.0%; scan shift, four-state check and floorplan check pass (record 011)"
 signoff-6,2026-12-21,dee6798,signoff,78.9,0.0,10.1,0,0,7939.4,39047,"whole make signoff on route-9 with --record (29 min): SIGNOFF PASS, 28 checks, every project step passed; clock 4.34, sequential 6.12, combinational 6.46 mW (16.92 against 20.14 in release-1.0), power 102.0 mW, of which the macros' Liberty power 55.6 and the specification's estimate 29.5; IR 1.74% VDD and 1.57% VSS; hold +10.1 ps at FF in both modes; clock report SS 290.7/62.2 ps, FF 185.2/44.6 ps (record 011)"
 release-1.1,2026-12-21,addbabf,signoff,78.9,0.0,10.1,0,0,7939.4,39047,"make signoff SIGNOFF_FLAGS=--release on the release commit in an empty build folder, route-9 rebuilt unchanged (31 min): SIGNOFF PASS with the release bars, 29 checks, the record check within 2% of signoff-6; every project step passed: clock report SS 290.7/62.2 ps and FF 185.2/44.6 ps, scan shift and four-state check on the routed netlist, SLVT 0.0%, floorplan check, virus write count, IR maps 1.74% VDD and 1.57% VSS; cell power 16.9 mW; tagged v1.1; CI passed on a fresh clone of v1.1 in 11.8 min (record 012)"
+v1.0-rebuild,2026-12-21,55be34d,signoff,110.8,0.0,9.3,0,0,8501.6,41269,"make signoff on a worktree of tag v1.0 in an empty build folder (31 min), with the tools of this machine: route-8 rebuilt unchanged, SIGNOFF PASS with 29 checks, the record check within 2% of 1.0's runs/signoff.csv; every project step passed (record 012)"
