@@ -85,6 +85,11 @@ read_sdc -read_dir /opt/signoff [dict get $options sdc]
 # Clock gates are instantiated by their wrapper and stay as placed
 set_dont_touch [get_cells -hierarchical u_icg]
 
+# Cells that a later metal-only change rewires, named by a keep word
+if {[dict exists $options keep]} {
+  set_dont_touch [get_cells -hierarchical [dict get $options keep]]
+}
+
 # ============================================================================
 # Synthesis
 # ============================================================================

@@ -96,4 +96,51 @@ $(EQ_DIR)/equivalent: $(EQ_DIR)/inputs.md5 $(SYNTH_NETLIST)
 	@tclsh tools/eq.tcl $(EQ_WORDS)
 	@touch $@
 
+# ============================================================================
+# ECO resynthesis and equivalence
+# ============================================================================
+
+# The patched RTL of the ECO, synthesized as 1.1 was, is the reference of
+# the ECO netlist; the tie cells of CONFIG.REVISION are kept by name
+ECO_DIR           := build/eco
+ECO_FILES         := $(ECO_DIR)/files.f
+ECO_SYNTH_DIR     := build/eco/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/lif.v
+ECO_SYNTH_WORDS    = out=$(ECO_SYNTH_DIR) files=$(ECO_FILES) sdc=$(LIF_SDC) threads=$(SYNTH_THREADS) \
+                     libs="$(SS_LIBS) $(MACRO_LIBS)" lefs="$(SYNTH_LEFS)" rc=$(ASAP7_DIR)/setRC.tcl \
+                     keep=u_bit_*
+
+.PHONY: eco-synth eco-eq
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/inputs.md5: tools-stamps $(ECO_FILES)
+	$(call content_stamp,$(ECO_FILES) $(ECO_DIR)/rtl/*.sv $(LIF_SDC) tools/synth.tcl,$(ECO_SYNTH_WORDS))
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.md5
+	@rm -f $@
+	@echo "$(SYNTH) tools/synth.tcl out=$(ECO_SYNTH_DIR) files=$(ECO_FILES) > $(ECO_SYNTH_DIR)/synth.log"
+	@$(SYNTH) tools/synth.tcl $(ECO_SYNTH_WORDS) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@if grep -E '\[SDC-00[236]\]' $(ECO_SYNTH_DIR)/synth.log; then \
+	  echo "synthesis: a constraint names nothing or an endpoint is unconstrained"; rm -f $@; exit 1; fi
+	@grep -E '\[FLOW-040\]' $(ECO_SYNTH_DIR)/synth.log
+
+# The ECO netlist against the patched RTL, guided by the resynthesis
+ECO_EQ_DIR     := build/eco/eq
+ECO_EQ_NETLIST ?= build/eco/flow/lif_eco.v
+ECO_EQ_WORDS    = netlist=$(ECO_EQ_NETLIST) out=$(ECO_EQ_DIR) files=$(ECO_FILES) threads=$(EQ_THREADS) \
+                  libs="$(SS_LIBS) $(MACRO_LIBS)" hints=$(ECO_SYNTH_DIR)/stages \
+                  synth="$(SYNTH)" eq="$(EQ)"
+
+eco-eq: $(ECO_EQ_DIR)/equivalent
+
+$(ECO_EQ_DIR)/inputs.md5: tools-stamps $(ECO_EQ_NETLIST) $(ECO_FILES)
+	$(call content_stamp,$(ECO_FILES) $(ECO_DIR)/rtl/*.sv $(ECO_EQ_NETLIST) tools/eq.tcl tools/lif_eq.yaml,$(ECO_EQ_WORDS))
+
+$(ECO_EQ_DIR)/equivalent: $(ECO_EQ_DIR)/inputs.md5 $(ECO_SYNTH_NETLIST)
+	@rm -f $@
+	@echo "tclsh tools/eq.tcl netlist=$(ECO_EQ_NETLIST) out=$(ECO_EQ_DIR)"
+	@tclsh tools/eq.tcl $(ECO_EQ_WORDS)
+	@touch $@
+
 tools-stamps:
