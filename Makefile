@@ -389,3 +389,4 @@ clean-flow:
 
 include model/model.mk
 include ci.mk
+include eco/eco.mk

@@ -1,0 +1,114 @@
+# ----------------------------------------------------------------------------
+# eco.mk    Release 1.2 functional ECO on the 1.1 layout
+# ----------------------------------------------------------------------------
+
+# ECO_DIR and ECO_FILES come from the tool rules
+ECO_PATCHES  := eco/rtl.patch eco/tb.patch
+TB_FILES     := $(wildcard tb/*.sv tb/*.rst)
+
+.PHONY: eco-sources
+
+# ============================================================================
+# Patched sources
+# ============================================================================
+
+# rtl/ and tb/ stay at 1.1; the change is applied to copies below build/eco
+eco-sources: $(ECO_FILES)
+
+$(ECO_DIR)/sources.md5: tools-stamps
+	$(call content_stamp,$(ECO_PATCHES) $(RTL_LIST) $(RTL_FILES) $(TB_FILES),)
+
+$(ECO_FILES): $(ECO_DIR)/sources.md5
+	@rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	@cp -r rtl tb $(ECO_DIR)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_DIR) --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@sed -e 's:^rtl/:$(ECO_DIR)/rtl/:' $(ECO_DIR)/rtl/files.f > $@
+	@echo "eco: patched sources in $(ECO_DIR)"
+
+# ============================================================================
+# ECO layout
+# ============================================================================
+
+# Every stage starts from the rebuilt 1.1 database, which make keeps as it
+# was released; the change, spares and repair are scripts on it
+ECO_FLOW     := $(ECO_DIR)/flow
+ECO_STAMPS   := $(ECO_FLOW)/stamps
+ECO_LOGS     := $(ECO_FLOW)/logs
+ECO_REPORTS  := $(ECO_FLOW)/reports
+ECO_SCRIPTS  := eco/repair.tcl $(FLOW_CORNERS) flow/scan_chains.tcl
+ECO_ENV       = START_DB=$(FLOW_DIR)/8_eco.odb START_SPEF=$(FLOW_DIR)/8_eco.spef SDC=$(LIF_SDC) FLOW_DIR=$(ECO_FLOW)
+
+.PHONY: eco-layout eco-gds eco-start-check
+
+eco-layout: $(ECO_FLOW)/11_repair.odb $(ECO_FLOW)/11_repair.spef
+eco-gds:    $(ECO_FLOW)/lif.gds $(ECO_FLOW)/11_repair.spef
+
+define run_eco_stage
+	@mkdir -p $(ECO_LOGS)
+	@start=$$(date +%s); \
+	$(ECO_ENV) $(2) $(PNR) -exit -no_splash eco/$(1).tcl > $(ECO_LOGS)/$(1).log 2>&1 \
+	  || { tail -40 $(ECO_LOGS)/$(1).log; echo "$(1) failed, see $(ECO_LOGS)/$(1).log"; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/$(1).log
+endef
+
+# The rebuilt start must be the released 1.1 layout, byte for byte
+eco-start-check: $(FLOW_DIR)/8_eco.def $(FLOW_DIR)/8_eco.v
+	@cd $(FLOW_DIR) && md5sum -c $(CURDIR)/eco/start_1.1.md5
+
+$(ECO_STAMPS)/10_change.md5: flow-stamps $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.spef
+	$(call flow_stamp,$(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.spef $(LIF_SDC) $(ECO_SCRIPTS) \
+	  eco/10_change.tcl eco/netlist.tcl eco/scan.tcl eco/spares.tcl,PNR=$(PNR))
+
+$(ECO_FLOW)/10_change.odb: $(ECO_STAMPS)/10_change.md5
+	$(call run_eco_stage,10_change)
+
+$(ECO_FLOW)/10_change.def $(ECO_FLOW)/10_change.v: $(ECO_FLOW)/10_change.odb
+
+$(ECO_STAMPS)/10_extract.md5: flow-stamps $(ECO_FLOW)/10_change.def
+	$(call flow_stamp,$(ECO_FLOW)/10_change.def $(FLOW_COMMON) flow/extract.tcl,)
+
+$(ECO_FLOW)/10_change.spef: $(ECO_STAMPS)/10_extract.md5
+	@mkdir -p $(ECO_LOGS)
+	@DEF=$(ECO_FLOW)/10_change.def SPEF=$@ $(EXTRACT) > $(ECO_LOGS)/10_extract.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/10_extract.log; exit 1; }
+
+$(ECO_STAMPS)/11_repair.md5: flow-stamps $(ECO_FLOW)/10_change.odb $(ECO_FLOW)/10_change.spef
+	$(call flow_stamp,$(ECO_FLOW)/10_change.odb $(ECO_FLOW)/10_change.spef $(LIF_SDC) $(ECO_SCRIPTS) \
+	  eco/11_repair.tcl,PNR=$(PNR))
+
+$(ECO_FLOW)/11_repair.odb: $(ECO_STAMPS)/11_repair.md5
+	$(call run_eco_stage,11_repair)
+
+$(ECO_FLOW)/11_repair.def $(ECO_FLOW)/11_repair.v: $(ECO_FLOW)/11_repair.odb
+
+$(ECO_STAMPS)/11_extract.md5: flow-stamps $(ECO_FLOW)/11_repair.odb
+	$(call flow_stamp,$(ECO_FLOW)/11_repair.def $(LIF_SDC) $(FLOW_CORNERS) flow/extract.tcl eco/report.tcl,PNR=$(PNR))
+
+$(ECO_FLOW)/11_repair.spef: $(ECO_STAMPS)/11_extract.md5
+	@mkdir -p $(ECO_LOGS)
+	@DEF=$(ECO_FLOW)/11_repair.def SPEF=$@ $(EXTRACT) > $(ECO_LOGS)/11_extract.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/11_extract.log; exit 1; }
+	$(call run_eco_stage,report,STAGE=11_repair)
+	@head -5 $(ECO_REPORTS)/11_repair_timing.rpt | tail -3
+
+# ============================================================================
+# ECO GDS
+# ============================================================================
+
+$(ECO_STAMPS)/gds.md5: flow-stamps $(ECO_FLOW)/11_repair.def
+	$(call flow_stamp,$(ECO_FLOW)/11_repair.def scripts/merge_gds.py,$(GDS_EMPTY))
+
+$(ECO_FLOW)/lif.gds: $(ECO_STAMPS)/gds.md5
+	@mkdir -p $(ECO_LOGS)
+	@$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def_file=$(ECO_FLOW)/11_repair.def -rd top=lif_top \
+	  -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" \
+	  -rd gds_files="$(GDS_CELLS)" -rd empty='$(GDS_EMPTY)' > $(ECO_LOGS)/gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(ECO_LOGS)/gds.log; exit 1; }
+	@tail -2 $(ECO_LOGS)/gds.log
+
+# Writes eco/start_1.1.md5 from the build of the 1.1 release commit
+.PHONY: eco-start-record
+eco-start-record: $(FLOW_DIR)/8_eco.def $(FLOW_DIR)/8_eco.v
+	@cd $(FLOW_DIR) && md5sum 8_eco.def 8_eco.v > $(CURDIR)/eco/start_1.1.md5
