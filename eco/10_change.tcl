@@ -133,6 +133,7 @@ set held [hold_start_cells]
 detailed_placement
 release_start_cells $held
 check_placement -verbose
+report_spares $report_dir/10_spares.rpt
 
 # ============================================================================
 # Scan

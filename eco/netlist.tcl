@@ -207,6 +207,8 @@ proc miss_counter {field increment} {
       set master [dict get {2 OR2x2_ASAP7_75t_R 3 OR3x1_ASAP7_75t_R 4 OR4x1_ASAP7_75t_R} [llength $below]]
       add_cell $regs/eco_${field}_below$bit $master [concat $connections [list Y $regs/${field}_below\[$bit\]]]
       set below $regs/${field}_below\[$bit\]
+    } else {
+      set below [lindex $below 0]
     }
     add_cell $regs/eco_${field}_carry$bit NOR2x1_ASAP7_75t_R \
       [list A $regs/${field}_step_n B $below Y $regs/${field}_carry\[$bit\]]
