@@ -3,7 +3,9 @@
 # virus_writes.sh    Table writes inside the power virus window
 # ----------------------------------------------------------------------------
 
-# Usage: tools/virus_writes.sh [THREADS] [OUT_DIR]
+# Usage: tools/virus_writes.sh [THREADS] [OUT_DIR] [SOURCE_ROOT]
+# SOURCE_ROOT holds rtl/ and tb/, the project's own by default, or the
+# ECO's patched copies (build/eco).
 # Passes only when Poppy exits 0 and the log ends in BENCH PASS and
 # VIRUS WRITES PASS.
 set -uo pipefail
@@ -13,6 +15,7 @@ cd "$root" || exit 1
 
 threads=${1:-8}
 out=${2:-build/virus}
+sources=${3:-.}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$out"
 
@@ -25,12 +28,14 @@ fi
 # The RTL's clock gate is the kit's LVT cell, which the kit models only as
 # its RVT twin
 sed "s/_ASAP7_75t_R\b/_ASAP7_75t_L/g" "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/seq_L.v"
+# Tie cells of the ECO's revision field come from the kit's models
 {
   echo "$out/seq_L.v"
+  ls "$cells"/asap7sc7p5t_SIMPLE_RVT_TT_*.v
   grep -v '^[[:space:]]*#' macros/files.f
-  grep -v '^[[:space:]]*#' rtl/files.f
-  echo tb/lif_ref_model.sv
-  echo tb/lif_tb.sv
+  grep -v '^[[:space:]]*#' "$sources/rtl/files.f" | sed "s:^rtl/:$sources/rtl/:"
+  echo "$sources/tb/lif_ref_model.sv"
+  echo "$sources/tb/lif_tb.sv"
   echo tests/virus/lif_virus_writes.sv
 } > "$out/files.f"
 
