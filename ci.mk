@@ -21,6 +21,8 @@ ci-rules:
 	  echo "hash mask check accepted its bad case"; exit 1; fi
 	@if $(PYTHON) scripts/vt_share.py tests/cases/vt_share_bad.v > /dev/null; then \
 	  echo "vt share check accepted its bad case"; exit 1; fi
+	@if $(PYTHON) scripts/hold_budget.py tests/cases/hold_budget_bad.def --limit 1 > /dev/null; then \
+	  echo "hold budget check accepted its bad case"; exit 1; fi
 	@mkdir -p $(CI_DIR)
 	@if $(PYTHON) scripts/ir_map.py tests/cases/ir_voltage_bad.csv --supply 0.70 --limit 2.4 \
 	     --image $(CI_DIR)/ir_bad.png > /dev/null; then \
@@ -68,14 +70,17 @@ ci-early: $(FLOW_DIR)/3_place.def
 # Full sign-off, outside CI
 # ============================================================================
 
-# Rebuilds from the RTL to the GDS and hand-off views, then runs every
-# project check on the routed design and the whole sign-off command. Each
-# step runs even when an earlier one failed, unless it needs what failed;
-# one summary closes the run, and any failure fails it. A recorded run is
-# make signoff SIGNOFF_FLAGS=--record.
+# Rebuilds 1.1 from the RTL to the GDS and hand-off views, checks that the
+# start is the released layout, and signs it off with 1.1's configuration.
+# Then applies the ECO of release 1.2 and signs the ECO layout off with
+# its own configuration. Each step runs even when an earlier one failed,
+# unless it needs what failed; one summary closes the run, and any failure
+# fails it. A recorded run is make signoff SIGNOFF_FLAGS=--record.
 SIGNOFF_OUT     := build/signoff/lif
+SIGNOFF_ECO_OUT := build/signoff/lif_eco
 SIGNOFF_LOGS    := build/signoff/steps
 SIGNOFF_SUMMARY := build/signoff/summary.txt
+SIGNOFF_ECO     := signoff/lif_eco.toml
 IR_SUPPLY       := 0.70
 IR_LIMIT        := 2.4
 SIGNOFF_FLAGS   ?=
@@ -87,10 +92,15 @@ signoff:
 	step() { \
 	  name=$$1; shift; \
 	  if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then result=PASS; else result=FAIL; failed=1; fi; \
-	  printf '%-16s %s  %s\n' "$$name" "$$result" "$(SIGNOFF_LOGS)/$$name.log" | tee -a $(SIGNOFF_SUMMARY); \
+	  printf '%-20s %s  %s\n' "$$name" "$$result" "$(SIGNOFF_LOGS)/$$name.log" | tee -a $(SIGNOFF_SUMMARY); \
+	}; \
+	verdict() { \
+	  if ! grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/$$1.log; then \
+	    failed=1; printf '%-20s verdict is not SIGNOFF PASS\n' "$$1" | tee -a $(SIGNOFF_SUMMARY); fi; \
 	}; \
 	step layout $(MAKE) gds handoff; \
 	if [ $$failed -eq 0 ]; then \
+	  step start-check $(MAKE) eco-start-check; \
 	  step clock-report $(MAKE) clock-report; \
 	  step scan-shift bash tools/scan_shift.sh $(FLOW_DIR)/8_eco.v $(FLOW_DIR)/reports/3_scan_chains.rpt build/scan_routed; \
 	  step xcheck bash tools/xcheck.sh $(FLOW_DIR)/8_eco.v; \
@@ -98,14 +108,30 @@ signoff:
 	  step floorplan $(MAKE) check-floorplan; \
 	  step virus-writes bash tools/virus_writes.sh $(THREADS) build/signoff/virus; \
 	  step signoff signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
-	  if ! grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff.log; then \
-	    failed=1; echo "signoff          verdict is not SIGNOFF PASS" | tee -a $(SIGNOFF_SUMMARY); fi; \
+	  verdict signoff; \
 	  step ir-map-vdd $(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv \
 	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vdd.png; \
 	  step ir-map-vss $(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv --ground \
 	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vss.png; \
+	  step eco-layout $(MAKE) eco-sources eco-synth eco-gds; \
+	fi; \
+	if grep -q '^eco-layout  *PASS' $(SIGNOFF_SUMMARY); then \
+	  step eco-equivalence $(MAKE) eco-eq; \
+	  step eco-clock-report $(MAKE) eco-clock-report; \
+	  step eco-scan-shift $(MAKE) eco-scan-shift; \
+	  step eco-xcheck bash tools/xcheck.sh $(ECO_NETLIST); \
+	  step eco-vt-share $(PYTHON) scripts/vt_share.py $(ECO_DEF); \
+	  step eco-hold-budget $(MAKE) eco-hold-budget; \
+	  step eco-virus-writes bash tools/virus_writes.sh $(THREADS) build/signoff/virus_eco $(ECO_DIR); \
+	  step eco-signoff signoff run $(SIGNOFF_ECO) --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS); \
+	  verdict eco-signoff; \
+	  step eco-ir-map-vdd $(PYTHON) scripts/ir_map.py $(SIGNOFF_ECO_OUT)/ir/VDD.voltage.csv \
+	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vdd_eco.png; \
+	  step eco-ir-map-vss $(PYTHON) scripts/ir_map.py $(SIGNOFF_ECO_OUT)/ir/VSS.voltage.csv --ground \
+	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vss_eco.png; \
 	fi; \
 	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/signoff.log 2>/dev/null | tail -1; \
+	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/eco-signoff.log 2>/dev/null | tail -1; \
 	if [ $$failed -eq 0 ]; then echo "make signoff: every step passed"; \
 	else echo "make signoff: a step failed, see $(SIGNOFF_SUMMARY)"; fi; \
 	exit $$failed

@@ -112,3 +112,36 @@ $(ECO_FLOW)/lif.gds: $(ECO_STAMPS)/gds.md5
 .PHONY: eco-start-record
 eco-start-record: $(FLOW_DIR)/8_eco.def $(FLOW_DIR)/8_eco.v
 	@cd $(FLOW_DIR) && md5sum 8_eco.def 8_eco.v > $(CURDIR)/eco/start_1.1.md5
+
+# ============================================================================
+# Project checks on the ECO layout
+# ============================================================================
+
+ECO_DEF      := $(ECO_FLOW)/11_repair.def
+ECO_NETLIST  := $(ECO_FLOW)/11_repair.v
+ECO_CHAINS   := $(ECO_REPORTS)/10_scan_chains.rpt
+HOLD_BUDGET  := 1000
+
+.PHONY: eco-clock-report eco-scan-shift eco-hold-budget
+
+# Insertion delay and skew of clk on the ECO layout, at each corner
+eco-clock-report: $(ECO_FLOW)/11_repair.odb $(ECO_FLOW)/11_repair.spef
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	@for corner in slow fast; do \
+	  CLOCK_DEF=$(ECO_DEF) CLOCK_SPEF=$(ECO_FLOW)/11_repair.spef SDC=$(LIF_SDC) CLOCK_CORNER=$$corner \
+	    CLOCK_REPORT=$(ECO_REPORTS)/clock_$$corner.rpt openroad -threads 4 -exit -no_splash \
+	    scripts/clock_report.tcl > $(ECO_LOGS)/clock_$$corner.log 2>&1 & \
+	done; wait; \
+	status=0; for corner in slow fast; do \
+	  grep -E '^(FAIL|ERROR|CLOCK REPORT)' $(ECO_LOGS)/clock_$$corner.log; \
+	  grep -q '^CLOCK REPORT PASS' $(ECO_LOGS)/clock_$$corner.log || status=1; \
+	done; exit $$status
+
+# Scan shift through every chain of the ECO netlist, by the ECO's own
+# chain report
+eco-scan-shift: $(ECO_FLOW)/11_repair.odb
+	bash tools/scan_shift.sh $(ECO_NETLIST) $(ECO_CHAINS) build/eco/scan
+
+# Hold buffers of the ECO layout against the specification's budget
+eco-hold-budget: $(ECO_FLOW)/11_repair.odb
+	$(PYTHON) scripts/hold_budget.py $(ECO_DEF) --limit $(HOLD_BUDGET)
