@@ -125,9 +125,13 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.md5
 	  echo "synthesis: a constraint names nothing or an endpoint is unconstrained"; rm -f $@; exit 1; fi
 	@grep -E '\[FLOW-040\]' $(ECO_SYNTH_DIR)/synth.log
 
-# The ECO netlist against the patched RTL, guided by the resynthesis
+# The netlist change made on the placed 1.1 netlist, against the patched
+# RTL, guided by the resynthesis. The routed netlists of 1.1 and of the
+# ECO both end without an answer (no relation between the registers once
+# the tree stage has copied the clock gates), so the proof is made before
+# the tree, as the landing checks make theirs.
 ECO_EQ_DIR     := build/eco/eq
-ECO_EQ_NETLIST ?= build/eco/flow/lif_eco.v
+ECO_EQ_NETLIST ?= build/eco/flow/placed_change.v
 ECO_EQ_WORDS    = netlist=$(ECO_EQ_NETLIST) out=$(ECO_EQ_DIR) files=$(ECO_FILES) threads=$(EQ_THREADS) \
                   libs="$(SS_LIBS) $(MACRO_LIBS)" hints=$(ECO_SYNTH_DIR)/stages \
                   synth="$(SYNTH)" eq="$(EQ)"
