@@ -145,3 +145,18 @@ eco-scan-shift: $(ECO_FLOW)/11_repair.odb
 # Hold buffers of the ECO layout against the specification's budget
 eco-hold-budget: $(ECO_FLOW)/11_repair.odb
 	$(PYTHON) scripts/hold_budget.py $(ECO_DEF) --limit $(HOLD_BUDGET)
+
+# The spare clusters of the integration notes, from the ECO layout
+.PHONY: eco-spare-picture
+eco-spare-picture: $(ECO_FLOW)/11_repair.def
+	$(PYTHON) scripts/spare_picture.py --def $(ECO_DEF) --image doc/images/lif_spares.png
+
+# ============================================================================
+# The change on the placed netlist, for the equivalence proof
+# ============================================================================
+
+$(ECO_STAMPS)/placed_change.md5: flow-stamps $(FLOW_DIR)/3_place.odb
+	$(call flow_stamp,$(FLOW_DIR)/3_place.odb eco/netlist.tcl eco/netlist_placed.tcl $(FLOW_COMMON),PNR=$(PNR))
+
+$(ECO_FLOW)/placed_change.v: $(ECO_STAMPS)/placed_change.md5
+	$(call run_eco_stage,netlist_placed,PLACED_DB=$(FLOW_DIR)/3_place.odb)
