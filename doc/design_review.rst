@@ -12,7 +12,8 @@ architecture is checked the same way and adds its rows here.
 Findings
 ========
 
-The findings against the architecture are given in the next table.
+The findings against the architecture, and the release 1.2 change with the
+findings against it, are given in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +160,79 @@ The findings against the architecture are given in the next table.
        column and the table.
      - ``make check-floorplan`` lists the blockages and fails on one that
        overlaps a logic channel.
+   * - 1.2
+     - Release 1.2 change. Integration needs to count the results that
+       miss and to tell a port with no slot from a key with no entry. Both
+       give ``res_hit`` low, and bundle 0 is a legal bundle, so the result
+       alone does not separate them.
+     - change
+     - ``MISS_COUNT`` at 0x007 counts table misses and port misses,
+       ``CONTROL`` bit 4 (``CLEAR_MISSES``) clears it, and
+       ``CONFIG.REVISION`` reads 0x12 from one tie cell a bit. It is
+       delivered as a functional ECO on the 1.1 layout, with ports,
+       latency, lookup rate and every other register unchanged.
+     - ``+test=misses``, every other run's reads of ``MISS_COUNT``, and the
+       sign-off of ``signoff/lif_eco.toml``.
+   * - 14
+     - The bit that tells whether the port had a matching slot existed only
+       at MMS. From HSH to the result only the bundle was carried, and
+       bundle 0 stands both for no slot and for a legal bundle, so a table
+       miss on a port mapped to bundle 0 counted as a port miss.
+     - high
+     - A slot-found bit is carried down the pipe beside the bundle, behind
+       the existing stage clock gates, and counted at RES with the valid
+       bit. These flops are part of the ECO patch and of the clock-tree
+       exceptions.
+     - ``+test=misses``, with table misses on port 8, which is mapped to
+       bundle 0, and port misses on ports with no slot.
+   * - 15
+     - The frozen placement check failed on the ECO layout. Fill was
+       replaced by new cells and put back as new instances, and repair that
+       resized and legalized start cells moved them.
+     - high
+     - Fill is listed under the frozen check's exceptions with its reason,
+       every start cell is locked, and repair adds new buffers and changes
+       cells in place only. Spare flops are excepted from the clock-tree
+       keep if they are clocked.
+     - The frozen check of the ECO's sign-off configuration
+       (``signoff/lif_eco.toml``, check ``frozen``), judged and passed,
+       with its figures in the README.
+   * - 16
+     - Stitching into the nearest chain can cross clock domains, because
+       near the register port the nearest chain is the ``cfg_clk`` chain.
+       The scan-shift step also reads the chain lengths from the scan
+       stage's report, so a lengthened chain fails it.
+     - medium
+     - New flops join the nearest ``clk`` chain, never next to a
+       synchronizer's first stage. The ECO writes its own chain report,
+       which the scan-shift step reads for the ECO layout.
+     - The scan shift through every chain of the ECO layout, reading the
+       ECO's own chain report.
+   * - 17
+     - The frozen RTL was edited in place and 1.1 rebuilt from history.
+       That breaks the rule that an ECO's RTL and test change is a patch
+       applied to a copy, and it fails on a checkout without history.
+     - high
+     - ``rtl/``, ``tb/`` and the flow stay at 1.1 and rebuild the start
+       database. The change is a patch in ``eco/`` (``rtl.patch`` and
+       ``tb.patch``), applied to a copy for resynthesis, the testbench and
+       equivalence. The ECO has its own sign-off configuration with the
+       same limits, a frozen table and its own targets.
+     - ``make signoff`` on a clean checkout, which rebuilds 1.1, applies the
+       ECO and signs off both configurations.
+   * - 18
+     - ``CLEAR_MISSES`` reaches ``clk`` through the request synchronizer,
+       so the testbench knows its edge only within a window and accepts a
+       range of counts. A mutant that swaps the priority of the clear and
+       the count then survives.
+     - medium
+     - The interface document states in section 7 that the clear wins and
+       the count at that edge is lost, as for ``MULTI_HIT``. An assertion
+       in the register block, on the internal clear strobe and the counters
+       that the miss pulses drive, checks it, and ``+test=misses`` clears
+       while a miss arrives every cycle.
+     - The assertion under ``+test=misses``, and the mutant check over the
+       patched RTL.
 
 Further cases
 =============

@@ -194,7 +194,10 @@ Address     Name             Access Content
 0x003       ``MULTI_HIT``    R      15:0 lookups with more than one match, saturating
 0x004       ``QUEUE_LEVEL0`` R      items in queues 0 to 7, 4 bits each, queue 0 in 3:0
 0x005       ``QUEUE_LEVEL1`` R      items in queues 8 and 9, queue 8 in 3:0
-0x006       ``CONFIG``       R      5:0 ``STASH_DEPTH``, 11:8 ``QUEUE_DEPTH`` (8)
+0x006       ``CONFIG``       R      5:0 ``STASH_DEPTH``, 11:8 ``QUEUE_DEPTH`` (8),
+                                    31:24 ``REVISION`` (0x12)
+0x007       ``MISS_COUNT``   R      15:0 table misses, 31:16 port misses, section
+                                    `Counters`_
 0x010       ``ITEM_NEW0``    R/W    new entry bits 31:0
 0x011       ``ITEM_NEW1``    R/W    12:0 new entry bits 44:32, 23:16 new place, 31 new present
 0x012       ``ITEM_OLD0``    R/W    old entry bits 31:0
@@ -215,12 +218,13 @@ Address     Name             Access Content
 Writes to the read-only windows and to ``ID``, ``STATUS`` and the other
 read-only registers are acknowledged and ignored. A stash address beyond
 ``STASH_DEPTH`` reads 0. The item registers, ``SUBIF_ROW`` and
-``SUBIF_DATA*`` reset to 0 with the core.
+``SUBIF_DATA*`` reset to 0 with the core. ``REVISION`` gives the release,
+0x12 for release 1.2.
 
 Commands
 --------
 
-``CONTROL`` takes the command bits of the next table. Bits 1 to 3 act
+``CONTROL`` takes the command bits of the next table. Bits 1 to 4 act
 first, and bit 0 is then judged on the state that they leave.
 
 === ================ =====================================================
@@ -230,12 +234,18 @@ Bit Name             Action
 1   ``CLEAR_RESET``  clears ``STATUS.CORE_RESET``
 2   ``FLUSH``        empties every queue and clears ``STATUS.STAGE_ERROR``
 3   ``CLEAR_HITS``   clears ``MULTI_HIT``
+4   ``CLEAR_MISSES`` clears both fields of ``MISS_COUNT``
 === ================ =====================================================
 
 A write of ``CONTROL`` with ``COMMIT`` or ``FLUSH`` set, and every write of
 ``PUSH``, waits while the engine is not idle, and is performed and
 acknowledged when the engine returns to idle. Reads and other writes are
 not held.
+
+``CLEAR_HITS`` and ``CLEAR_MISSES`` act at one ``clk`` edge, the edge at
+which the write is performed. For a write that also sets ``COMMIT`` or
+``FLUSH``, that edge comes only once the engine is idle and the write is
+taken.
 
 Status
 ------
@@ -251,6 +261,30 @@ Bits   Field            Reset  Meaning
 7      ``CORE_RESET``   1      set by every core reset, cleared by ``CLEAR_RESET``
 8      ``STAGE_ERROR``  0      a push was refused since the last ``FLUSH``
 ====== ================ ====== ===================================================
+
+Counters
+--------
+
+``MISS_COUNT`` counts the results that miss, in the two fields of the next
+table. Its read is an ordinary read, as for ``MULTI_HIT``, and takes no
+lookup slot.
+
+====== ================ ===================================================
+Bits   Field            Counts results
+====== ================ ===================================================
+15:0   table misses     whose port has a valid slot and that match no bank
+                        or stash entry
+31:16  port misses      whose port has no valid slot
+====== ================ ===================================================
+
+A result is counted in at most one field, at the ``clk`` edge that
+registers its ``res_valid``. The port's slot decides the field, not the
+bundle, because bundle 0 is a legal bundle. A table miss on bundle 0 and a
+port miss therefore give the same result and differ only in the field they
+count in. A lookup accepted during a commit counts against the list that it
+saw. Each field is 16 bits wide and saturates at 0xFFFF. Both fields are
+cleared by a core reset and by ``CLEAR_MISSES``, and they go on counting
+through member changes.
 
 Member changes
 ==============
@@ -361,6 +395,8 @@ commit in progress and a push, flush or commit  the access waits, then acts when
 two register accesses                           never meet, the port performs one at a time
 slot write and lookup of that row               lookups accepted after the slot read the new row
 two matches for one lookup                      lowest bank, then stash, counted in ``MULTI_HIT``
+``CLEAR_HITS`` or ``CLEAR_MISSES`` and a count  the counter reads 0 after that edge, and the count
+at one edge                                     is lost
 both member-map slots match                     slot 0 is used
 =============================================== ==================================================
 
@@ -378,8 +414,8 @@ While ``rst_n`` is low and its synchronizer's output is asserted,
 every macro enable is held low, so that no table is read or written. A core
 reset drops every lookup in flight, so that no result is given for a
 descriptor accepted before it. It clears the stash, the engine, the queues,
-``MULTI_HIT`` and the item and subinterface registers, and sets the epoch
-to 1, ``RESULT`` to aborted and ``CORE_RESET`` to 1.
+``MULTI_HIT``, ``MISS_COUNT`` and the item and subinterface registers, and
+sets the epoch to 1, ``RESULT`` to aborted and ``CORE_RESET`` to 1.
 
 After release, the engine writes all-zero rows into the member map and
 every bank in 128 cycles, with ``desc_ready`` low and register requests

@@ -110,6 +110,14 @@ table). Read data is captured where a lookup would capture it and returned
 over a 64-bit read-back path to the register block. That path is loaded
 only on read slots and stays off the compare path.
 
+The bundle and metadata of a lookup travel beside it in side-band stage
+registers from HSH to SDT, behind the stage clock gates. Bundle 0 is
+a legal bundle, so the bundle alone cannot show whether the port had a
+slot. A slot-found bit, set at MMS when a slot of the lookup's epoch
+matched, travels beside the bundle in the same stage registers. At RES the
+register block counts the result with its valid bit, as a table miss when
+the bit is set and no entry hit, and as a port miss when the bit is clear.
+
 Units
 =====
 
@@ -133,7 +141,7 @@ Result                        RES registers                                    e
 Engine and staging queues     ten queues, phase control, engine write          west half
                               registers
 Register block                handshake, clock-domain crossing, registers,     west centre, read-back
-                              read-back capture                                below the bank column
+                              miss counters, read-back capture                 below the bank column
 Clock, reset and scan         clock entry, reset synchronizers                 pins at the south-west
                                                                                corner
 ============================= ================================================ ==========================
@@ -142,6 +150,10 @@ The staging queues are the largest block of standard-cell area. A bank
 item holds two 45-bit entries, two 7-bit rows and two present bits (106
 bits), and the 80 items come to about 8,200 scan flops, or about 3,000 um2
 of cells.
+
+Each bit of ``CONFIG.REVISION`` comes from a tie cell of its own
+(``u_revision``), so that a later metal-only change can alter the field by
+rewiring.
 
 Tables and key
 ==============
@@ -166,7 +178,9 @@ Subinterface row   2 x 2048x39, row = pointer   attributes 38:0 in one macro and
 An entry matches a lookup of epoch ``e`` when it is valid, its key is equal
 and its epoch is 0 or ``e``. More than one match is a software fault. The
 merge then takes the lowest bank, then the stash in entry order, and counts
-the event in ``MULTI_HIT``.
+the event in ``MULTI_HIT``. A lookup with no match is counted in
+``MISS_COUNT`` instead, as a table miss or a port miss by its slot-found
+bit (section `Lookup pipeline`_).
 
 The key is {bundle, outer present, outer VID, inner present, inner VID}.
 The untagged-frame rule and the zeroing of an absent VID are given in the
@@ -340,12 +354,12 @@ those of an access cut by either reset, are given in the interface document,
 section 8.
 
 A core reset drops every lookup in flight and clears the stash valid bits,
-the engine, the staging queues and ``MULTI_HIT``, and sets E to 1. Every
-macro enable is held low while the reset is asserted. After ``rst_n`` is
-released, the engine writes an all-zero, and so invalid, word into every
-row of the member map and of each of the eight bank macros in parallel,
-which takes 128 cycles. ``desc_ready`` stays low, register requests are
-held, and ``PHASE`` reads init. Both ports then open.
+the engine, the staging queues, ``MULTI_HIT`` and ``MISS_COUNT``, and sets
+E to 1. Every macro enable is held low while the reset is asserted. After
+``rst_n`` is released, the engine writes an all-zero, and so invalid, word
+into every row of the member map and of each of the eight bank macros in
+parallel, which takes 128 cycles. ``desc_ready`` stays low, register
+requests are held, and ``PHASE`` reads init. Both ports then open.
 
 The subinterface table is not swept. Its enables are forced low
 asynchronously, so a reset asserted during a slot write can leave a row

@@ -75,7 +75,8 @@
       "+test=cfg_reset",
       "+test=vlans",
       "+test=held +clk_scale=4",
-      "+test=placement"
+      "+test=placement",
+      "+test=misses"
     ]
   },
   "spec": "doc/specification.rst",
