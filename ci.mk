@@ -33,11 +33,14 @@ ci-rules:
 # Function
 # ============================================================================
 
-# Coverage joins the bench and mutants from RTL freeze on
-ci-function:
+# Coverage joins the bench and mutants from RTL freeze on. The ECO's
+# patched RTL and bench run the same way on their copies.
+ci-function: eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_ECO) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_eco
 	bash tools/xcheck.sh
 	bash tools/virus_writes.sh $(THREADS) $(CI_DIR)/virus
+	bash tools/virus_writes.sh $(THREADS) $(CI_DIR)/virus_eco $(ECO_DIR)
 
 # ============================================================================
 # Layout through placement
