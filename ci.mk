@@ -116,7 +116,7 @@ signoff:
 	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vdd.png; \
 	  step ir-map-vss $(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv --ground \
 	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vss.png; \
-	  step eco-layout $(MAKE) eco-sources eco-synth eco-gds; \
+	  step eco-layout $(MAKE) eco-sources eco-synth eco-gds eco-handoff; \
 	fi; \
 	if grep -q '^eco-layout  *PASS' $(SIGNOFF_SUMMARY); then \
 	  step eco-equivalence $(MAKE) eco-eq; \

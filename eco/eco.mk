@@ -160,3 +160,61 @@ $(ECO_STAMPS)/placed_change.md5: flow-stamps $(FLOW_DIR)/3_place.odb
 
 $(ECO_FLOW)/placed_change.v: $(ECO_STAMPS)/placed_change.md5
 	$(call run_eco_stage,netlist_placed,PLACED_DB=$(FLOW_DIR)/3_place.odb)
+
+# The routed picture of the README, from the ECO layout
+.PHONY: eco-routed-picture
+eco-routed-picture: $(ECO_FLOW)/11_repair.def
+	@mkdir -p $(ECO_REPORTS)
+	$(PYTHON) scripts/picture.py --def $(ECO_DEF) --image $(ROUTED_PICTURE) \
+	  --density-image $(ECO_REPORTS)/11_repair_density.png --density $(ECO_REPORTS)/11_repair_density.rpt \
+	  > $(ECO_LOGS)/routed_picture.log 2>&1 || { tail -20 $(ECO_LOGS)/routed_picture.log; exit 1; }
+
+# ============================================================================
+# ECO hand-off views
+# ============================================================================
+
+# The views of 1.2, written from the ECO's last stage by the 1.1 hand-off
+# scripts, one mode and corner a session
+ECO_HANDOFF_DIR   := $(ECO_FLOW)/handoff
+ECO_HANDOFF_FILES := $(addprefix $(ECO_HANDOFF_DIR)/,lif.gds lif.lef lif_slow.lib lif_fast.lib lif.v lif_lvs.v \
+                       lif.spef lif_func.sdc lif_shift.sdc) \
+                     $(foreach view,$(HANDOFF_TIMING),$(ECO_HANDOFF_DIR)/lif_timing_$(subst :,_,$(view)).rpt)
+ECO_HANDOFF_RUN    = HANDOFF_STAGE=11_repair HANDOFF_THREADS=$(HANDOFF_THREADS) SDC=$(LIF_SDC) \
+                     FLOW_DIR=$(ECO_FLOW) $(PNR) -exit -no_splash
+
+.PHONY: eco-handoff
+eco-handoff: $(ECO_HANDOFF_FILES)
+
+$(ECO_STAMPS)/handoff.md5: flow-stamps $(ECO_FLOW)/11_repair.odb $(ECO_FLOW)/11_repair.spef $(ECO_FLOW)/lif.gds
+	$(call flow_stamp,$(ECO_FLOW)/11_repair.odb $(ECO_FLOW)/11_repair.spef $(ECO_FLOW)/lif.gds $(LIF_SDC) \
+	  $(FLOW_COMMON) flow/corners.tcl flow/9_handoff.tcl scripts/handoff_timing.tcl,PNR=$(PNR))
+
+$(ECO_HANDOFF_FILES) &: $(ECO_STAMPS)/handoff.md5
+	@rm -rf $(ECO_HANDOFF_DIR)
+	@mkdir -p $(ECO_HANDOFF_DIR) $(ECO_LOGS)
+	@for view in $(HANDOFF_VIEWS); do \
+	  mode=$${view%:*}; corner=$${view#*:}; log=$(ECO_LOGS)/handoff_$${mode}_$$corner.log; \
+	  SIGNOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(ECO_HANDOFF_RUN) flow/9_handoff.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; echo "hand-off views of $$mode at $$corner failed, see $$log"; exit 1; }; \
+	done
+	@for view in $(HANDOFF_TIMING); do \
+	  mode=$${view%:*}; corner=$${view#*:}; log=$(ECO_LOGS)/timing_$${mode}_$$corner.log; \
+	  SIGNOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    TIMING_REPORT=$(ECO_HANDOFF_DIR)/lif_timing_$${mode}_$$corner.rpt \
+	    $(ECO_HANDOFF_RUN) scripts/handoff_timing.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; echo "timing of $$mode at $$corner failed, see $$log"; exit 1; }; \
+	  grep -E '^(func|shift) ' $$log; \
+	done
+	@cp $(ECO_FLOW)/lif.gds $(ECO_HANDOFF_DIR)/lif.gds
+	@cp $(ECO_FLOW)/11_repair.spef $(ECO_HANDOFF_DIR)/lif.spef
+	@for file in $(ECO_HANDOFF_FILES); do \
+	  test -s $$file || { echo "hand-off: $$file was not written"; exit 1; }; \
+	done
+	@ls -l $(ECO_HANDOFF_DIR)
+
+# Timing excerpts of the ECO's hand-off reports (make eco-handoff-notes RUN=eco-1)
+.PHONY: eco-handoff-notes
+eco-handoff-notes: $(ECO_HANDOFF_FILES)
+	@test -n "$(RUN)" || { echo "eco-handoff-notes: name the run of the database, as RUN=eco-1"; exit 1; }
+	$(PYTHON) scripts/timing_excerpts.py --run $(RUN) --target eco-handoff --out runs/timing_excerpts.rst \
+	  $(filter %.rpt,$(ECO_HANDOFF_FILES))

@@ -20,7 +20,9 @@ foreach lef $lef_files {
 foreach lib [corner_lib_files [dict get $corner_process $corner]] {
   read_liberty $lib
 }
-read_db $build_dir/8_eco.odb
+# The 1.1 layout's last stage, or the ECO's last stage with HANDOFF_STAGE
+set stage [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "8_eco"}]
+read_db $build_dir/$stage.odb
 
 # The views are written without the port drivers, which the level above
 # supplies itself. A driver left in would be counted into every arc of the
@@ -29,10 +31,10 @@ read_db $build_dir/8_eco.odb
 # again after them for the output loads.
 set ::clock_tree_built 1
 set ::port_drivers 0
-read_spef $build_dir/8_eco.spef
+read_spef $build_dir/$stage.spef
 read_sdc [require_env SDC]
 set_propagated_clock [all_clocks]
-read_spef $build_dir/8_eco.spef
+read_spef $build_dir/$stage.spef
 
 # ============================================================================
 # Timing view and constraints

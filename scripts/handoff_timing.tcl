@@ -17,16 +17,18 @@ foreach lef $lef_files {
 foreach lib [corner_lib_files [dict get $corner_process $corner]] {
   read_liberty $lib
 }
-read_db $build_dir/8_eco.odb
+# The 1.1 layout's last stage, or the ECO's last stage with HANDOFF_STAGE
+set stage [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "8_eco"}]
+read_db $build_dir/$stage.odb
 
 # Timed as sign-off times the block, with the port drivers and loads. The
 # parasitics come first, so that the port budgets count from the register
 # that sign-off picks as the mean, and again after the output loads.
-read_spef $build_dir/8_eco.spef
+read_spef $build_dir/$stage.spef
 set ::clock_tree_built 1
 read_sdc [require_env SDC]
 set_propagated_clock [all_clocks]
-read_spef $build_dir/8_eco.spef
+read_spef $build_dir/$stage.spef
 
 proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
@@ -178,7 +180,7 @@ proc electrical {out} {
 
 set out [open $report_file w]
 puts $out "Timing of $top_module in mode $mode at corner $corner"
-puts $out "Design 8_eco.odb, parasitics 8_eco.spef, [file tail [require_env SDC]] with port drivers and loads"
+puts $out "Design $stage.odb, parasitics $stage.spef, [file tail [require_env SDC]] with port drivers and loads"
 puts $out ""
 group_summary $out max "Setup by path group and capture clock"
 group_summary $out min "Hold by path group and capture clock"
