@@ -190,10 +190,13 @@ findings against it, are given in the next table.
        replaced by new cells and put back as new instances, and repair that
        resized and legalized start cells moved them.
      - high
-     - Fill is listed under the frozen check's exceptions with its reason,
-       every start cell is locked, and repair adds new buffers and changes
-       cells in place only. Spare flops are excepted from the clock-tree
-       keep if they are clocked.
+     - Fill is taken out only for the change and put back under its own
+       name wherever no new cell stands. The frozen check does not count
+       fill, so it needs no exception, and one that matches nothing is
+       refused. Every start cell is locked while cells are legalized and
+       held from repair, which adds buffers and sizes new cells only. The
+       spare flops, whose clock pins are tied low, are excepted from the
+       clock-tree keep with the 39 new registers.
      - The frozen check of the ECO's sign-off configuration
        (``signoff/lif_eco.toml``, check ``frozen``), judged and passed,
        with its figures in the README.
@@ -231,8 +234,9 @@ findings against it, are given in the next table.
        in the register block, on the internal clear strobe and the counters
        that the miss pulses drive, checks it, and ``+test=misses`` clears
        while a miss arrives every cycle.
-     - The assertion under ``+test=misses``, and the mutant check over the
-       patched RTL.
+     - The assertion under ``+test=misses``, the sign-off fault
+       ``tests/faults/miss_clear_priority.patch``, which swaps the priority
+       and must fail that run, and the mutant check over the patched RTL.
 
 Further cases
 =============
