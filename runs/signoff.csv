@@ -17,3 +17,22 @@ lif,setup_slack_ns,0.078876
 lif,synth_cells,34127
 lif,timed_endpoints,59634
 lif,wire_length_um,364898
+lif_eco,bench_latency_cycles,9
+lif_eco,bench_lookup_rate_pct,100
+lif_eco,bench_power_from_ns,35412.5
+lif_eco,bench_power_to_ns,35457.5
+lif_eco,bench_virus_window_cycles,45
+lif_eco,cell_area_um2,8068.03
+lif_eco,cell_power_mw,16.998
+lif_eco,core_area_um2,30583.6
+lif_eco,die_area_um2,31661.3
+lif_eco,excepted_endpoints,336
+lif_eco,exceptions,9
+lif_eco,hold_slack_ns,0.010106
+lif_eco,max_delays_ns,1
+lif_eco,period_ns,1
+lif_eco,power_mw,102.106
+lif_eco,setup_slack_ns,0.078499
+lif_eco,synth_cells,34387
+lif_eco,timed_endpoints,59790
+lif_eco,wire_length_um,368620
