@@ -949,18 +949,19 @@ pessimistic, and the integration notes give the power at the estimate
 alone beside it.
 
 The budgets of the next table hold for every layout after release 1.0.
-They were set from the breakdown of the release-1.0 run, and release 1.1
-was measured in run signoff-6 (run record 011).
-Cell area counts the placed cells without fill, taps and macros, from
-their LEF sizes.
+They were set from the breakdown of the release-1.0 run. Release 1.1 was
+measured in run signoff-6 (run record 011) and release 1.2, whose ECO
+adds its cells and the spare clusters to the 1.1 layout, in run signoff-7
+(run record 013). Cell area counts the placed cells without fill, taps
+and macros, spares included, from their LEF sizes.
 
-=========================================== ============= =============== ===============
-Item                                        Budget        Release 1.0     Release 1.1
-=========================================== ============= =============== ===============
-Clock, sequential and combinational power   18.0 mW       20.1 mW         16.9 mW
-Hold buffers                                1,000         2,803           618
-Cell area                                   8,300 um2     8,501.6 um2     7,939.4 um2
-=========================================== ============= =============== ===============
+=========================================== ========= ============= ============= =============
+Item                                        Budget    Release 1.0   Release 1.1   Release 1.2
+=========================================== ========= ============= ============= =============
+Clock, sequential and combinational power   18.0 mW   20.1 mW       16.9 mW       17.0 mW
+Hold buffers                                1,000     2,803         618           672
+Cell area                                   8,300 um2 8,501.6 um2   7,939.4 um2   8,068.0 um2
+=========================================== ========= ============= ============= =============
 
 Timing
 ======

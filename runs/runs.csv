@@ -54,3 +54,16 @@ route-9,2026-12-21,dee6798,eco,77.8,0.0,10.1,0,0,7939.4,39047,"the committed rec
 signoff-6,2026-12-21,dee6798,signoff,78.9,0.0,10.1,0,0,7939.4,39047,"whole make signoff on route-9 with --record (29 min): SIGNOFF PASS, 28 checks, every project step passed; clock 4.34, sequential 6.12, combinational 6.46 mW (16.92 against 20.14 in release-1.0), power 102.0 mW, of which the macros' Liberty power 55.6 and the specification's estimate 29.5; IR 1.74% VDD and 1.57% VSS; hold +10.1 ps at FF in both modes; clock report SS 290.7/62.2 ps, FF 185.2/44.6 ps (record 011)"
 release-1.1,2026-12-21,addbabf,signoff,78.9,0.0,10.1,0,0,7939.4,39047,"make signoff SIGNOFF_FLAGS=--release on the release commit in an empty build folder, route-9 rebuilt unchanged (31 min): SIGNOFF PASS with the release bars, 29 checks, the record check within 2% of signoff-6; every project step passed: clock report SS 290.7/62.2 ps and FF 185.2/44.6 ps, scan shift and four-state check on the routed netlist, SLVT 0.0%, floorplan check, virus write count, IR maps 1.74% VDD and 1.57% VSS; cell power 16.9 mW; tagged v1.1; CI passed on a fresh clone of v1.1 in 11.8 min (record 012)"
 v1.0-rebuild,2026-12-21,55be34d,signoff,110.8,0.0,9.3,0,0,8501.6,41269,"make signoff on a worktree of tag v1.0 in an empty build folder (31 min), with the tools of this machine: route-8 rebuilt unchanged, SIGNOFF PASS with 29 checks, the record check within 2% of 1.0's runs/signoff.csv; every project step passed (record 012)"
+start-1.2,2026-12-21,6c4b08d,eco,77.8,0.0,10.1,0,0,7939.4,39047,"make gds on the 1.1 flow in an empty build folder: 8_eco.def and 8_eco.v equal to release-1.1's by md5 sum (eco/start_1.1.md5), the start of the 1.2 ECO (record 013)"
+eco-trial-1,2026-12-21,6c4b08d,eco,43.5,0.0,10.1,0,0,,,"ECO change stage on the 1.1 database, scripts uncommitted, no spares: miss counters with a ripple carry, top bit of the table field +43.5 ps slow on extracted parasitics against 50 kept (record 013)"
+eco-trial-2,2026-12-21,4eec5a3,eco,77.5,0.0,10.1,0,0,,,"as eco-trial-1 with the carry ORed by groups of four: every new path above the 1.1 ones, 133 start nets rerouted, 48 hold buffers (record 013)"
+eco-eq-1,2026-12-21,4eec5a3,equivalence,,,,,,,,"eco-trial-2's routed netlist against the patched RTL: REJECTED at once, an undriven net (a single-element Tcl list used as a net name, so the net came out in braces and the carry of bits 4, 8 and 12 was cut) (record 013)"
+eco-trial-3,2026-12-21,4eec5a3,eco,,,,0,0,,,"eco-trial-2 with the net name mended (scripts uncommitted, later 088e463): routed with no violation; its routed netlist against the patched RTL gave no answer after 15 min (no relation between the registers) (record 013)"
+eq-1.1-routed,2026-12-21,6c4b08d,equivalence,,,,,,,,"1.1's routed netlist 8_eco.v against the 1.1 RTL: no answer after 16 min (5,520 registers without partner once the tree stage has copied the clock gates); the landing checks prove the placed netlist (record 013)"
+eco-eq-2,2026-12-21,b1c5fff,equivalence,,,,,,,,"the routed ECO netlist against the patched RTL, cloned clock gates allowed: no answer after 14 min, as eq-1.1-routed (record 013)"
+eco-1,2026-12-21,088e463,eco,77.4,0.0,10.1,0,0,8068.0,40085,"make eco-layout: change stage with spares and repair, last repair stage found nothing to do; 274 change cells, 705 spares, 54 hold buffers (672 in all), 5 other buffers, 138 start nets rerouted, 343,493 of 348,130 fill cells put back; clock SS 290.7/62.2 ps, FF 185.2/44.6 ps with 39 new sinks; scan shift and four-state check pass; SLVT 0.0% (record 013)"
+eco-check-1,2026-12-21,b1c5fff,signoff,,,,,,,,"signoff --only frozen on eco-1: clock_tree failed on the 94 spare flops (added sinks), and FILLER* under frozen.except matched no change (record 013)"
+eco-check-2,2026-12-21,b1c5fff,signoff,,,,,,,,"signoff --only frozen on eco-1 with the spare flops excepted and no fill row: PASS; cells added 1,038, removed 0, resized 0, moved 0, nets rerouted 664 (record 013)"
+eco-check-3,2026-12-21,b1c5fff,signoff,78.5,0.0,10.1,0,0,8068.0,40085,"signoff --only slack,electrical,clocks,placement,routing,antenna on eco-1: all PASS (antenna N/A, the kit has no rules) (record 013)"
+eco-eq-3,2026-12-21,4fa5031,equivalence,,,,,,,,"the netlist change on the placed 1.1 netlist against the patched RTL: EQUIVALENT in 40 s, scan_en held at 0 (record 013)"
+signoff-7,2026-12-21,5cd90bf,signoff,78.5,0.0,10.1,0,0,8068.0,40085,"signoff run signoff/lif_eco.toml --record on eco-1 (25 min): SIGNOFF PASS, 29 checks, frozen among them (cells added 1,038, removed 0, resized 0, moved 0, nets rerouted 664), 14 goals; cell power 17.0 mW, power 102.1 mW, IR 1.75% VDD and 1.57% VSS; coverage 99.6/99.2%, mutants 100% and control 95%; project steps on eco-1 passed: clock report SS 290.7/62.2 ps and FF 185.2/44.6 ps, scan shift, four-state check, SLVT 0.0%, 672 hold buffers, virus write count, IR maps (record 013)"
