@@ -83,6 +83,16 @@ figure = "bench_max_latency_cycles"
 max    = 9
 
 # ------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------
+
+# The count must lose to a clear at one edge; swapped, the register
+# block's assertion fails the miss run
+[[fault]]
+patch = "tests/faults/miss_clear_priority.patch"
+fails = "bench:test=misses"
+
+# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 
