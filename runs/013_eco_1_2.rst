@@ -169,6 +169,21 @@ the stage is idle and reaches no output. In an earlier run of the same
 check it was set aside on that ground, and in signoff-7 its analysis did
 not end, so it counts as a survivor within the bar of 70%.
 
+Fault of the clear priority
+===========================
+
+``tests/faults/miss_clear_priority.patch`` swaps the priority of the clear
+and the count in the patched register block, so that a table miss at the
+edge of ``CLEAR_MISSES`` is counted. Sign-off plants it in a copy and
+requires the miss run to fail. The first ``--only faults`` run failed the
+check although the copy did fail, on the assertion::
+
+  fail run/test=misses: %Error: lif_regs.sv:460: Assertion failed in
+  lif_tb.dut.u_control.u_regs: 'assert' failed.
+
+because the fault named the item ``test=misses`` where sign-off names it
+``run/test=misses``. With the name mended the check passed in 230 s.
+
 Not checked
 ===========
 

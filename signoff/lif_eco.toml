@@ -90,7 +90,7 @@ max    = 9
 # block's assertion fails the miss run
 [[fault]]
 patch = "tests/faults/miss_clear_priority.patch"
-fails = "bench:test=misses"
+fails = "bench:run/test=misses"
 
 # ------------------------------------------------------------------
 # Modes
