@@ -162,6 +162,10 @@ Coverage, lines and branches    99.6%, 99.1%     99.6%, 99.2%
 Mutants, all and control        100%, 100%       100%, 95%
 =============================== ================ ================
 
+Coverage leaves two points unreached, the default of the engine's phase
+case and one arm of the register block's read step, both as in 1.1. Every
+line and branch of the new logic is reached.
+
 The control draw of the mutant check has one survivor, in the SRD stage's
 data enable, which removes the reset term. The testbench's notes list it
 already for 1.1: it changes only the subinterface macro's address while
