@@ -81,7 +81,8 @@ the carry of bits 4, 8 and 12 was cut. With the name mended, the routed
 netlist gave no answer after 15 minutes, and so did 1.1's own routed
 netlist against the 1.1 RTL (eq-1.1-routed, 16 minutes, 5,520 registers
 without partner once the tree stage has copied the clock gates), also
-with copied clock gates allowed (eco-eq-2). The checker therefore proves
+with copied clock gates allowed (eco-eq-2), and with the resets named as
+well (eco-eq-4, 19 minutes, 5,424 registers without partner). The checker therefore proves
 the change where the landing checks prove 1.1, on the placed netlist:
 ``eco/netlist_placed.tcl`` makes the same change on ``3_place.odb`` and
 stitches the registers at their seeds, and ``make eco-eq`` proved it

@@ -69,3 +69,4 @@ eco-eq-3,2026-12-21,4fa5031,equivalence,,,,,,,,"the netlist change on the placed
 signoff-7,2026-12-21,5cd90bf,signoff,78.5,0.0,10.1,0,0,8068.0,40085,"signoff run signoff/lif_eco.toml --record on eco-1 (25 min): SIGNOFF PASS, 29 checks, frozen among them (cells added 1,038, removed 0, resized 0, moved 0, nets rerouted 664), 14 goals; cell power 17.0 mW, power 102.1 mW, IR 1.75% VDD and 1.57% VSS; coverage 99.6/99.2%, mutants 100% and control 95%; project steps on eco-1 passed: clock report SS 290.7/62.2 ps and FF 185.2/44.6 ps, scan shift, four-state check, SLVT 0.0%, 672 hold buffers, virus write count, IR maps (record 013)"
 eco-check-4,2026-12-21,a5374e7,signoff,,,,,,,,"signoff --only faults with the fault of the clear priority: the patched copy failed the miss run on the register block's assertion, but the fault named the item test=misses where sign-off names it run/test=misses, so the check failed; with the item name mended it passed (230 s) (record 013)"
 release-1.2,2026-12-21,e894318,signoff,78.5,0.0,10.1,0,0,8068.0,40085,"make signoff SIGNOFF_FLAGS=--release on the release commit in an empty build folder (65 min): 1.1 rebuilt and equal to its release by md5 sum, SIGNOFF PASS on signoff/lif.toml (29 checks); the ECO rebuilt byte-equal to eco-1, SIGNOFF PASS on signoff/lif_eco.toml with the release bars (31 checks, frozen, faults and record among them); every project step of both passed; tagged v1.2; CI passed on a fresh clone in 18.6 min under the release run (record 014)"
+eco-eq-4,2026-12-21,9df6fb5,equivalence,,,,,,,,"the routed ECO netlist against the patched RTL with the resets named (rst_n and cfg_rst_n at 0 for 4 ticks) and cloned clock gates allowed, job edited outside the project: no answer after 19 min, 5,424 registers without partner; the third routed attempt, so the proof stays on the placed netlist (record 013)"
