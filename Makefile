@@ -390,3 +390,4 @@ clean-flow:
 include model/model.mk
 include ci.mk
 include eco/eco.mk
+include eco/metal.mk

@@ -35,7 +35,19 @@ def main():
     parser.add_argument("--image", required=True)
     parser.add_argument("--width", type=int, default=400)
     parser.add_argument("--marker", type=float, default=1.2)
+    parser.add_argument("--taken", help="change report whose first table lists the spares taken")
     args = parser.parse_args()
+
+    taken = set()
+    if args.taken:
+        with open(args.taken) as handle:
+            text = handle.read()
+        found = re.search(r"^Spares taken \((\d+)\)\n\n(.*?)\n\n", text, re.M | re.S)
+        if not found:
+            sys.exit(f"spare_picture.py: no list of spares taken in {args.taken}")
+        taken = set(found.group(2).split())
+        if len(taken) != int(found.group(1)):
+            sys.exit(f"spare_picture.py: {args.taken} lists {len(taken)} spares, not {found.group(1)}")
 
     sizes, sites = master_sizes(lef_files())
     die, core, cells, blockages, pins = read_def(args.def_file, sizes, sites)
@@ -43,8 +55,11 @@ def main():
     macros = []
     logic = []
     clusters = {}
+    used = set()
     for name, master, klass, box in cells:
         found = re.match(r"spare_(\d+)_", name)
+        if found and name in taken:
+            used.add(found.group(1))
         if found:
             bounds = clusters.setdefault(found.group(1), list(box))
             bounds[:] = [min(bounds[0], box[0]), min(bounds[1], box[1]),
@@ -58,15 +73,20 @@ def main():
 
     # Clusters are drawn larger than they are, to be seen at this scale
     grow = args.marker
-    markers = [[b[0] - grow, b[1] - grow, b[2] + grow, b[3] + grow] for b in clusters.values()]
+    markers = [[b[0] - grow, b[1] - grow, b[2] + grow, b[3] + grow]
+               for key, b in clusters.items() if key not in used]
+    used_markers = [[b[0] - grow, b[1] - grow, b[2] + grow, b[3] + grow]
+                    for key, b in clusters.items() if key in used]
+    if len(used) != len({name.split("_")[1] for name in taken}):
+        sys.exit(f"spare_picture.py: a spare of {args.taken} is not in {args.def_file}")
     regions = [[core[0] + box[0], core[1] + box[1], core[0] + box[2], core[1] + box[3]]
                for box in spare_regions()]
 
     drawing = [(0x000000, False, [die]), (0xf2f2f2, True, [core]), (0xb8d8a8, True, macros),
                (0xffe0b0, True, blockages), (0xc8c8c8, True, logic), (0x000000, False, regions),
-               (0xcc0000, True, markers)]
+               (0xcc0000, True, markers), (0x0040ff, True, used_markers)]
     render(die, drawing, [], args.image, args.width)
-    print(f"{len(clusters)} clusters drawn from {args.def_file}")
+    print(f"{len(clusters)} clusters drawn from {args.def_file}, {len(used)} of them with spares taken")
 
 
 if __name__ == "__main__":
