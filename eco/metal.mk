@@ -15,7 +15,7 @@ METAL_PATCHES := eco/rtl_1.3.patch eco/tb_1.3.patch
 
 metal-sources: $(METAL_FILES)
 
-$(METAL_DIR)/sources.md5: $(ECO_FILES)
+$(METAL_DIR)/sources.md5: tools-stamps $(ECO_FILES)
 	$(call content_stamp,$(METAL_PATCHES) $(ECO_DIR)/sources.md5,)
 
 $(METAL_FILES): $(METAL_DIR)/sources.md5
