@@ -1,7 +1,7 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -93,11 +93,19 @@
+@@ -93,11 +93,20 @@
                                                clear bit against the other counter, clears while every result
                                                misses (the clear-wins assertion), counting through a commit
                                                and a held ``COMMIT`` with ``CLEAR_MISSES``, saturation of each
@@ -14,9 +14,10 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +                                              bit, ``STATUS.MISSES_FROZEN`` read back after each write and
 +                                              during a commit, a freeze through a commit under traffic that
 +                                              moves two ports between the fields, freezes and thaws while
-+                                              every result misses (the freeze and thaw assertions),
-+                                              and a freeze cleared by the core reset, after which counting
-+                                              resumes.
++                                              every result misses (the freeze and thaw assertions), a thaw
++                                              while a commit of eight stash moves runs, a freeze and a thaw
++                                              held behind commits, and a freeze cleared by the core reset,
++                                              after which counting resumes.
  ===================================== ======= ===============================================================
  
 -Together the runs take 12 to 18 s, as the load of the machine varies.
@@ -24,7 +25,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Findings are those of the design review of the plan. ``+seed=N`` changes
  the draw of every run, ``+trace`` prints each register access, and
  ``+clk_scale=N`` stretches the core clock period by N.
-@@ -121,7 +129,8 @@
+@@ -121,7 +130,8 @@
  register reads                        equal to the model. A table row in a commit's change list may give
                                        the row before, after prepare or after retire. ``MULTI_HIT`` and
                                        both fields of ``MISS_COUNT`` lie between the counts that the
@@ -34,7 +35,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  control outputs                       never unknown once the first reset has acted
  ===================================== ===============================================================
  
-@@ -226,6 +235,9 @@
+@@ -226,6 +236,9 @@
                                          both lists give the same result but different fields (a port
                                          that gains or loses a slot on bundle 0), and the flip is not yet
                                          bounded, the miss widens the upper bound of both fields.
@@ -44,7 +45,20 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ======================================= ==================================================================
  
  Four-state reset check
-@@ -306,3 +318,15 @@
+@@ -279,6 +292,12 @@
+ the interface document gives for an access that the register-port side
+ completes. The check now takes either value.
+ 
++The first version of the thaw during a commit in ``+test=misses`` failed
++with "a lookup from an earlier commit was still unresolved" on the RTL as
++well. The bench restarted its tracking of the flip after any ``CONTROL``
++write that it performed while a commit ran, although only ``COMMIT`` and
++``FLUSH`` are held. Only a write that starts a commit restarts it now.
++
+ Mutants
+ =======
+ 
+@@ -306,3 +325,15 @@
  register block's assertion, and a copy that chooses the field by bundle 0
  instead of the slot-found bit fails it on the first read after the table
  misses on port 8.
@@ -252,16 +266,21 @@ diff -ruN a/tb/lif_tb.sv b/tb/lif_tb.sv
      bit [2:0] outcome;
      if (!bits[0])
        return 0;
-@@ -851,7 +853,7 @@
+@@ -848,17 +850,20 @@
+ 
+     case (addr)
+       A_CONTROL: begin
++        // A write without COMMIT or FLUSH is not held, so it may land
++        // inside a running commit and must leave its tracking alone
          if (!applied) begin
            if (wdata[0] || wdata[2])
              engine_idle_at(ack_time);
 -          void'(model.control(wdata[4:0] & ~C_CLEAR_HITS));
-+          void'(model.control(wdata[6:0] & ~C_CLEAR_HITS));
-           if (model.commit_busy)
+-          if (model.commit_busy)
++          if (model.control(wdata[6:0] & ~C_CLEAR_HITS) == {1'b0, R_RUNNING})
              start_commit_tracking(req_time);
          end
-@@ -859,6 +861,8 @@
+         if (wdata[3])
            multi_clear(req_time, ack_time);
          if (wdata[4])
            miss_counter.clear(req_time, ack_time);
@@ -270,7 +289,7 @@ diff -ruN a/tb/lif_tb.sv b/tb/lif_tb.sv
          if (data !== 32'h0)
            fail($sformatf("write of CONTROL returned %08h, expected 0", data));
        end
-@@ -930,9 +934,10 @@
+@@ -930,9 +935,10 @@
        return;
      end
  
@@ -284,7 +303,7 @@ diff -ruN a/tb/lif_tb.sv b/tb/lif_tb.sv
      if (phase == 3'd0 && result == R_COMPLETE && epoch == new_epoch) begin
        engine_idle_at(ack_time);
        return;
-@@ -1058,7 +1063,7 @@
+@@ -1058,7 +1064,7 @@
      multi_maybe    = 0;
      clear_req_time = $realtime;
      clear_ack_time = $realtime;
@@ -293,7 +312,7 @@ diff -ruN a/tb/lif_tb.sv b/tb/lif_tb.sv
      changes.delete();
      clear_taken();
    endfunction
-@@ -2881,6 +2886,14 @@
+@@ -2881,6 +2887,14 @@
      return {16'(port_misses), 16'(table_misses)};
    endfunction
  
@@ -308,11 +327,12 @@ diff -ruN a/tb/lif_tb.sv b/tb/lif_tb.sv
    // Fresh copies of one pattern, drained before the counters are read
    task automatic send_descriptors(bit [63:0] desc, int count);
      for (int i = 0; i < count; i++)
-@@ -2911,10 +2924,11 @@
+@@ -2911,10 +2925,12 @@
      bit [63:0] multi_desc;
      bit [33:0] key;
      bit [10:0] pointer;
 +    bit [31:0] frozen_count;
++    int        stash_entries [8];
      int        vid;
  
      bring_up();
@@ -321,7 +341,7 @@ diff -ruN a/tb/lif_tb.sv b/tb/lif_tb.sv
  
      // Port 8 on bundle 0, with one key for outer VID 77
      setup_ports(8);
-@@ -3001,6 +3015,101 @@
+@@ -3001,6 +3017,153 @@
      send_descriptors(tag_descriptor(7, 0, 12'h0, 0, 12'h0), 4);
      expect_reg(A_MISS_COUNT, miss_word(3, 4));
  
@@ -417,13 +437,65 @@ diff -ruN a/tb/lif_tb.sv b/tb/lif_tb.sv
 +    send_descriptors(tag_descriptor(11, 1, 12'd78, 0, 12'h0), 1);
 +    send_descriptors(tag_descriptor(9, 1, 12'd78, 0, 12'h0), 2);
 +    expect_reg(A_MISS_COUNT, frozen_count + miss_word(1, 2));
++
++    // Thawed while a commit runs, as the write is not held. Eight stash
++    // entries move, with two writes in each phase, so that the commit
++    // outlasts the write that follows it.
++    new_pointer(pointer);
++    for (int k = 0; k < 8; k++) begin
++      stash_entries[k] = free_stash_entry();
++      void'(stage_stash_add(stash_entries[k], make_key(8'h11, 1, 12'(400 + k), 0, 12'h0), pointer));
++    end
++    apply_changes();
++    for (int k = 0; k < 8; k++) begin
++      lif_item_t item = empty_item();
++      item.old_present = 1;
++      item.old_place   = stash_entries[k];
++      item.old_entry   = model.current.stash[stash_entries[k]][44:0];
++      taken_stash[stash_entries[k]] = 1;
++      item.new_present = 1;
++      item.new_place   = free_stash_entry();
++      item.new_entry   = item.old_entry;
++      taken_stash[item.new_place] = 1;
++      stage(9, item);
++    end
++    void'(stage_map(9, 1, map_entry(8'h00, 12'd0, 0, 8'h00)));
++    push_changes();
++    changes.delete();
++    clear_taken();
++    focus_percent = 100;
++    traffic       = TRAFFIC_POOL;
++    write_reg(A_CONTROL, C_FREEZE_MISSES);
++    write_reg(A_CONTROL, C_COMMIT);
++    write_reg(A_CONTROL, C_THAW_MISSES);
++    wait_commit();
++    check_model_reg(A_MISS_COUNT);
++
++    // Frozen and thawed by writes held behind commits
++    void'(stage_map(9, 0, '0));
++    push_changes();
++    changes.delete();
++    clear_taken();
++    write_reg(A_CONTROL, C_COMMIT);
++    write_reg(A_CONTROL, C_COMMIT | C_FREEZE_MISSES);
++    read_reg(A_MISS_COUNT, frozen_count);
++    expect_frozen(1);
++    expect_reg(A_MISS_COUNT, frozen_count);
++    write_reg(A_CONTROL, C_COMMIT);
++    write_reg(A_CONTROL, C_COMMIT | C_THAW_MISSES);
++    expect_frozen(0);
++    wait_commit();
++    focus_percent = 0;
++    drain();
++    check_model_reg(A_MISS_COUNT);
++
 +    write_reg(A_CONTROL, C_CLEAR_MISSES);
 +    send_descriptors(port_miss, 4);
 +
      // Saturation, one field at a time
      virus_desc = '{table_miss, table_miss};
      traffic    = TRAFFIC_VIRUS;
-@@ -3011,9 +3120,13 @@
+@@ -3011,9 +3174,13 @@
      drain();
      expect_reg(A_MISS_COUNT, 32'hFFFF_FFFF);
  
