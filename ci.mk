@@ -27,20 +27,22 @@ ci-rules:
 	@if $(PYTHON) scripts/ir_map.py tests/cases/ir_voltage_bad.csv --supply 0.70 --limit 2.4 \
 	     --image $(CI_DIR)/ir_bad.png > /dev/null; then \
 	  echo "IR map accepted its bad case"; exit 1; fi
+	@$(MAKE) --no-print-directory mask-list-selftest
 	@echo "rule checkers refuse their bad cases"
 
 # ============================================================================
 # Function
 # ============================================================================
 
-# Coverage joins the bench and mutants from RTL freeze on. The ECO's
-# patched RTL and bench run the same way on their copies.
-ci-function: eco-sources
+# Coverage joins the bench and mutants from RTL freeze on. The patched RTL
+# and bench of the latest release run the same way on their copies; those
+# of 1.2 run in make signoff, which keeps CI within its time.
+ci-function: metal-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
-	signoff run $(SIGNOFF_ECO) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_eco
+	signoff run $(SIGNOFF_METAL) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_metal
 	bash tools/xcheck.sh
 	bash tools/virus_writes.sh $(THREADS) $(CI_DIR)/virus
-	bash tools/virus_writes.sh $(THREADS) $(CI_DIR)/virus_eco $(ECO_DIR)
+	bash tools/virus_writes.sh $(THREADS) $(CI_DIR)/virus_metal $(METAL_DIR)
 
 # ============================================================================
 # Layout through placement
@@ -76,16 +78,19 @@ ci-early: $(FLOW_DIR)/3_place.def
 # Rebuilds 1.1 from the RTL to the GDS and hand-off views, checks that the
 # start is the released layout, and signs it off with 1.1's configuration.
 # Then applies the ECO of release 1.2 and signs the ECO layout off with
-# its own configuration. Each step runs even when an earlier one failed,
+# its own configuration, and the metal-only ECO of release 1.3 on the 1.2
+# layout with its own. Each step runs even when an earlier one failed,
 # unless it needs what failed; one summary closes the run, and any failure
 # fails it. A recorded run is make signoff SIGNOFF_FLAGS=--record.
-SIGNOFF_OUT     := build/signoff/lif
-SIGNOFF_ECO_OUT := build/signoff/lif_eco
-SIGNOFF_LOGS    := build/signoff/steps
-SIGNOFF_SUMMARY := build/signoff/summary.txt
-SIGNOFF_ECO     := signoff/lif_eco.toml
-IR_SUPPLY       := 0.70
-IR_LIMIT        := 2.4
+SIGNOFF_OUT       := build/signoff/lif
+SIGNOFF_ECO_OUT   := build/signoff/lif_eco
+SIGNOFF_METAL_OUT := build/signoff/lif_13
+SIGNOFF_LOGS      := build/signoff/steps
+SIGNOFF_SUMMARY   := build/signoff/summary.txt
+SIGNOFF_ECO       := signoff/lif_eco.toml
+SIGNOFF_METAL     := signoff/lif_13.toml
+IR_SUPPLY         := 0.70
+IR_LIMIT          := 2.4
 SIGNOFF_FLAGS   ?=
 
 .PHONY: signoff
@@ -132,9 +137,27 @@ signoff:
 	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vdd_eco.png; \
 	  step eco-ir-map-vss $(PYTHON) scripts/ir_map.py $(SIGNOFF_ECO_OUT)/ir/VSS.voltage.csv --ground \
 	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vss_eco.png; \
+	  step metal-layout $(MAKE) metal-start-check metal-sources metal-synth metal-gds metal-handoff; \
+	fi; \
+	if grep -q '^metal-layout  *PASS' $(SIGNOFF_SUMMARY); then \
+	  step metal-equivalence $(MAKE) metal-eq; \
+	  step metal-clock-report $(MAKE) metal-clock-report; \
+	  step metal-scan-shift $(MAKE) metal-scan-shift; \
+	  step metal-xcheck bash tools/xcheck.sh $(METAL_NETLIST); \
+	  step metal-vt-share $(PYTHON) scripts/vt_share.py $(METAL_DEF); \
+	  step metal-hold-budget $(MAKE) metal-hold-budget; \
+	  step metal-mask-list $(MAKE) mask-list; \
+	  step metal-virus-writes bash tools/virus_writes.sh $(THREADS) build/signoff/virus_metal $(METAL_DIR); \
+	  step metal-signoff signoff run $(SIGNOFF_METAL) --out $(SIGNOFF_METAL_OUT) $(SIGNOFF_FLAGS); \
+	  verdict metal-signoff; \
+	  step metal-ir-map-vdd $(PYTHON) scripts/ir_map.py $(SIGNOFF_METAL_OUT)/ir/VDD.voltage.csv \
+	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vdd_metal.png; \
+	  step metal-ir-map-vss $(PYTHON) scripts/ir_map.py $(SIGNOFF_METAL_OUT)/ir/VSS.voltage.csv --ground \
+	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vss_metal.png; \
 	fi; \
 	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/signoff.log 2>/dev/null | tail -1; \
 	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/eco-signoff.log 2>/dev/null | tail -1; \
+	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/metal-signoff.log 2>/dev/null | tail -1; \
 	if [ $$failed -eq 0 ]; then echo "make signoff: every step passed"; \
 	else echo "make signoff: a step failed, see $(SIGNOFF_SUMMARY)"; fi; \
 	exit $$failed
