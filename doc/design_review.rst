@@ -12,8 +12,8 @@ architecture is checked the same way and adds its rows here.
 Findings
 ========
 
-The findings against the architecture, and the release 1.2 change with the
-findings against it, are given in the next table.
+The findings against the architecture, and the release 1.2 and 1.3 changes
+with the findings against them, are given in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -237,11 +237,89 @@ findings against it, are given in the next table.
      - The assertion under ``+test=misses``, the sign-off fault
        ``tests/faults/miss_clear_priority.patch``, which swaps the priority
        and must fail that run, and the mutant check over the patched RTL.
+   * - 1.3
+     - Release 1.3 change. Software needs to count misses over a window
+       that it opens and closes without reading the counter twice, and to
+       tell 1.3 silicon from 1.2. The base layers of 1.2 are at the mask
+       shop, so the change must be made in metal and vias alone.
+     - change
+     - ``CONTROL`` bits 5 and 6 (``FREEZE_MISSES``, ``THAW_MISSES``) set
+       and clear ``STATUS`` bit 9 (``MISSES_FROZEN``), which stops both
+       fields of ``MISS_COUNT``, and ``CONFIG.REVISION`` reads 0x13. It is
+       made on ten spare cells of 1.2 and two rewired tie pins, with no
+       cell added, removed, resized or moved.
+     - ``+test=misses``, the mask list (``make mask-list``) and the
+       sign-off of ``signoff/lif_13.toml``.
+   * - 19
+     - Most leaves of the register block come from clock gates that open
+       only on a write or a load. A spare flop on such a leaf would see no
+       edge at a ``CONTROL`` write, or keep ``MISSES_FROZEN`` set through a
+       core reset, and the reset case alone can pass.
+     - high
+     - The flop is clocked from the leaf of ``MULTI_HIT`` bit 0, which the
+       1.2 counters share. The change script traces that leaf to the
+       ``clk`` port through buffers alone and fails on any other cell. The
+       flop taken is the spare flop nearest the leaf buffer, among clusters
+       within 20 um of a scan register.
+     - The freeze, thaw and reset cases of ``+test=misses``, the register
+       block's assertions, and the equiv check, which compares each
+       register's clock.
+   * - 20
+     - A frozen table that names M1 "with its vias" freezes V1, which every
+       pin taken needs, since a spare's output pin has no via yet.
+     - high
+     - The frozen layers are V0, M1 and the power-only layers V7, M8, V8,
+       M9, V9 and Pad. V1 and M2 to M7 may change, and the mask list
+       expects them to. The sign-off command still counts each new V1 via
+       on a pin as an M1 change, although the via's M1 enclosure lies
+       inside the pin. That item stands in the pending list as a fault of
+       the command, and the GDS XOR shows M1 unchanged.
+     - The frozen check of ``signoff/lif_13.toml`` (judged, with its
+       M1 item pending), and the mask list.
+   * - 21
+     - The rtl check, the bench, coverage, mutants and faults follow the
+       design file. On 1.2's design file the 1.3 layout is compared with
+       1.2 RTL, and 1.3 patches applied to 1.2's copies would make 1.2's
+       configuration judge its layout against 1.3 RTL.
+     - high
+     - The 1.3 patches (``eco/rtl_1.3.patch``, ``eco/tb_1.3.patch``) are
+       applied to a copy of their own in ``build/eco13``, with their own
+       design file, synthesis and fault patches. ``signoff/lif_13.toml``
+       points ``design`` and ``files.synth`` at them, and 1.2's copies and
+       configuration stay as released.
+     - ``make signoff``, which signs off 1.2 on its rebuilt layout and 1.3
+       on its own.
+   * - 22
+     - The spares are tied at their lowest-leakage level, which is the
+       level that forces the output for NAND2 and OAI21 (low) and NOR2,
+       AOI21 and AO22 (high). A taken gate with one input left on its tie
+       net drives a constant and sticks ``STATUS`` bit 9 or a count
+       enable.
+     - high
+     - Every input of a taken gate is wired to the fix or left on the tie
+       net at its non-controlling level, and no product or sum term is left
+       whole on tie nets. The change script checks both and fails
+       otherwise. The one input left tied is the AO22's ``A2``, high.
+     - The equiv and rtl checks on the 1.3 netlist, the placed-netlist
+       equivalence proof (``make metal-eq``), and the freeze and thaw
+       cases of ``+test=misses``.
+   * - 23
+     - The bench has twelve runs, the most that the sign-off command
+       takes, and may not reach inside the design, so a new freeze run or a
+       bench assertion on internal strobes fails the design and bench
+       checks.
+     - medium
+     - The 1.3 cases join ``+test=misses``, and every run together stays
+       under 40 s. The freeze and thaw edges are checked by assertions in
+       the register block, beside 1.2's clear-wins assertion.
+     - The bench and design checks of the 1.3 sign-off, and the fault
+       ``tests/faults/freeze_one_field.patch``, which lets port misses
+       count while frozen and must fail the miss run.
 
 Further cases
 =============
 
-Five further cases are given in the next table.
+Ten further cases are given in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -317,3 +395,33 @@ Five further cases are given in the next table.
        completes an access in flight when the core is reset, with read data
        0, so no access made before the reset reaches the core after it.
      - ``make model`` (command model, fault 8), ``+test=core_reset``.
+   * - H
+     - Routed in the routed 1.2 database, the changed nets of 1.3 let the
+       router rip up and move neighbouring wires and the clock trunk, so
+       nets that the change does not touch would change on V1 and above.
+     - high
+     - The changed nets are routed in a scratch session in which every
+       other net is held as special wires, and only their wiring is spliced
+       into the changed DEF.
+     - The frozen check of ``signoff/lif_13.toml`` (27 nets rerouted, the
+       changed nets alone), and the DEF comparison of run record 015.
+   * - I
+     - A bench ``CONTROL`` write that starts no commit, performed while a
+       commit runs, restarted the bench's tracking of that commit, so a
+       thaw inside a commit failed on the RTL with a lookup "from an
+       earlier commit".
+     - medium
+     - Only a write that starts a commit restarts the tracking. The thaw
+       inside a commit and the freeze and thaw held behind commits are
+       cases of ``+test=misses``.
+     - ``+test=misses``.
+   * - J
+     - The equivalence checker pairs registers by name, and the spare flop
+       that holds ``MISSES_FROZEN`` keeps its spare name, so the proof of
+       the 1.3 change ended without an answer.
+     - low
+     - In the proof copy alone the flop takes the name that resynthesis
+       gives the register. The layout keeps the spare's name, since a
+       renamed cell would count as removed and added.
+     - ``make metal-eq``, and sign-off's ``equiv`` and ``rtl`` checks on
+       the routed 1.3 netlist.

@@ -195,7 +195,7 @@ Address     Name             Access Content
 0x004       ``QUEUE_LEVEL0`` R      items in queues 0 to 7, 4 bits each, queue 0 in 3:0
 0x005       ``QUEUE_LEVEL1`` R      items in queues 8 and 9, queue 8 in 3:0
 0x006       ``CONFIG``       R      5:0 ``STASH_DEPTH``, 11:8 ``QUEUE_DEPTH`` (8),
-                                    31:24 ``REVISION`` (0x12)
+                                    31:24 ``REVISION`` (0x13)
 0x007       ``MISS_COUNT``   R      15:0 table misses, 31:16 port misses, section
                                     `Counters`_
 0x010       ``ITEM_NEW0``    R/W    new entry bits 31:0
@@ -219,48 +219,56 @@ Writes to the read-only windows and to ``ID``, ``STATUS`` and the other
 read-only registers are acknowledged and ignored. A stash address beyond
 ``STASH_DEPTH`` reads 0. The item registers, ``SUBIF_ROW`` and
 ``SUBIF_DATA*`` reset to 0 with the core. ``REVISION`` gives the release,
-0x12 for release 1.2.
+0x13 for release 1.3 (0x12 for release 1.2).
 
 Commands
 --------
 
-``CONTROL`` takes the command bits of the next table. Bits 1 to 4 act
+``CONTROL`` takes the command bits of the next table. Bits 1 to 6 act
 first, and bit 0 is then judged on the state that they leave.
 
-=== ================ =====================================================
-Bit Name             Action
-=== ================ =====================================================
-0   ``COMMIT``       starts a commit of the staged queues
-1   ``CLEAR_RESET``  clears ``STATUS.CORE_RESET``
-2   ``FLUSH``        empties every queue and clears ``STATUS.STAGE_ERROR``
-3   ``CLEAR_HITS``   clears ``MULTI_HIT``
-4   ``CLEAR_MISSES`` clears both fields of ``MISS_COUNT``
-=== ================ =====================================================
+=== ================= =====================================================
+Bit Name              Action
+=== ================= =====================================================
+0   ``COMMIT``        starts a commit of the staged queues
+1   ``CLEAR_RESET``   clears ``STATUS.CORE_RESET``
+2   ``FLUSH``         empties every queue and clears ``STATUS.STAGE_ERROR``
+3   ``CLEAR_HITS``    clears ``MULTI_HIT``
+4   ``CLEAR_MISSES``  clears both fields of ``MISS_COUNT``
+5   ``FREEZE_MISSES`` sets ``STATUS.MISSES_FROZEN``, which stops both fields
+                      of ``MISS_COUNT``
+6   ``THAW_MISSES``   clears ``STATUS.MISSES_FROZEN``, and wins over
+                      ``FREEZE_MISSES`` in the same write
+=== ================= =====================================================
 
 A write of ``CONTROL`` with ``COMMIT`` or ``FLUSH`` set, and every write of
 ``PUSH``, waits while the engine is not idle, and is performed and
 acknowledged when the engine returns to idle. Reads and other writes are
 not held.
 
-``CLEAR_HITS`` and ``CLEAR_MISSES`` act at one ``clk`` edge, the edge at
-which the write is performed. For a write that also sets ``COMMIT`` or
-``FLUSH``, that edge comes only once the engine is idle and the write is
-taken.
+``CLEAR_HITS``, ``CLEAR_MISSES``, ``FREEZE_MISSES`` and ``THAW_MISSES``
+act at one ``clk`` edge, the edge at which the write is performed. For a
+write that also sets ``COMMIT`` or ``FLUSH``, that edge comes only once the
+engine is idle and the write is taken. ``MISSES_FROZEN`` changes at that
+edge, and a result registered at the same edge is counted under the state
+before the write.
 
 Status
 ------
 
 ``STATUS`` holds the fields of the next table.
 
-====== ================ ====== ===================================================
-Bits   Field            Reset  Meaning
-====== ================ ====== ===================================================
-1:0    ``EPOCH``        1      current epoch E, running 1, 2, 3, 1
-4:2    ``PHASE``        5      0 idle, 1 prepare, 2 flip, 3 drain, 4 retire, 5 init
-6:5    ``RESULT``       2      last commit: 0 running, 1 complete, 2 aborted, 3 rejected
-7      ``CORE_RESET``   1      set by every core reset, cleared by ``CLEAR_RESET``
-8      ``STAGE_ERROR``  0      a push was refused since the last ``FLUSH``
-====== ================ ====== ===================================================
+====== ================= ====== ===================================================
+Bits   Field             Reset  Meaning
+====== ================= ====== ===================================================
+1:0    ``EPOCH``         1      current epoch E, running 1, 2, 3, 1
+4:2    ``PHASE``         5      0 idle, 1 prepare, 2 flip, 3 drain, 4 retire, 5 init
+6:5    ``RESULT``        2      last commit: 0 running, 1 complete, 2 aborted, 3 rejected
+7      ``CORE_RESET``    1      set by every core reset, cleared by ``CLEAR_RESET``
+8      ``STAGE_ERROR``   0      a push was refused since the last ``FLUSH``
+9      ``MISSES_FROZEN`` 0      ``MISS_COUNT`` is frozen, set by ``FREEZE_MISSES``
+                                and cleared by ``THAW_MISSES`` and every core reset
+====== ================= ====== ===================================================
 
 Counters
 --------
@@ -285,6 +293,11 @@ count in. A lookup accepted during a commit counts against the list that it
 saw. Each field is 16 bits wide and saturates at 0xFFFF. Both fields are
 cleared by a core reset and by ``CLEAR_MISSES``, and they go on counting
 through member changes.
+
+While ``STATUS.MISSES_FROZEN`` is 1, neither field counts. A result that
+would have been counted in that time is lost and is not counted after the
+thaw. ``CLEAR_MISSES`` still clears both fields while they are frozen, and
+leaves ``MISSES_FROZEN`` as it is.
 
 Member changes
 ==============
@@ -397,6 +410,14 @@ slot write and lookup of that row               lookups accepted after the slot 
 two matches for one lookup                      lowest bank, then stash, counted in ``MULTI_HIT``
 ``CLEAR_HITS`` or ``CLEAR_MISSES`` and a count  the counter reads 0 after that edge, and the count
 at one edge                                     is lost
+``FREEZE_MISSES`` and ``THAW_MISSES`` in one    ``THAW_MISSES`` wins, and ``MISSES_FROZEN`` reads 0
+write                                           after that edge
+``FREEZE_MISSES`` or ``THAW_MISSES`` and a      the count follows the state before that edge, so
+count at one edge                               it is made at a freeze and lost at a thaw
+``CLEAR_MISSES`` while ``MISSES_FROZEN`` is 1,  both fields read 0 after that edge and stay at 0
+or with ``FREEZE_MISSES`` in one write          until a thaw
+``MISSES_FROZEN`` at a core reset               the reset clears it with both fields, and counting
+                                                resumes once the ports open
 both member-map slots match                     slot 0 is used
 =============================================== ==================================================
 
@@ -414,8 +435,9 @@ While ``rst_n`` is low and its synchronizer's output is asserted,
 every macro enable is held low, so that no table is read or written. A core
 reset drops every lookup in flight, so that no result is given for a
 descriptor accepted before it. It clears the stash, the engine, the queues,
-``MULTI_HIT``, ``MISS_COUNT`` and the item and subinterface registers, and
-sets the epoch to 1, ``RESULT`` to aborted and ``CORE_RESET`` to 1.
+``MULTI_HIT``, ``MISS_COUNT``, ``MISSES_FROZEN`` and the item and
+subinterface registers, and sets the epoch to 1, ``RESULT`` to aborted and
+``CORE_RESET`` to 1.
 
 After release, the engine writes all-zero rows into the member map and
 every bank in 128 cycles, with ``desc_ready`` low and register requests

@@ -117,6 +117,9 @@ slot. A slot-found bit, set at MMS when a slot of the lookup's epoch
 matched, travels beside the bundle in the same stage registers. At RES the
 register block counts the result with its valid bit, as a table miss when
 the bit is set and no entry hit, and as a port miss when the bit is clear.
+Neither is counted while the register ``MISSES_FROZEN`` (``STATUS`` bit 9)
+is set, which ``FREEZE_MISSES`` and ``THAW_MISSES`` change at the edge at
+which their ``CONTROL`` write is performed.
 
 Units
 =====
@@ -153,7 +156,8 @@ of cells.
 
 Each bit of ``CONFIG.REVISION`` comes from a tie cell of its own
 (``u_revision``), so that a later metal-only change can alter the field by
-rewiring.
+rewiring. Release 1.3 reads 0x13. Its bit 0 is rewired to the tie-high
+cell of bit 1, and the tie-low cell of bit 0 stays in place without a load.
 
 Tables and key
 ==============
@@ -179,8 +183,8 @@ An entry matches a lookup of epoch ``e`` when it is valid, its key is equal
 and its epoch is 0 or ``e``. More than one match is a software fault. The
 merge then takes the lowest bank, then the stash in entry order, and counts
 the event in ``MULTI_HIT``. A lookup with no match is counted in
-``MISS_COUNT`` instead, as a table miss or a port miss by its slot-found
-bit (section `Lookup pipeline`_).
+``MISS_COUNT`` instead, unless the counters are frozen, as a table miss or
+a port miss by its slot-found bit (section `Lookup pipeline`_).
 
 The key is {bundle, outer present, outer VID, inner present, inner VID}.
 The untagged-frame rule and the zeroing of an absent VID are given in the
@@ -354,12 +358,13 @@ those of an access cut by either reset, are given in the interface document,
 section 8.
 
 A core reset drops every lookup in flight and clears the stash valid bits,
-the engine, the staging queues, ``MULTI_HIT`` and ``MISS_COUNT``, and sets
-E to 1. Every macro enable is held low while the reset is asserted. After
-``rst_n`` is released, the engine writes an all-zero, and so invalid, word
-into every row of the member map and of each of the eight bank macros in
-parallel, which takes 128 cycles. ``desc_ready`` stays low, register
-requests are held, and ``PHASE`` reads init. Both ports then open.
+the engine, the staging queues, ``MULTI_HIT``, ``MISS_COUNT`` and
+``MISSES_FROZEN``, and sets E to 1. Every macro enable is held low while
+the reset is asserted. After ``rst_n`` is released, the engine writes an
+all-zero, and so invalid, word into every row of the member map and of each
+of the eight bank macros in parallel, which takes 128 cycles.
+``desc_ready`` stays low, register requests are held, and ``PHASE`` reads
+init. Both ports then open.
 
 The subinterface table is not swept. Its enables are forced low
 asynchronously, so a reset asserted during a slot write can leave a row
@@ -377,7 +382,8 @@ emptied queues. Note that ``CLEAR_RESET`` acts before ``COMMIT`` in one
 write. A held write that sets both would clear the bit and commit the empty
 queues after the reset, so software must write ``CLEAR_RESET`` alone. A held
 ``CLEAR_RESET`` is likewise performed again after the reset and clears the
-bit that this reset set.
+bit that this reset set, and a held ``FREEZE_MISSES`` freezes the counters
+again.
 
 A register-port reset ends only the transfer in progress from that side.
 An access that the core had already started completes without an
@@ -953,15 +959,18 @@ They were set from the breakdown of the release-1.0 run. Release 1.1 was
 measured in run signoff-6 (run record 011) and release 1.2, whose ECO
 adds its cells and the spare clusters to the 1.1 layout, in run signoff-7
 (run record 013). Cell area counts the placed cells without fill, taps
-and macros, spares included, from their LEF sizes.
+and macros, spares included, from their LEF sizes. Release 1.3 adds the
+freeze of the miss counters as a metal-only ECO on the spare cells of the
+1.2 layout, measured in run signoff-8 (run record 015). It places no new
+cell, so its cell area and hold buffers are those of release 1.2.
 
-=========================================== ========= ============= ============= =============
-Item                                        Budget    Release 1.0   Release 1.1   Release 1.2
-=========================================== ========= ============= ============= =============
-Clock, sequential and combinational power   18.0 mW   20.1 mW       16.9 mW       17.0 mW
-Hold buffers                                1,000     2,803         618           672
-Cell area                                   8,300 um2 8,501.6 um2   7,939.4 um2   8,068.0 um2
-=========================================== ========= ============= ============= =============
+=========================================== ========= ============= ============= ============= =============
+Item                                        Budget    Release 1.0   Release 1.1   Release 1.2   Release 1.3
+=========================================== ========= ============= ============= ============= =============
+Clock, sequential and combinational power   18.0 mW   20.1 mW       16.9 mW       17.0 mW       17.0 mW
+Hold buffers                                1,000     2,803         618           672           672
+Cell area                                   8,300 um2 8,501.6 um2   7,939.4 um2   8,068.0 um2   8,068.0 um2
+=========================================== ========= ============= ============= ============= =============
 
 Timing
 ======

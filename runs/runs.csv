@@ -70,3 +70,13 @@ signoff-7,2026-12-21,5cd90bf,signoff,78.5,0.0,10.1,0,0,8068.0,40085,"signoff run
 eco-check-4,2026-12-21,a5374e7,signoff,,,,,,,,"signoff --only faults with the fault of the clear priority: the patched copy failed the miss run on the register block's assertion, but the fault named the item test=misses where sign-off names it run/test=misses, so the check failed; with the item name mended it passed (230 s) (record 013)"
 release-1.2,2026-12-21,e894318,signoff,78.5,0.0,10.1,0,0,8068.0,40085,"make signoff SIGNOFF_FLAGS=--release on the release commit in an empty build folder (65 min): 1.1 rebuilt and equal to its release by md5 sum, SIGNOFF PASS on signoff/lif.toml (29 checks); the ECO rebuilt byte-equal to eco-1, SIGNOFF PASS on signoff/lif_eco.toml with the release bars (31 checks, frozen, faults and record among them); every project step of both passed; tagged v1.2; CI passed on a fresh clone in 18.6 min under the release run (record 014)"
 eco-eq-4,2026-12-21,9df6fb5,equivalence,,,,,,,,"the routed ECO netlist against the patched RTL with the resets named (rst_n and cfg_rst_n at 0 for 4 ticks) and cloned clock gates allowed, job edited outside the project: no answer after 19 min, 5,424 registers without partner; the third routed attempt, so the proof stays on the placed netlist (record 013)"
+start-1.3,2026-12-21,300137f,eco,77.4,0.0,10.1,0,0,8068.0,40085,"make eco-start-check eco-gds in an empty build folder: 1.1 equal to its release by md5 sum and 1.2 rebuilt on it; the 1.2 release commit e894318 built in a worktree of its own gave the md5 sums now in eco/start_1.2.md5, which the rebuild equals (record 015)"
+metal-trial-1,2026-12-21,300137f,eco,,,,,,,,"first 1.3 netlist change (scripts uncommitted, later cf65229): stopped on the dont_touch spares (ODB-0370) and tie nets (ODB-0372), then on its own check of the flop's SI before the stitch (record 015)"
+metal-1,2026-12-21,cf65229,eco,77.4,0.0,9.9,0,0,8068.0,40085,"make metal-gds (scripts uncommitted, committed as cf65229): 10 spares taken, 36 pins moved, 27 nets routed alone with 40,306 held as special wires (15 s, no violation) and spliced into the 1.2 DEF, nothing else differs; new paths +219 ps setup or more, worst hold +9.9 ps on the scan link into the taken flop; clock SS 290.7/62.2 ps, FF 185.2/44.6 ps; scan shift, four-state check, SLVT 0.0%, 672 hold buffers pass (record 015)"
+metal-check-1,2026-12-21,cf65229,signoff,,,,,,,,"signoff --only frozen,slack,electrical,routing on metal-1: frozen failed on layer/M1 alone, 23 nets with a new V1 via on a pin; cells added, removed, resized and moved 0, nets rerouted 27 (record 015)"
+mask-1,2026-12-21,cf65229,masks,,,,,,,,"scripts/mask_list.py on the 1.2 and 1.3 GDS (37 s): V1 and M2 to M7 with their vias change; every base layer, V0, M1 (8 shapes more, XOR area 0), V7, M8, V8 and M9 unchanged (record 015)"
+metal-eq-1,2026-12-21,f24da3e,equivalence,,,,,,,,"placed 1.1 netlist with the 1.2 change, the spares and the 1.3 change against the 1.3 RTL: no answer after 12 min, the taken flop had no partner by name (record 015)"
+metal-eq-2,2026-12-21,f24da3e,equivalence,,,,,,,,"as metal-eq-1 with the flop named as resynthesis names the register in the proof copy (script uncommitted, later cf65229): EQUIVALENT in 25 s, scan_en held at 0 (record 015)"
+metal-full-1,2026-12-21,cf65229,signoff,78.5,0.0,10.0,0,0,8068.0,40085,"signoff run signoff/lif_13.toml on metal-1 (32 min, configuration uncommitted): 29 checks passed, frozen open on its pending M1 item, record failed for want of a row; cell power 17.0 mW, IR 1.75%/1.57%, 14 goals passed (record 015)"
+bench-1.3-2,2026-12-21,e1a2c97,signoff,,,,,,,,"signoff --only lock,design,bench,faults after the bench's fix and new commit cases: PASS, 12 runs in 17.0 s, both faults fail the miss run (record 015)"
+signoff-8,2026-12-21,19eda9f,signoff,78.5,0.0,10.0,0,0,8068.0,40085,"signoff run signoff/lif_13.toml --record on metal-1 (34 min): SIGNOFF OPEN, 29 checks passed, frozen open on its pending M1 item alone (cells added, removed, resized and moved 0, nets rerouted 27), 14 goals; cell power 17.0 mW, power 102.1 mW, IR 1.75% VDD and 1.57% VSS; coverage 99.6/99.2%, mutants 100% and control 95%; both faults fail the miss run; project steps on metal-1 passed: equivalence proof, clock report, scan shift, four-state check, SLVT 0.0%, 672 hold buffers, virus write count, mask list, IR maps (record 015)"

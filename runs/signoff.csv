@@ -17,6 +17,25 @@ lif,setup_slack_ns,0.078876
 lif,synth_cells,34127
 lif,timed_endpoints,59634
 lif,wire_length_um,364898
+lif_13,bench_latency_cycles,9
+lif_13,bench_lookup_rate_pct,100
+lif_13,bench_power_from_ns,35412.5
+lif_13,bench_power_to_ns,35457.5
+lif_13,bench_virus_window_cycles,45
+lif_13,cell_area_um2,8068.03
+lif_13,cell_power_mw,17.002
+lif_13,core_area_um2,30583.6
+lif_13,die_area_um2,31661.3
+lif_13,excepted_endpoints,336
+lif_13,exceptions,9
+lif_13,hold_slack_ns,0.009978
+lif_13,max_delays_ns,1
+lif_13,period_ns,1
+lif_13,power_mw,102.11
+lif_13,setup_slack_ns,0.07849
+lif_13,synth_cells,34258
+lif_13,timed_endpoints,59794
+lif_13,wire_length_um,368814
 lif_eco,bench_latency_cycles,9
 lif_eco,bench_lookup_rate_pct,100
 lif_eco,bench_power_from_ns,35412.5
