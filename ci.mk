@@ -35,11 +35,18 @@ ci-rules:
 # ============================================================================
 
 # Coverage joins the bench and mutants from RTL freeze on. The patched RTL
-# and bench of the latest release run the same way on their copies; those
-# of 1.2 run in make signoff, which keeps CI within its time.
+# and bench of the latest release run the same way on their copies, side
+# by side with 1.1's, each with its own log; those of 1.2 run in make
+# signoff, which keeps CI within its time.
 ci-function: metal-sources
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
-	signoff run $(SIGNOFF_METAL) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_metal
+	@mkdir -p $(CI_DIR)
+	@signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function \
+	  > $(CI_DIR)/function.log 2>&1 & first=$$!; \
+	signoff run $(SIGNOFF_METAL) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_metal \
+	  > $(CI_DIR)/function_metal.log 2>&1 & second=$$!; \
+	wait $$first; status_first=$$?; wait $$second; status_second=$$?; \
+	cat $(CI_DIR)/function.log $(CI_DIR)/function_metal.log; \
+	test $$status_first -eq 0 && test $$status_second -eq 0
 	bash tools/xcheck.sh
 	bash tools/virus_writes.sh $(THREADS) $(CI_DIR)/virus
 	bash tools/virus_writes.sh $(THREADS) $(CI_DIR)/virus_metal $(METAL_DIR)
