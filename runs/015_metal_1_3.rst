@@ -100,6 +100,12 @@ unchanged, with 8 more M1 shapes (the enclosures) and an XOR area of 0.
 The item stands in ``signoff/pending`` with a reason that starts with
 "tool:", and the mask list is the check that stands in for it.
 
+The mask list was seen to fail on bad input twice: on a generated pair of
+GDS that differ on the Active layer (``make mask-list-selftest``, also in
+``make ci``), and on the 1.1 and 1.2 GDS, a real pair with new cells,
+which it refused in 50 s on 13 base and M1 layers (Active, Gate, GCut,
+LIG, LISD, V0, M1 among them).
+
 Equivalence
 ===========
 

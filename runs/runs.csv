@@ -80,3 +80,6 @@ metal-eq-2,2026-12-21,f24da3e,equivalence,,,,,,,,"as metal-eq-1 with the flop na
 metal-full-1,2026-12-21,cf65229,signoff,78.5,0.0,10.0,0,0,8068.0,40085,"signoff run signoff/lif_13.toml on metal-1 (32 min, configuration uncommitted): 29 checks passed, frozen open on its pending M1 item, record failed for want of a row; cell power 17.0 mW, IR 1.75%/1.57%, 14 goals passed (record 015)"
 bench-1.3-2,2026-12-21,e1a2c97,signoff,,,,,,,,"signoff --only lock,design,bench,faults after the bench's fix and new commit cases: PASS, 12 runs in 17.0 s, both faults fail the miss run (record 015)"
 signoff-8,2026-12-21,19eda9f,signoff,78.5,0.0,10.0,0,0,8068.0,40085,"signoff run signoff/lif_13.toml --record on metal-1 (34 min): SIGNOFF OPEN, 29 checks passed, frozen open on its pending M1 item alone (cells added, removed, resized and moved 0, nets rerouted 27), 14 goals; cell power 17.0 mW, power 102.1 mW, IR 1.75% VDD and 1.57% VSS; coverage 99.6/99.2%, mutants 100% and control 95%; both faults fail the miss run; project steps on metal-1 passed: equivalence proof, clock report, scan shift, four-state check, SLVT 0.0%, 672 hold buffers, virus write count, mask list, IR maps (record 015)"
+release-1.3,2026-12-21,bf4c28f,signoff,78.5,0.0,10.0,0,0,8068.0,40085,"make signoff SIGNOFF_FLAGS=--release on the release commit in an empty build folder (129 min): 1.1 and 1.2 rebuilt equal to their releases, SIGNOFF PASS on signoff/lif.toml (28 checks) and signoff/lif_eco.toml (30); 1.3 rebuilt with DEF and netlist byte-equal to metal-1, every project step passed, signoff/lif_13.toml failed on the frozen M1 item alone (29 checks passed), which the release bars refuse as pending; lock not applicable in the worktree (record 016)"
+ci-1.3-load,2026-12-21,bf4c28f,ci,,,,,,,,".ci/run on a fresh clone of the release commit with an empty HOME while the release run shared the machine: every check passed in 24.6 min, over the 20-min aim, the two function runs one after the other taking 11 min (record 016)"
+ci-1.3,2026-12-21,9de550c,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME after the release run, the function runs of 1.1 and 1.3 side by side: every check passed in 16.1 min (record 016)"
