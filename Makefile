@@ -5,6 +5,11 @@
 # The equivalence check proves the last netlist of the layout flow
 EQ_NETLIST   := build/flow/3_place.v
 
+# The one layout is closed at the fast grade's core period and signed off
+# at both grades. The constraints read the period from LIF_CORE_PERIOD (ps).
+FLOW_PERIOD  ?= 833
+export LIF_CORE_PERIOD := $(FLOW_PERIOD)
+
 include tools/tools.mk
 
 # A trial runs in a folder of its own below build/flow
@@ -69,7 +74,7 @@ flow-stamps:
 # ============================================================================
 
 $(STAMP_DIR)/1_floorplan.md5: flow-stamps $(SYNTH_NETLIST)
-	$(call flow_stamp,$(SYNTH_NETLIST) $(LIF_SDC) $(FLOW_COMMON) flow/1_floorplan.tcl flow/grid.tcl,TABLE_ORIENT=$(TABLE_ORIENT) PNR=$(PNR))
+	$(call flow_stamp,$(SYNTH_NETLIST) $(LIF_SDC) $(FLOW_COMMON) flow/1_floorplan.tcl flow/grid.tcl,TABLE_ORIENT=$(TABLE_ORIENT) PNR=$(PNR) PERIOD=$(FLOW_PERIOD))
 
 $(FLOW_DIR)/1_floorplan.odb: $(STAMP_DIR)/1_floorplan.md5
 	$(call run_stage,1_floorplan)
@@ -79,7 +84,7 @@ $(FLOW_DIR)/1_floorplan.odb: $(STAMP_DIR)/1_floorplan.md5
 # ============================================================================
 
 $(STAMP_DIR)/2_scan.md5: flow-stamps $(FLOW_DIR)/1_floorplan.odb
-	$(call flow_stamp,$(FLOW_DIR)/1_floorplan.odb $(LIF_SDC) $(FLOW_COMMON) flow/2_scan.tcl,PNR=$(PNR))
+	$(call flow_stamp,$(FLOW_DIR)/1_floorplan.odb $(LIF_SDC) $(FLOW_COMMON) flow/2_scan.tcl,PNR=$(PNR) PERIOD=$(FLOW_PERIOD))
 
 $(FLOW_DIR)/2_scan.odb: $(STAMP_DIR)/2_scan.md5
 	$(call run_stage,2_scan)
@@ -89,7 +94,7 @@ $(FLOW_DIR)/2_scan.odb: $(STAMP_DIR)/2_scan.md5
 # ============================================================================
 
 $(STAMP_DIR)/3_place.md5: flow-stamps $(FLOW_DIR)/2_scan.odb
-	$(call flow_stamp,$(FLOW_DIR)/2_scan.odb $(LIF_SDC) $(FLOW_COMMON) flow/3_place.tcl flow/scan_chains.tcl flow/timing_report.tcl,PNR=$(PNR))
+	$(call flow_stamp,$(FLOW_DIR)/2_scan.odb $(LIF_SDC) $(FLOW_COMMON) flow/3_place.tcl flow/scan_chains.tcl flow/timing_report.tcl,PNR=$(PNR) PERIOD=$(FLOW_PERIOD))
 
 $(FLOW_DIR)/3_place.odb: $(STAMP_DIR)/3_place.md5
 	$(call run_stage,3_place)
@@ -194,7 +199,7 @@ check-floorplan-selftest: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/2_scan.def
 FLOW_CORNERS := $(FLOW_COMMON) flow/corners.tcl flow/clock_tree.tcl flow/routing.tcl tools/hold_repair.tcl
 
 $(STAMP_DIR)/4_cts.md5: flow-stamps $(FLOW_DIR)/3_place.odb
-	$(call flow_stamp,$(FLOW_DIR)/3_place.odb $(LIF_SDC) $(FLOW_CORNERS) flow/4_cts.tcl,PNR=$(PNR))
+	$(call flow_stamp,$(FLOW_DIR)/3_place.odb $(LIF_SDC) $(FLOW_CORNERS) flow/4_cts.tcl,PNR=$(PNR) PERIOD=$(FLOW_PERIOD))
 
 $(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/4_cts.md5
 	$(call run_stage,4_cts)
@@ -205,14 +210,14 @@ $(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/4_cts.md5
 # ============================================================================
 
 $(STAMP_DIR)/5_groute.md5: flow-stamps $(FLOW_DIR)/4_cts.odb
-	$(call flow_stamp,$(FLOW_DIR)/4_cts.odb $(LIF_SDC) $(FLOW_CORNERS) flow/5_groute.tcl,PNR=$(PNR))
+	$(call flow_stamp,$(FLOW_DIR)/4_cts.odb $(LIF_SDC) $(FLOW_CORNERS) flow/5_groute.tcl,PNR=$(PNR) PERIOD=$(FLOW_PERIOD))
 
 $(FLOW_DIR)/5_groute.odb: $(STAMP_DIR)/5_groute.md5
 	$(call run_stage,5_groute)
 	@head -4 $(REPORT_DIR)/5_groute_timing.rpt | tail -2
 
 $(STAMP_DIR)/6_droute.md5: flow-stamps $(FLOW_DIR)/5_groute.odb
-	$(call flow_stamp,$(FLOW_DIR)/5_groute.odb $(LIF_SDC) $(FLOW_CORNERS) flow/6_droute.tcl,PNR=$(PNR))
+	$(call flow_stamp,$(FLOW_DIR)/5_groute.odb $(LIF_SDC) $(FLOW_CORNERS) flow/6_droute.tcl,PNR=$(PNR) PERIOD=$(FLOW_PERIOD))
 
 $(FLOW_DIR)/6_droute.odb: $(STAMP_DIR)/6_droute.md5
 	$(call run_stage,6_droute)
@@ -223,7 +228,7 @@ $(FLOW_DIR)/6_droute.odb: $(STAMP_DIR)/6_droute.md5
 # ============================================================================
 
 $(STAMP_DIR)/7_finish.md5: flow-stamps $(FLOW_DIR)/6_droute.odb
-	$(call flow_stamp,$(FLOW_DIR)/6_droute.odb $(FLOW_COMMON) flow/7_finish.tcl,PNR=$(PNR))
+	$(call flow_stamp,$(FLOW_DIR)/6_droute.odb $(FLOW_COMMON) flow/7_finish.tcl,PNR=$(PNR) PERIOD=$(FLOW_PERIOD))
 
 $(FLOW_DIR)/7_finish.odb: $(STAMP_DIR)/7_finish.md5
 	$(call run_stage,7_finish)
@@ -252,7 +257,7 @@ $(FLOW_DIR)/7_finish.spef: $(STAMP_DIR)/7_extract.md5
 # ============================================================================
 
 $(STAMP_DIR)/8_eco.md5: flow-stamps $(FLOW_DIR)/7_finish.odb $(FLOW_DIR)/7_finish.spef
-	$(call flow_stamp,$(FLOW_DIR)/7_finish.odb $(FLOW_DIR)/7_finish.spef $(LIF_SDC) $(FLOW_CORNERS) flow/8_eco.tcl,PNR=$(PNR))
+	$(call flow_stamp,$(FLOW_DIR)/7_finish.odb $(FLOW_DIR)/7_finish.spef $(LIF_SDC) $(FLOW_CORNERS) flow/8_eco.tcl,PNR=$(PNR) PERIOD=$(FLOW_PERIOD))
 
 $(FLOW_DIR)/8_eco.odb: $(STAMP_DIR)/8_eco.md5
 	$(call run_stage,8_eco)
@@ -260,7 +265,7 @@ $(FLOW_DIR)/8_eco.odb: $(STAMP_DIR)/8_eco.md5
 $(FLOW_DIR)/8_eco.def $(FLOW_DIR)/8_eco.v: $(FLOW_DIR)/8_eco.odb
 
 $(STAMP_DIR)/8_extract.md5: flow-stamps $(FLOW_DIR)/8_eco.odb
-	$(call flow_stamp,$(FLOW_DIR)/8_eco.def $(LIF_SDC) $(FLOW_CORNERS) flow/extract.tcl flow/8_report.tcl,PNR=$(PNR))
+	$(call flow_stamp,$(FLOW_DIR)/8_eco.def $(LIF_SDC) $(FLOW_CORNERS) flow/extract.tcl flow/8_report.tcl,PNR=$(PNR) PERIOD=$(FLOW_PERIOD))
 
 $(FLOW_DIR)/8_eco.spef: $(STAMP_DIR)/8_extract.md5
 	@mkdir -p $(LOG_DIR)
@@ -349,7 +354,7 @@ handoff: $(HANDOFF_FILES)
 
 $(STAMP_DIR)/handoff.md5: flow-stamps $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.spef $(FLOW_DIR)/lif.gds
 	$(call flow_stamp,$(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.spef $(FLOW_DIR)/lif.gds $(LIF_SDC) \
-	  $(FLOW_COMMON) flow/corners.tcl flow/9_handoff.tcl scripts/handoff_timing.tcl,PNR=$(PNR))
+	  $(FLOW_COMMON) flow/corners.tcl flow/9_handoff.tcl scripts/handoff_timing.tcl,PNR=$(PNR) PERIOD=$(FLOW_PERIOD))
 
 $(HANDOFF_FILES) &: $(STAMP_DIR)/handoff.md5
 	@rm -rf $(HANDOFF_DIR)
@@ -380,6 +385,13 @@ handoff-notes: $(HANDOFF_FILES)
 	$(PYTHON) scripts/timing_excerpts.py --run $(RUN) --out runs/timing_excerpts.rst $(HANDOFF_REPORTS)
 	$(PYTHON) scripts/pin_table.py --run $(RUN) --doc doc/integration.rst $(HANDOFF_DIR)/lif.lef
 
+# Hold buffers of the routed layout against the specification's budget
+HOLD_BUDGET := 1000
+
+.PHONY: hold-budget
+hold-budget: $(FLOW_DIR)/8_eco.def
+	$(PYTHON) scripts/hold_budget.py $(FLOW_DIR)/8_eco.def --limit $(HOLD_BUDGET)
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
@@ -389,5 +401,3 @@ clean-flow:
 
 include model/model.mk
 include ci.mk
-include eco/eco.mk
-include eco/metal.mk

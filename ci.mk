@@ -27,29 +27,28 @@ ci-rules:
 	@if $(PYTHON) scripts/ir_map.py tests/cases/ir_voltage_bad.csv --supply 0.70 --limit 2.4 \
 	     --image $(CI_DIR)/ir_bad.png > /dev/null; then \
 	  echo "IR map accepted its bad case"; exit 1; fi
-	@$(MAKE) --no-print-directory mask-list-selftest
 	@echo "rule checkers refuse their bad cases"
 
 # ============================================================================
 # Function
 # ============================================================================
 
-# Coverage joins the bench and mutants from RTL freeze on. The patched RTL
-# and bench of the latest release run the same way on their copies, side
-# by side with 1.1's, each with its own log; those of 1.2 run in make
-# signoff, which keeps CI within its time.
-ci-function: metal-sources
+# Coverage joins the bench and mutants from RTL freeze on. The fast grade's
+# bench runs at its own period beside the base grade's checks, each with
+# its own log.
+SIGNOFF_FAST := signoff/lif_fast.toml
+
+ci-function:
 	@mkdir -p $(CI_DIR)
 	@signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function \
 	  > $(CI_DIR)/function.log 2>&1 & first=$$!; \
-	signoff run $(SIGNOFF_METAL) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_metal \
-	  > $(CI_DIR)/function_metal.log 2>&1 & second=$$!; \
+	signoff run $(SIGNOFF_FAST) --only lock,design,bench --out $(CI_DIR)/function_fast \
+	  > $(CI_DIR)/function_fast.log 2>&1 & second=$$!; \
 	wait $$first; status_first=$$?; wait $$second; status_second=$$?; \
-	cat $(CI_DIR)/function.log $(CI_DIR)/function_metal.log; \
+	cat $(CI_DIR)/function.log $(CI_DIR)/function_fast.log; \
 	test $$status_first -eq 0 && test $$status_second -eq 0
 	bash tools/xcheck.sh
 	bash tools/virus_writes.sh $(THREADS) $(CI_DIR)/virus
-	bash tools/virus_writes.sh $(THREADS) $(CI_DIR)/virus_metal $(METAL_DIR)
 
 # ============================================================================
 # Layout through placement
@@ -82,23 +81,18 @@ ci-early: $(FLOW_DIR)/3_place.def
 # Full sign-off, outside CI
 # ============================================================================
 
-# Rebuilds 1.1 from the RTL to the GDS and hand-off views, checks that the
-# start is the released layout, and signs it off with 1.1's configuration.
-# Then applies the ECO of release 1.2 and signs the ECO layout off with
-# its own configuration, and the metal-only ECO of release 1.3 on the 1.2
-# layout with its own. Each step runs even when an earlier one failed,
+# Builds the layout from the RTL to the GDS and hand-off views, runs the
+# project's own checks on it and signs the one layout off at both grades,
+# the base grade first. Each step runs even when an earlier one failed,
 # unless it needs what failed; one summary closes the run, and any failure
 # fails it. A recorded run is make signoff SIGNOFF_FLAGS=--record.
-SIGNOFF_OUT       := build/signoff/lif
-SIGNOFF_ECO_OUT   := build/signoff/lif_eco
-SIGNOFF_METAL_OUT := build/signoff/lif_13
-SIGNOFF_LOGS      := build/signoff/steps
-SIGNOFF_SUMMARY   := build/signoff/summary.txt
-SIGNOFF_ECO       := signoff/lif_eco.toml
-SIGNOFF_METAL     := signoff/lif_13.toml
-IR_SUPPLY         := 0.70
-IR_LIMIT          := 2.4
-SIGNOFF_FLAGS   ?=
+SIGNOFF_OUT      := build/signoff/lif
+SIGNOFF_FAST_OUT := build/signoff/lif_fast
+SIGNOFF_LOGS     := build/signoff/steps
+SIGNOFF_SUMMARY  := build/signoff/summary.txt
+IR_SUPPLY        := 0.70
+IR_LIMIT         := 2.4
+SIGNOFF_FLAGS    ?=
 
 .PHONY: signoff
 signoff:
@@ -115,12 +109,12 @@ signoff:
 	}; \
 	step layout $(MAKE) gds handoff; \
 	if [ $$failed -eq 0 ]; then \
-	  step start-check $(MAKE) eco-start-check; \
 	  step clock-report $(MAKE) clock-report; \
 	  step scan-shift bash tools/scan_shift.sh $(FLOW_DIR)/8_eco.v $(FLOW_DIR)/reports/3_scan_chains.rpt build/scan_routed; \
 	  step xcheck bash tools/xcheck.sh $(FLOW_DIR)/8_eco.v; \
 	  step vt-share $(PYTHON) scripts/vt_share.py $(FLOW_DIR)/8_eco.def; \
 	  step floorplan $(MAKE) check-floorplan; \
+	  step hold-budget $(MAKE) hold-budget; \
 	  step virus-writes bash tools/virus_writes.sh $(THREADS) build/signoff/virus; \
 	  step signoff signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
 	  verdict signoff; \
@@ -128,43 +122,15 @@ signoff:
 	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vdd.png; \
 	  step ir-map-vss $(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv --ground \
 	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vss.png; \
-	  step eco-layout $(MAKE) eco-sources eco-synth eco-gds eco-handoff; \
-	fi; \
-	if grep -q '^eco-layout  *PASS' $(SIGNOFF_SUMMARY); then \
-	  step eco-equivalence $(MAKE) eco-eq; \
-	  step eco-clock-report $(MAKE) eco-clock-report; \
-	  step eco-scan-shift $(MAKE) eco-scan-shift; \
-	  step eco-xcheck bash tools/xcheck.sh $(ECO_NETLIST); \
-	  step eco-vt-share $(PYTHON) scripts/vt_share.py $(ECO_DEF); \
-	  step eco-hold-budget $(MAKE) eco-hold-budget; \
-	  step eco-virus-writes bash tools/virus_writes.sh $(THREADS) build/signoff/virus_eco $(ECO_DIR); \
-	  step eco-signoff signoff run $(SIGNOFF_ECO) --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS); \
-	  verdict eco-signoff; \
-	  step eco-ir-map-vdd $(PYTHON) scripts/ir_map.py $(SIGNOFF_ECO_OUT)/ir/VDD.voltage.csv \
-	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vdd_eco.png; \
-	  step eco-ir-map-vss $(PYTHON) scripts/ir_map.py $(SIGNOFF_ECO_OUT)/ir/VSS.voltage.csv --ground \
-	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vss_eco.png; \
-	  step metal-layout $(MAKE) metal-start-check metal-sources metal-synth metal-gds metal-handoff; \
-	fi; \
-	if grep -q '^metal-layout  *PASS' $(SIGNOFF_SUMMARY); then \
-	  step metal-equivalence $(MAKE) metal-eq; \
-	  step metal-clock-report $(MAKE) metal-clock-report; \
-	  step metal-scan-shift $(MAKE) metal-scan-shift; \
-	  step metal-xcheck bash tools/xcheck.sh $(METAL_NETLIST); \
-	  step metal-vt-share $(PYTHON) scripts/vt_share.py $(METAL_DEF); \
-	  step metal-hold-budget $(MAKE) metal-hold-budget; \
-	  step metal-mask-list $(MAKE) mask-list; \
-	  step metal-virus-writes bash tools/virus_writes.sh $(THREADS) build/signoff/virus_metal $(METAL_DIR); \
-	  step metal-signoff signoff run $(SIGNOFF_METAL) --out $(SIGNOFF_METAL_OUT) $(SIGNOFF_FLAGS); \
-	  verdict metal-signoff; \
-	  step metal-ir-map-vdd $(PYTHON) scripts/ir_map.py $(SIGNOFF_METAL_OUT)/ir/VDD.voltage.csv \
-	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vdd_metal.png; \
-	  step metal-ir-map-vss $(PYTHON) scripts/ir_map.py $(SIGNOFF_METAL_OUT)/ir/VSS.voltage.csv --ground \
-	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vss_metal.png; \
+	  step fast-signoff signoff run $(SIGNOFF_FAST) --out $(SIGNOFF_FAST_OUT) $(SIGNOFF_FLAGS); \
+	  verdict fast-signoff; \
+	  step fast-ir-map-vdd $(PYTHON) scripts/ir_map.py $(SIGNOFF_FAST_OUT)/ir/VDD.voltage.csv \
+	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vdd_fast.png; \
+	  step fast-ir-map-vss $(PYTHON) scripts/ir_map.py $(SIGNOFF_FAST_OUT)/ir/VSS.voltage.csv --ground \
+	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vss_fast.png; \
 	fi; \
 	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/signoff.log 2>/dev/null | tail -1; \
-	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/eco-signoff.log 2>/dev/null | tail -1; \
-	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/metal-signoff.log 2>/dev/null | tail -1; \
+	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/fast-signoff.log 2>/dev/null | tail -1; \
 	if [ $$failed -eq 0 ]; then echo "make signoff: every step passed"; \
 	else echo "make signoff: a step failed, see $(SIGNOFF_SUMMARY)"; fi; \
 	exit $$failed

@@ -21,6 +21,7 @@
     "rtl/lif_lookup.sv",
     "rtl/lif_top.sv",
     "rtl/lif_control_pkg.sv",
+    "rtl/lif_revision.sv",
     "rtl/lif_gated_register.sv",
     "rtl/lif_cfg_port.sv",
     "rtl/lif_regs.sv",
@@ -74,7 +75,8 @@
       "+test=cfg_reset",
       "+test=vlans",
       "+test=held +clk_scale=4",
-      "+test=placement"
+      "+test=placement",
+      "+test=misses"
     ]
   },
   "spec": "doc/specification.rst",

@@ -16,8 +16,17 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode func
 }
 
+# Core period of the speed grade: 1000 for the base grade and 833 for the
+# fast one, which the fast grade's sign-off and the layout flow set
+if {[info exists ::env(LIF_CORE_PERIOD)]} {
+  set core_period $::env(LIF_CORE_PERIOD)
+} else {
+  set core_period 1000
+}
+
+# Port budgets are the specification's figures in ps at either grade
 if {$mode eq "func"} {
-  set clk_period     1000
+  set clk_period     $core_period
   set cfg_period     5000
   set desc_budget     400
   set res_budget      450
@@ -36,8 +45,9 @@ if {$mode eq "func"} {
 set scan_clk_budget  [expr {0.3 * $clk_period}]
 set scan_cfg_budget  [expr {0.3 * $cfg_period}]
 
-# Bound on each crossing and asynchronous input, one core period
-set async_bound      1000
+# Bound on each crossing and asynchronous input, one core period of the
+# grade in both modes
+set async_bound      $core_period
 
 # ============================================================================
 # Clocks

@@ -18,6 +18,7 @@ rtl/lif_readback.sv
 rtl/lif_lookup.sv
 rtl/lif_top.sv
 rtl/lif_control_pkg.sv
+rtl/lif_revision.sv
 rtl/lif_gated_register.sv
 rtl/lif_cfg_port.sv
 rtl/lif_regs.sv

@@ -23,6 +23,8 @@ module lif_control
   output logic [1:0]            epoch,
   input  logic [3:0]            epoch_in_use,
   input  logic                  multi_hit,
+  input  logic                  table_miss,
+  input  logic                  port_miss,
 
   output logic                  slot_start,
   output slot_op_t              slot_op,
@@ -108,6 +110,8 @@ module lif_control
     .command         (command),
     .item            (item),
     .multi_hit       (multi_hit),
+    .table_miss      (table_miss),
+    .port_miss       (port_miss),
     .slot_start      (slot_start),
     .slot_op         (slot_op),
     .slot_addr       (slot_addr),

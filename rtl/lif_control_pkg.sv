@@ -57,9 +57,12 @@ package lif_control_pkg;
   // CONTROL command bits
   // ==========================================================================
 
-  localparam int CONTROL_COMMIT      = 0;
-  localparam int CONTROL_CLEAR_RESET = 1;
-  localparam int CONTROL_FLUSH       = 2;
-  localparam int CONTROL_CLEAR_HITS  = 3;
+  localparam int CONTROL_COMMIT        = 0;
+  localparam int CONTROL_CLEAR_RESET   = 1;
+  localparam int CONTROL_FLUSH         = 2;
+  localparam int CONTROL_CLEAR_HITS    = 3;
+  localparam int CONTROL_CLEAR_MISSES  = 4;
+  localparam int CONTROL_FREEZE_MISSES = 5;
+  localparam int CONTROL_THAW_MISSES   = 6;
 
 endpackage

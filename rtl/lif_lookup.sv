@@ -22,6 +22,8 @@ module lif_lookup
   input  logic [1:0]             epoch,
   output logic [3:0]             epoch_in_use,
   output logic                   multi_hit,
+  output logic                   table_miss,
+  output logic                   port_miss,
 
   input  logic                   slot_start,
   input  slot_op_t               slot_op,
@@ -80,6 +82,7 @@ module lif_lookup
   logic                                     sdt_valid;
   logic                                     sdt_slot;
   logic                                     sdt_hit;
+  logic                                     sdt_found;
   logic [9:0]                               sdt_index;
   logic [7:0]                               sdt_bundle;
   logic [31:0]                              sdt_meta;
@@ -120,6 +123,7 @@ module lif_lookup
     .acc_slot     (acc_slot),
     .acc_epoch    (acc_epoch),
     .acc_meta     (acc_desc[63:32]),
+    .mms_found    (mms_search),
     .mms_bundle   (mms_key[KEY_BUNDLE_HI:KEY_BUNDLE_LO]),
     .mrg_hit      (mrg_hit),
     .mrg_index    (mrg_pointer[POINTER_BITS-1:1]),
@@ -139,6 +143,7 @@ module lif_lookup
     .sdt_valid    (sdt_valid),
     .sdt_slot     (sdt_slot),
     .sdt_hit      (sdt_hit),
+    .sdt_found    (sdt_found),
     .sdt_index    (sdt_index),
     .sdt_bundle   (sdt_bundle),
     .sdt_meta     (sdt_meta),
@@ -286,6 +291,11 @@ module lif_lookup
     .res_data   (res_data),
     .res_meta   (res_meta)
   );
+
+  // Misses counted as the result is registered. A port whose slot was
+  // found can still have bundle 0, so the slot-found bit decides.
+  assign table_miss = sdt_valid & sdt_found & ~sdt_hit;
+  assign port_miss  = sdt_valid & ~sdt_found;
 
   lif_readback u_readback (
     .clk            (clk),

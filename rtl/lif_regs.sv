@@ -30,6 +30,8 @@ module lif_regs
   output stage_item_t                            item,
 
   input  logic                                   multi_hit,
+  input  logic                                   table_miss,
+  input  logic                                   port_miss,
   output logic                                   slot_start,
   output slot_op_t                               slot_op,
   output logic [10:0]                            slot_addr,
@@ -242,6 +244,16 @@ module lif_regs
     end
   end
 
+  logic decode_misses;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      decode_misses <= 1'b0;
+    end else begin
+      decode_misses <= (field_addr == 12'h007);
+    end
+  end
+
   // ==========================================================================
   // Access plan
   // ==========================================================================
@@ -414,6 +426,76 @@ module lif_regs
   end
 
   // ==========================================================================
+  // Miss counters
+  // ==========================================================================
+
+  logic [15:0] table_misses;
+  logic [15:0] port_misses;
+  logic        clear_misses;
+  logic        freeze_misses;
+  logic        thaw_misses;
+  logic        misses_frozen;
+
+  // Acts with CLEAR_HITS, once a held COMMIT or FLUSH has been taken
+  assign clear_misses  = control_request & field_wdata[CONTROL_CLEAR_MISSES];
+  assign freeze_misses = control_request & field_wdata[CONTROL_FREEZE_MISSES];
+  assign thaw_misses   = control_request & field_wdata[CONTROL_THAW_MISSES];
+
+  // THAW_MISSES wins when a write sets both bits
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      misses_frozen <= 1'b0;
+    end else if (thaw_misses) begin
+      misses_frozen <= 1'b0;
+    end else if (freeze_misses) begin
+      misses_frozen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      table_misses <= '0;
+    end else if (clear_misses) begin
+      table_misses <= '0;
+    end else if (table_miss & ~misses_frozen & ~&table_misses) begin
+      table_misses <= table_misses + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      port_misses <= '0;
+    end else if (clear_misses) begin
+      port_misses <= '0;
+    end else if (port_miss & ~misses_frozen & ~&port_misses) begin
+      port_misses <= port_misses + 16'd1;
+    end
+  end
+
+  // A clear and a count at one edge: the count is lost
+  assert property (@(posedge clk) disable iff (!rst_sync_n)
+                   clear_misses |=> (table_misses == '0) && (port_misses == '0));
+
+  // Freeze and thaw act at the edge of the write
+  assert property (@(posedge clk) disable iff (!rst_sync_n)
+                   freeze_misses & ~thaw_misses |=> misses_frozen);
+
+  assert property (@(posedge clk) disable iff (!rst_sync_n)
+                   thaw_misses |=> !misses_frozen);
+
+  assert property (@(posedge clk) disable iff (!rst_sync_n)
+                   ~freeze_misses & ~thaw_misses |=> $stable(misses_frozen));
+
+  // A result at the freeze edge still counts, one at the thaw edge does not
+  assert property (@(posedge clk) disable iff (!rst_sync_n)
+                   freeze_misses & ~misses_frozen & ~clear_misses |=>
+                   (table_misses == $past(table_misses + 16'(table_miss & ~&table_misses))) &&
+                   (port_misses == $past(port_misses + 16'(port_miss & ~&port_misses))));
+
+  assert property (@(posedge clk) disable iff (!rst_sync_n)
+                   misses_frozen & ~clear_misses |=> $stable(table_misses) && $stable(port_misses));
+
+  // ==========================================================================
   // Lookup slot
   // ==========================================================================
 
@@ -466,9 +548,15 @@ module lif_regs
   logic        readback_low;
   logic        readback_high;
   logic        readback_stash_high;
+  logic [7:0]  revision;
 
-  assign status_word = {23'b0, stage_error, core_reset, result, phase, epoch};
-  assign config_word = {20'b0, 4'(QUEUE_DEPTH), 2'b0, 6'(STASH_DEPTH)};
+  assign status_word = {22'b0, misses_frozen, stage_error, core_reset, result, phase, epoch};
+  assign config_word = {revision, 12'b0, 4'(QUEUE_DEPTH), 2'b0, 6'(STASH_DEPTH)};
+
+  // One tie cell a bit, so that a metal-only change can alter the field
+  lif_revision u_revision (
+    .value (revision)
+  );
 
   always_comb begin
     level0_word = '0;
@@ -487,6 +575,7 @@ module lif_regs
                      ({32{decode.level0}}        & level0_word) |
                      ({32{decode.level1}}        & level1_word) |
                      ({32{decode.config_word}}   & config_word) |
+                     ({32{decode_misses}}        & {port_misses, table_misses}) |
                      ({32{decode.item[0]}}       & item_new0) |
                      ({32{decode.item[1]}}       & {item_new1[21], 7'b0, item_new1[20:13], 3'b0, item_new1[12:0]}) |
                      ({32{decode.item[2]}}       & item_old0) |

@@ -16,6 +16,7 @@ module lif_sideband
   input  logic [1:0]               acc_epoch,
   input  logic [31:0]              acc_meta,
 
+  input  logic                     mms_found,
   input  logic [7:0]               mms_bundle,
   input  logic                     mrg_hit,
   input  logic [9:0]               mrg_index,
@@ -37,6 +38,7 @@ module lif_sideband
   output logic                     sdt_slot,
   output logic                     sdt_hit,
   output logic [9:0]               sdt_index,
+  output logic                     sdt_found,
   output logic [7:0]               sdt_bundle,
   output logic [31:0]              sdt_meta,
 
@@ -48,24 +50,29 @@ module lif_sideband
   logic [31:0] mms_meta;
 
   logic        hsh_valid;
+  logic        hsh_found;
   logic [1:0]  hsh_epoch;
   logic [7:0]  hsh_bundle;
   logic [31:0] hsh_meta;
 
   logic        brd_valid;
+  logic        brd_found;
   logic [1:0]  brd_epoch;
   logic [7:0]  brd_bundle;
   logic [31:0] brd_meta;
 
   logic        cmp_slot;
+  logic        cmp_found;
   logic [1:0]  cmp_epoch;
   logic [7:0]  cmp_bundle;
   logic [31:0] cmp_meta;
 
+  logic        mrg_found;
   logic [1:0]  mrg_epoch;
   logic [7:0]  mrg_bundle;
   logic [31:0] mrg_meta;
 
+  logic        srd_found;
   logic [9:0]  srd_index;
   logic [7:0]  srd_bundle;
   logic [31:0] srd_meta;
@@ -109,59 +116,59 @@ module lif_sideband
   // ==========================================================================
 
   lif_stage #(
-    .WIDTH (42)
+    .WIDTH (43)
   ) u_hsh (
     .clk        (clk),
     .rst_sync_n (rst_sync_n),
     .scan_en    (scan_en),
     .in_valid   (mms_valid),
     .in_slot    (mms_slot),
-    .in_data    ({mms_epoch, mms_bundle, mms_meta}),
+    .in_data    ({mms_found, mms_epoch, mms_bundle, mms_meta}),
     .valid      (hsh_valid),
     .slot       (hsh_slot),
-    .data       ({hsh_epoch, hsh_bundle, hsh_meta})
+    .data       ({hsh_found, hsh_epoch, hsh_bundle, hsh_meta})
   );
 
   lif_stage #(
-    .WIDTH (42)
+    .WIDTH (43)
   ) u_brd (
     .clk        (clk),
     .rst_sync_n (rst_sync_n),
     .scan_en    (scan_en),
     .in_valid   (hsh_valid),
     .in_slot    (hsh_slot),
-    .in_data    ({hsh_epoch, hsh_bundle, hsh_meta}),
+    .in_data    ({hsh_found, hsh_epoch, hsh_bundle, hsh_meta}),
     .valid      (brd_valid),
     .slot       (brd_slot),
-    .data       ({brd_epoch, brd_bundle, brd_meta})
+    .data       ({brd_found, brd_epoch, brd_bundle, brd_meta})
   );
 
   lif_stage #(
-    .WIDTH (42)
+    .WIDTH (43)
   ) u_cmp (
     .clk        (clk),
     .rst_sync_n (rst_sync_n),
     .scan_en    (scan_en),
     .in_valid   (brd_valid),
     .in_slot    (brd_slot),
-    .in_data    ({brd_epoch, brd_bundle, brd_meta}),
+    .in_data    ({brd_found, brd_epoch, brd_bundle, brd_meta}),
     .valid      (cmp_valid),
     .slot       (cmp_slot),
-    .data       ({cmp_epoch, cmp_bundle, cmp_meta})
+    .data       ({cmp_found, cmp_epoch, cmp_bundle, cmp_meta})
   );
 
   lif_stage #(
-    .WIDTH (42)
+    .WIDTH (43)
   ) u_mrg (
     .clk        (clk),
     .rst_sync_n (rst_sync_n),
     .scan_en    (scan_en),
     .in_valid   (cmp_valid),
     .in_slot    (cmp_slot),
-    .in_data    ({cmp_epoch, cmp_bundle, cmp_meta}),
+    .in_data    ({cmp_found, cmp_epoch, cmp_bundle, cmp_meta}),
     .valid      (mrg_valid),
     .slot       (mrg_slot),
-    .data       ({mrg_epoch, mrg_bundle, mrg_meta})
+    .data       ({mrg_found, mrg_epoch, mrg_bundle, mrg_meta})
   );
 
   // ==========================================================================
@@ -169,31 +176,31 @@ module lif_sideband
   // ==========================================================================
 
   lif_stage #(
-    .WIDTH (51)
+    .WIDTH (52)
   ) u_srd (
     .clk        (clk),
     .rst_sync_n (rst_sync_n),
     .scan_en    (scan_en),
     .in_valid   (mrg_valid),
     .in_slot    (mrg_slot),
-    .in_data    ({mrg_hit, mrg_index, mrg_bundle, mrg_meta}),
+    .in_data    ({mrg_found, mrg_hit, mrg_index, mrg_bundle, mrg_meta}),
     .valid      (srd_valid),
     .slot       (srd_slot),
-    .data       ({srd_hit, srd_index, srd_bundle, srd_meta})
+    .data       ({srd_found, srd_hit, srd_index, srd_bundle, srd_meta})
   );
 
   lif_stage #(
-    .WIDTH (51)
+    .WIDTH (52)
   ) u_sdt (
     .clk        (clk),
     .rst_sync_n (rst_sync_n),
     .scan_en    (scan_en),
     .in_valid   (srd_valid),
     .in_slot    (srd_slot),
-    .in_data    ({srd_hit, srd_index, srd_bundle, srd_meta}),
+    .in_data    ({srd_found, srd_hit, srd_index, srd_bundle, srd_meta}),
     .valid      (sdt_valid),
     .slot       (sdt_slot),
-    .data       ({sdt_hit, sdt_index, sdt_bundle, sdt_meta})
+    .data       ({sdt_found, sdt_hit, sdt_index, sdt_bundle, sdt_meta})
   );
 
   // ==========================================================================

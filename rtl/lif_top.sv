@@ -58,6 +58,8 @@ module lif_top
   logic [1:0]             epoch;
   logic [3:0]             epoch_in_use;
   logic                   multi_hit;
+  logic                   table_miss;
+  logic                   port_miss;
 
   logic                   slot_start;
   slot_op_t               slot_op;
@@ -95,6 +97,8 @@ module lif_top
     .epoch          (epoch),
     .epoch_in_use   (epoch_in_use),
     .multi_hit      (multi_hit),
+    .table_miss     (table_miss),
+    .port_miss      (port_miss),
     .slot_start     (slot_start),
     .slot_op        (slot_op),
     .slot_addr      (slot_addr),
@@ -132,6 +136,8 @@ module lif_top
     .epoch          (epoch),
     .epoch_in_use   (epoch_in_use),
     .multi_hit      (multi_hit),
+    .table_miss     (table_miss),
+    .port_miss      (port_miss),
     .slot_start     (slot_start),
     .slot_op        (slot_op),
     .slot_addr      (slot_addr),

@@ -16,12 +16,12 @@ from picture import lef_files, master_sizes, read_def, render
 # ============================================================================
 
 def spare_regions():
-    script = ("if {[catch {source flow/settings.tcl; source eco/spares.tcl} message]} "
+    script = ("if {[catch {source flow/settings.tcl; source flow/spares.tcl} message]} "
               "{ puts stderr $message; exit 1 }; "
               "foreach {name box} $spare_regions { puts $box }")
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
-        sys.exit(f"spare_picture.py: cannot read eco/spares.tcl: {result.stderr.strip()}")
+        sys.exit(f"spare_picture.py: cannot read flow/spares.tcl: {result.stderr.strip()}")
     return [[float(value) for value in line.split()] for line in result.stdout.splitlines() if line.strip()]
 
 

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# lif.toml    Bowness-LIF sign-off configuration
+# lif.toml    Bowness-LIF sign-off, base grade at 1.0 GHz
 # ------------------------------------------------------------------
 
 include = "signoff/lif.limits.toml"
@@ -15,16 +15,83 @@ def   = "$flow/8_eco.def"
 gds   = "$flow/lif.gds"
 
 # ------------------------------------------------------------------
+# Targets of the grade
+# ------------------------------------------------------------------
+
+# Setup at the slow corner and hold at the fast one, in both modes
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.050
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min    = 0.050
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.009
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.009
+
+# Clock tree at the slow corner
+[[goal]]
+figure = "clock_latency_ns"
+max    = 0.340
+
+[[goal]]
+figure = "clock_skew_ns"
+max    = 0.072
+
+# Power of the cells at virus load, spares included, and their area
+[[goal]]
+figure = "cell_power_mw"
+value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max    = 18.0
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 8300.0
+
+# Latency of nine cycles at every lookup
+[[goal]]
+figure = "bench_min_latency_cycles"
+min    = 9
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+max    = 9
+
+# ------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------
+
+# The count must lose to a clear at one edge; swapped, the register
+# block's assertion fails the miss run
+[[fault]]
+patch = "tests/faults/miss_clear_priority.patch"
+fails = "bench:run/test=misses"
+
+# A freeze must stop both fields; gating the table field alone leaves
+# port misses counting while frozen
+[[fault]]
+patch = "tests/faults/freeze_one_field.patch"
+fails = "bench:run/test=misses"
+
+# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 
 [[mode]]
 name = "func"
 sdc  = ["constraints/lif.sdc"]
+vars = { LIF_CORE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/lif.sdc"]
+vars = { LIF_CORE_PERIOD = "1000" }
 
 # ------------------------------------------------------------------
 # Macros

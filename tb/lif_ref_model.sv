@@ -16,6 +16,8 @@ package lif_ref_model_pkg;
   localparam int        BANK_ROWS   = 256;
   localparam int        SUBIF_ROWS  = 2048;
   localparam bit [31:0] ID_VALUE    = 32'h4C49_4601;
+  localparam bit [7:0]  REVISION    = 8'h13;
+  localparam int        COUNT_MAX   = 65535;
 
   localparam bit [11:0] A_ID          = 12'h000;
   localparam bit [11:0] A_CONTROL     = 12'h001;
@@ -24,6 +26,7 @@ package lif_ref_model_pkg;
   localparam bit [11:0] A_LEVEL0      = 12'h004;
   localparam bit [11:0] A_LEVEL1      = 12'h005;
   localparam bit [11:0] A_CONFIG      = 12'h006;
+  localparam bit [11:0] A_MISS_COUNT  = 12'h007;
   localparam bit [11:0] A_ITEM_NEW0   = 12'h010;
   localparam bit [11:0] A_ITEM_NEW1   = 12'h011;
   localparam bit [11:0] A_ITEM_OLD0   = 12'h012;
@@ -39,10 +42,13 @@ package lif_ref_model_pkg;
   localparam bit [11:0] A_STASH       = 12'h200;
   localparam bit [11:0] A_BANK        = 12'h800;
 
-  localparam bit [3:0] C_COMMIT      = 4'b0001;
-  localparam bit [3:0] C_CLEAR_RESET = 4'b0010;
-  localparam bit [3:0] C_FLUSH       = 4'b0100;
-  localparam bit [3:0] C_CLEAR_HITS  = 4'b1000;
+  localparam bit [6:0] C_COMMIT        = 7'b0000001;
+  localparam bit [6:0] C_CLEAR_RESET   = 7'b0000010;
+  localparam bit [6:0] C_FLUSH         = 7'b0000100;
+  localparam bit [6:0] C_CLEAR_HITS    = 7'b0001000;
+  localparam bit [6:0] C_CLEAR_MISSES  = 7'b0010000;
+  localparam bit [6:0] C_FREEZE_MISSES = 7'b0100000;
+  localparam bit [6:0] C_THAW_MISSES   = 7'b1000000;
 
   localparam bit [1:0] R_RUNNING  = 2'd0;
   localparam bit [1:0] R_COMPLETE = 2'd1;
@@ -77,7 +83,11 @@ package lif_ref_model_pkg;
     lif_result_t result;
     int          match_count;
     int          winner;
+    bit          slot_found;
   } lif_lookup_t;
+
+  // MISS_EITHER: a table miss or a port miss, with no way to tell which
+  typedef enum int {MISS_NONE, MISS_TABLE, MISS_PORT, MISS_EITHER} miss_t;
 
   typedef struct packed {
     bit        new_present;
@@ -114,6 +124,12 @@ package lif_ref_model_pkg;
 
   function automatic bit slot_matches(bit [31:0] slot, bit [1:0] epoch);
     return slot[31] && (slot[30:29] == 2'd0 || slot[30:29] == epoch);
+  endfunction
+
+  function automatic miss_t miss_kind(lif_lookup_t view);
+    if (!view.slot_found)
+      return MISS_PORT;
+    return view.result.hit ? MISS_NONE : MISS_TABLE;
   endfunction
 
   function automatic bit [33:0] form_key(bit [63:0] desc, bit [31:0] slot);
@@ -251,6 +267,7 @@ package lif_ref_model_pkg;
     bit [1:0]  result;
     bit        core_reset_flag;
     bit        stage_error;
+    bit        misses_frozen;
     lif_item_t queue [QUEUES][QUEUE_DEPTH];
     int        count [QUEUES];
 
@@ -300,6 +317,7 @@ package lif_ref_model_pkg;
       result          = R_ABORTED;
       core_reset_flag = 1;
       stage_error     = 0;
+      misses_frozen   = 0;
       foreach (count[q])
         count[q] = 0;
       item_new0   = '0;
@@ -328,8 +346,9 @@ package lif_ref_model_pkg;
       bit [10:0]   pointer;
       bit          found = 0;
 
-      answer.match_count     = 0;
+      answer.match_count = 0;
       answer.winner      = -1;
+      answer.slot_found  = 0;
       answer.result.meta = desc[63:32];
       answer.result.hit  = 0;
       answer.result.data = '0;
@@ -341,6 +360,7 @@ package lif_ref_model_pkg;
       else
         return answer;
 
+      answer.slot_found = 1;
       key = form_key(desc, slot);
       answer.result.data[7:0] = slot[28:21];
 
@@ -380,7 +400,7 @@ package lif_ref_model_pkg;
     // ------------------------------------------------------------
 
     function bit [31:0] status_word(bit [2:0] phase);
-      return {23'h0, stage_error, core_reset_flag, result, phase, epoch};
+      return {22'h0, misses_frozen, stage_error, core_reset_flag, result, phase, epoch};
     endfunction
 
     function bit [3:0] level(int q);
@@ -418,7 +438,7 @@ package lif_ref_model_pkg;
         A_STATUS:      return status_word(3'd0);
         A_LEVEL0:      return level_word(0);
         A_LEVEL1:      return level_word(1);
-        A_CONFIG:      return {20'h0, 4'(QUEUE_DEPTH), 2'b00, 6'(stash_depth)};
+        A_CONFIG:      return {REVISION, 12'h0, 4'(QUEUE_DEPTH), 2'b00, 6'(stash_depth)};
         A_ITEM_NEW0:   return item_new0;
         A_ITEM_NEW1:   return item_new1;
         A_ITEM_OLD0:   return item_old0;
@@ -531,10 +551,16 @@ package lif_ref_model_pkg;
     // Commands and commit
     // ------------------------------------------------------------
 
-    // Returns the commit outcome: running, aborted, rejected, or 3'd7 for none
-    function bit [2:0] control(bit [3:0] bits);
+    // Returns the commit outcome: running, aborted, rejected, or 3'd7 for none.
+    // The counters' clear bits are left to the bench, which knows their windows.
+    // MISSES_FROZEN is kept here for STATUS, and its windows by the bench.
+    function bit [2:0] control(bit [6:0] bits);
       if (bits[1])
         core_reset_flag = 0;
+      if (bits[6])
+        misses_frozen = 0;
+      else if (bits[5])
+        misses_frozen = 1;
       if (bits[2]) begin
         foreach (count[q])
           count[q] = 0;
@@ -639,6 +665,137 @@ package lif_ref_model_pkg;
         if (touched[i] == addr)
           return 1;
       return 0;
+    endfunction
+  endclass
+
+  // ================================================================
+  // Miss counters
+  // ================================================================
+
+  // MISS_COUNT as the register port sees it. A miss counts at the clk edge
+  // of its result, but a clear lands somewhere between the request and the
+  // acknowledge of its write, and a read samples somewhere in its own
+  // window, so a read is checked against bounds. Events are folded into
+  // totals only while no access is open, because an open clear could still
+  // take them.
+  class lif_miss_count;
+    typedef struct {
+      realtime edge_time;
+      miss_t   kind;
+      bit      maybe;
+    } miss_event_t;
+
+    miss_event_t events [$];
+    realtime     clear_from = 0.0;
+    realtime     clear_to   = 0.0;
+    longint      settled  [2];
+    longint      possible [2];
+
+    // MISSES_FROZEN before and after the last write that changes it. The
+    // change lands between the request and the acknowledge, and a miss at
+    // that edge counts under the state before it.
+    bit          frozen_before = 0;
+    bit          frozen_after  = 0;
+    realtime     change_from   = 0.0;
+    realtime     change_to     = 0.0;
+
+    function new();
+      clear(0.0, 0.0);
+    endfunction
+
+    static function bit may_be(miss_t kind, int field);
+      return kind == MISS_EITHER || kind == (field == 0 ? MISS_TABLE : MISS_PORT);
+    endfunction
+
+    // A miss older than the last clear's request was taken by it. One
+    // inside a freeze or thaw window may or may not count.
+    function void add(realtime edge_time, miss_t kind);
+      miss_event_t item;
+      bit          frozen;
+      if (kind == MISS_NONE || edge_time < clear_from)
+        return;
+      item.maybe = 0;
+      if (edge_time < change_from) begin
+        frozen = frozen_before;
+      end else if (edge_time > change_to) begin
+        frozen = frozen_after;
+      end else begin
+        frozen     = frozen_before & frozen_after;
+        item.maybe = frozen_before ^ frozen_after;
+      end
+      if (frozen)
+        return;
+      item.edge_time = edge_time;
+      item.kind      = kind;
+      events.push_back(item);
+    endfunction
+
+    // Taken at the request of a CONTROL write. THAW_MISSES wins.
+    function void change_request(bit freeze, bit thaw, realtime when);
+      if (!freeze && !thaw)
+        return;
+      frozen_before = frozen_after;
+      frozen_after  = thaw ? 1'b0 : 1'b1;
+      change_from   = when;
+      change_to     = 1.0e18;
+    endfunction
+
+    function void change_done(realtime when);
+      if (change_to > when)
+        change_to = when;
+    endfunction
+
+    function void core_reset(realtime when);
+      clear(when, when);
+      frozen_before = 0;
+      frozen_after  = 0;
+      change_from   = when;
+      change_to     = when;
+    endfunction
+
+    function void clear(realtime from, realtime to);
+      miss_event_t keep [$];
+      foreach (events[i])
+        if (events[i].edge_time > from)
+          keep.push_back(events[i]);
+      events     = keep;
+      clear_from = from;
+      clear_to   = to;
+      settled    = '{0, 0};
+      possible   = '{0, 0};
+    endfunction
+
+    function void fold();
+      foreach (events[i])
+        for (int field = 0; field < 2; field++) begin
+          if (!may_be(events[i].kind, field))
+            continue;
+          possible[field]++;
+          if (events[i].kind != MISS_EITHER && !events[i].maybe && events[i].edge_time > clear_to)
+            settled[field]++;
+        end
+      events.delete();
+    endfunction
+
+    // Field 0 holds table misses and field 1 port misses. Pending counts
+    // the lookups still in flight that could land in the field.
+    function void bounds(int field, realtime read_from, realtime read_to, int pending,
+                         output longint low, output longint high);
+      low  = settled[field];
+      high = possible[field] + pending;
+      foreach (events[i]) begin
+        if (!may_be(events[i].kind, field))
+          continue;
+        if (events[i].kind != MISS_EITHER && !events[i].maybe && events[i].edge_time > clear_to &&
+            events[i].edge_time < read_from)
+          low++;
+        if (events[i].edge_time < read_to)
+          high++;
+      end
+      if (low > COUNT_MAX)
+        low = COUNT_MAX;
+      if (high > COUNT_MAX)
+        high = COUNT_MAX;
     endfunction
   endclass
 

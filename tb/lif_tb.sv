@@ -178,6 +178,9 @@ module lif_tb;
   longint      multi_maybe    = 0;
   longint      multi_total    = 0;
 
+  // Miss counter bounds, on the same windows
+  lif_miss_count miss_counter;
+
   // Loop bounds held in variables, so that Verilator keeps these loops
   // rolled instead of copying their bodies at every inlined call
   int          map_rows    = MAP_ROWS;
@@ -410,6 +413,35 @@ module lif_tb;
       stash_hits[seen.winner - 8]++;
     if (seen.match_count > 1)
       note_multi(item.accept_time, $realtime);
+    note_miss(item, old_ok, new_ok);
+  endfunction
+
+  // Across a commit both lists may explain a result and differ only in the
+  // field it counts in. It is then placed by what is known of the flip, or
+  // left open.
+  function automatic void note_miss(expect_t item, bit old_ok, bit new_ok);
+    miss_t old_kind = miss_kind(item.old_view);
+    miss_t new_kind = miss_kind(item.new_view);
+    miss_t kind     = old_kind;
+
+    if (item.dual) begin
+      if (new_ok && !old_ok)
+        kind = new_kind;
+      else if (!new_ok && !old_ok)
+        kind = MISS_NONE;
+      else if (new_ok && old_kind != new_kind) begin
+        if (item.accept_time <= old_until)
+          kind = old_kind;
+        else if (first_new_time < NEVER || item.accept_time > new_after)
+          kind = new_kind;
+        else
+          kind = MISS_EITHER;
+      end
+    end
+
+    miss_counter.add($realtime - period_ns / 2.0, kind);
+    if (miss_counter.events.size() > 256 && !access_active)
+      miss_counter.fold();
   endfunction
 
   // ----------------------------------------------------------------
@@ -663,8 +695,10 @@ module lif_tb;
     slot_count       = 0;
     resets_at_request = core_resets;
     accesses++;
-    if (write && addr == A_CONTROL)
-      applied = control_request(wdata[3:0], req_time);
+    if (write && addr == A_CONTROL) begin
+      applied = control_request(wdata[6:0], req_time);
+      miss_counter.change_request(wdata[5], wdata[6], req_time);
+    end
     start_scheduled_resets();
 
     forever begin
@@ -763,7 +797,7 @@ module lif_tb;
 
   // A COMMIT is taken into the model when its request rises, because the
   // flip can come before the acknowledge. Other commands wait for it.
-  function automatic bit control_request(bit [3:0] bits, realtime req_time);
+  function automatic bit control_request(bit [6:0] bits, realtime req_time);
     bit [2:0] outcome;
     if (!bits[0])
       return 0;
@@ -816,15 +850,20 @@ module lif_tb;
 
     case (addr)
       A_CONTROL: begin
+        // A write without COMMIT or FLUSH is not held, so it may land
+        // inside a running commit and must leave its tracking alone
         if (!applied) begin
           if (wdata[0] || wdata[2])
             engine_idle_at(ack_time);
-          void'(model.control(wdata[3:0] & ~C_CLEAR_HITS));
-          if (model.commit_busy)
+          if (model.control(wdata[6:0] & ~C_CLEAR_HITS) == {1'b0, R_RUNNING})
             start_commit_tracking(req_time);
         end
         if (wdata[3])
           multi_clear(req_time, ack_time);
+        if (wdata[4])
+          miss_counter.clear(req_time, ack_time);
+        if (wdata[5] || wdata[6])
+          miss_counter.change_done(ack_time);
         if (data !== 32'h0)
           fail($sformatf("write of CONTROL returned %08h, expected 0", data));
       end
@@ -852,6 +891,7 @@ module lif_tb;
     case (addr)
       A_STATUS: check_status(data, req_time, ack_time);
       A_MULTI_HIT: check_multi(data, req_time, ack_time);
+      A_MISS_COUNT: check_misses(data, req_time, ack_time);
       A_LEVEL0, A_LEVEL1: begin
         value = model.level_word(addr == A_LEVEL0 ? 0 : 1);
         if (model.commit_busy) begin
@@ -895,9 +935,10 @@ module lif_tb;
       return;
     end
 
-    if (data[31:9] != 0 || data[8] != model.stage_error || data[7] != model.core_reset_flag)
-      fail($sformatf("STATUS read %08h during a commit, flags expected %0d %0d",
-                     data, model.stage_error, model.core_reset_flag));
+    if (data[31:10] != 0 || data[9] != model.misses_frozen || data[8] != model.stage_error ||
+        data[7] != model.core_reset_flag)
+      fail($sformatf("STATUS read %08h during a commit, flags expected %0d %0d %0d",
+                     data, model.misses_frozen, model.stage_error, model.core_reset_flag));
     if (phase == 3'd0 && result == R_COMPLETE && epoch == new_epoch) begin
       engine_idle_at(ack_time);
       return;
@@ -978,6 +1019,31 @@ module lif_tb;
       fail($sformatf("MULTI_HIT read %0d, expected %0d to %0d", data, low, high));
   endfunction
 
+  // ----------------------------------------------------------------
+  // MISS_COUNT bounds
+  // ----------------------------------------------------------------
+
+  // Lookups still in flight may land before the read samples
+  function automatic void check_misses(bit [31:0] data, realtime req_time, realtime ack_time);
+    int     pending [2] = '{0, 0};
+    longint low     [2];
+    longint high    [2];
+
+    foreach (expected[i]) begin
+      miss_t old_kind = miss_kind(expected[i].old_view);
+      miss_t new_kind = expected[i].dual ? miss_kind(expected[i].new_view) : old_kind;
+      for (int field = 0; field < 2; field++)
+        if (lif_miss_count::may_be(old_kind, field) || lif_miss_count::may_be(new_kind, field))
+          pending[field]++;
+    end
+
+    for (int field = 0; field < 2; field++)
+      miss_counter.bounds(field, req_time, ack_time, pending[field], low[field], high[field]);
+    if (data[15:0] < low[0] || data[15:0] > high[0] || data[31:16] < low[1] || data[31:16] > high[1])
+      fail($sformatf("MISS_COUNT read %08h, expected table misses %0d to %0d and port misses %0d to %0d",
+                     data, low[0], high[0], low[1], high[1]));
+  endfunction
+
   // ================================================================
   // Resets
   // ================================================================
@@ -998,6 +1064,7 @@ module lif_tb;
     multi_maybe    = 0;
     clear_req_time = $realtime;
     clear_ack_time = $realtime;
+    miss_counter.core_reset($realtime);
     changes.delete();
     clear_taken();
   endfunction
@@ -1052,7 +1119,7 @@ module lif_tb;
     expect_reg(A_STATUS, 32'h0000_00C1);
     expect_reg(A_ID, ID_VALUE);
     read_raw(A_CONFIG, data);
-    if (data[31:12] != 0 || data[11:8] != QUEUE_DEPTH || data[7:6] != 0 ||
+    if (data[31:24] != REVISION || data[23:12] != 0 || data[11:8] != QUEUE_DEPTH || data[7:6] != 0 ||
         data[5:0] < 16 || data[5:0] > STASH_MAX)
       fail($sformatf("CONFIG read %08h", data));
     else if (data[5:0] != STASH_DEPTH)
@@ -1420,6 +1487,7 @@ module lif_tb;
     check_model_reg(A_LEVEL0);
     check_model_reg(A_LEVEL1);
     check_model_reg(A_MULTI_HIT);
+    check_model_reg(A_MISS_COUNT);
   endtask
 
   // ================================================================
@@ -1930,12 +1998,14 @@ module lif_tb;
     write_reg(A_CONFIG, 32'h0);
     write_reg(A_STATUS, 32'hFFFF_FFFF);
     write_reg(A_MULTI_HIT, 32'hFFFF_FFFF);
+    write_reg(A_MISS_COUNT, 32'hFFFF_FFFF);
     write_reg(A_LEVEL0, 32'hFFFF_FFFF);
     write_reg(A_MAP + 12'd2, 32'hFFFF_FFFF);
     write_reg(A_BANK | 12'h1FF, 32'hFFFF_FFFF);
     write_reg(A_STASH + 12'd1, 32'hFFFF_FFFF);
     expect_reg(A_ID, ID_VALUE);
     check_model_reg(A_CONFIG);
+    check_model_reg(A_MISS_COUNT);
     check_model_reg(A_MAP + 12'd2);
     check_model_reg(A_BANK | 12'h1FF);
     check_model_reg(A_STASH + 12'd1);
@@ -1950,7 +2020,7 @@ module lif_tb;
     write_subif(pointer, random_attributes());
 
     // Addresses that the register map does not give read 0
-    unmapped = '{12'h007, 12'h00F, 12'h015, 12'h01F, 12'h028, 12'h0FF, 12'h180,
+    unmapped = '{12'h008, 12'h00F, 12'h015, 12'h01F, 12'h028, 12'h0FF, 12'h180,
                  12'h1FF, 12'h260, 12'h3FF, 12'h7FF};
     foreach (unmapped[i]) begin
       write_reg(unmapped[i], 32'hFFFF_FFFF);
@@ -2155,6 +2225,10 @@ module lif_tb;
     run_cycles(300);
     write_reg(A_CONTROL, C_CLEAR_HITS | C_CLEAR_RESET);
     check_model_reg(A_MULTI_HIT);
+    check_model_reg(A_MISS_COUNT);
+    write_reg(A_CONTROL, C_CLEAR_MISSES | C_FLUSH);
+    check_model_reg(A_MISS_COUNT);
+    check_model_reg(A_MULTI_HIT);
     drain();
     check_idle_registers();
   endtask
@@ -2168,6 +2242,7 @@ module lif_tb;
     check_model_reg(A_LEVEL0);
     check_model_reg(A_LEVEL1);
     check_model_reg(A_MULTI_HIT);
+    check_model_reg(A_MISS_COUNT);
     for (int a = 0; a < bank_count; a++)
       check_model_reg(A_ITEM_NEW0 + 12'(a));
     for (int a = 0; a < bank_count; a++)
@@ -2804,6 +2879,314 @@ module lif_tb;
     check_model_reg(A_STATUS);
   endtask
 
+  // ----------------------------------------------------------------
+  // Miss counters
+  // ----------------------------------------------------------------
+
+  function automatic bit [31:0] miss_word(int table_misses, int port_misses);
+    return {16'(port_misses), 16'(table_misses)};
+  endfunction
+
+  // STATUS.MISSES_FROZEN, read back against the model and the literal
+  task automatic expect_frozen(bit frozen);
+    bit [31:0] data;
+    read_reg(A_STATUS, data);
+    if (data[9] !== frozen)
+      fail($sformatf("STATUS read %08h, MISSES_FROZEN expected %0d", data, frozen));
+  endtask
+
+  // Fresh copies of one pattern, drained before the counters are read
+  task automatic send_descriptors(bit [63:0] desc, int count);
+    for (int i = 0; i < count; i++)
+      script.push_back(refresh(desc));
+    drain();
+  endtask
+
+  // Clears written while every result misses, so that some clear edge
+  // meets a count of the field that the pattern drives
+  task automatic clear_under_misses(bit [63:0] desc);
+    focus_descs   = '{desc};
+    focus_percent = 100;
+    traffic       = TRAFFIC_POOL;
+    for (int i = 0; i < 4; i++) begin
+      run_cycles(7 + 3 * i);
+      write_reg(A_CONTROL, C_CLEAR_MISSES);
+      check_model_reg(A_MISS_COUNT);
+    end
+    focus_percent = 0;
+    drain();
+    check_model_reg(A_MISS_COUNT);
+  endtask
+
+  task automatic test_misses();
+    bit [63:0] table_miss;
+    bit [63:0] port_miss;
+    bit [63:0] zero_hit;
+    bit [63:0] multi_desc;
+    bit [33:0] key;
+    bit [10:0] pointer;
+    bit [31:0] frozen_count;
+    int        stash_entries [8];
+    int        vid;
+
+    bring_up();
+    expect_reg(A_CONFIG, {8'h13, 12'h0, 4'd8, 2'b00, 6'(stash_depth)});
+
+    // Port 8 on bundle 0, with one key for outer VID 77
+    setup_ports(8);
+    void'(stage_map(8, 1, map_entry(8'h00, 12'd0, 0, 8'h5A)));
+    apply_changes();
+    install_key_anywhere(make_key(8'h00, 1, 12'd77, 0, 12'h0));
+    apply_changes();
+    table_miss = tag_descriptor(8, 1, 12'd78, 0, 12'h0);
+    port_miss  = tag_descriptor(40, 1, 12'd77, 0, 12'h0);
+    zero_hit   = tag_descriptor(8, 1, 12'd77, 0, 12'h0);
+    expect_reg(A_MISS_COUNT, 32'h0);
+
+    // Table misses on bundle 0, port misses and hits
+    send_descriptors(table_miss, 5);
+    expect_reg(A_MISS_COUNT, miss_word(5, 0));
+    send_descriptors(port_miss, 3);
+    expect_reg(A_MISS_COUNT, miss_word(5, 3));
+    send_descriptors(zero_hit, 4);
+    expect_reg(A_MISS_COUNT, miss_word(5, 3));
+    if (hits != 4)
+      fail($sformatf("%0d hits on port 8, expected 4", hits));
+
+    // Writes are ignored
+    write_reg(A_MISS_COUNT, 32'hFFFF_FFFF);
+    expect_reg(A_MISS_COUNT, miss_word(5, 3));
+
+    // Each clear bit leaves the other counter alone
+    vid = 79;
+    do begin
+      key = make_key(8'h00, 1, 12'(vid), 0, 12'h0);
+      vid++;
+    end while (!bank_free(0, bank_index(0, key)) || !bank_free(1, bank_index(1, key)));
+    for (int b = 0; b < 2; b++) begin
+      new_pointer(pointer);
+      void'(stage_bank_add(b, key, pointer));
+    end
+    apply_changes();
+    pool_keys.push_back(key);
+    multi_desc = tag_descriptor(8, 1, key[24:13], 0, 12'h0);
+    send_descriptors(multi_desc, 3);
+    expect_reg(A_MULTI_HIT, 32'd3);
+    write_reg(A_CONTROL, C_CLEAR_MISSES);
+    expect_reg(A_MISS_COUNT, 32'h0);
+    expect_reg(A_MULTI_HIT, 32'd3);
+    send_descriptors(table_miss, 2);
+    send_descriptors(port_miss, 1);
+    write_reg(A_CONTROL, C_CLEAR_HITS);
+    expect_reg(A_MULTI_HIT, 32'd0);
+    expect_reg(A_MISS_COUNT, miss_word(2, 1));
+
+    // Clear and count at one edge, in each field
+    clear_under_misses(table_miss);
+    clear_under_misses(port_miss);
+
+    // Counting through a commit. Port 9 gets a slot on bundle 0, port 10
+    // one on bundle 0x11 with a key, and port 7 loses its slot.
+    install_key_anywhere(make_key(8'h11, 1, 12'd300, 0, 12'h0));
+    void'(stage_map(9, 1, map_entry(8'h00, 12'd0, 0, 8'h00)));
+    void'(stage_map(10, 1, map_entry(8'h11, 12'd0, 0, 8'h00)));
+    void'(stage_map(7, 0, '0));
+    focus_descs = '{table_miss, port_miss, zero_hit,
+                    tag_descriptor(9, 1, 12'd78, 0, 12'h0),
+                    tag_descriptor(10, 1, 12'd300, 0, 12'h0),
+                    tag_descriptor(7, 0, 12'h0, 0, 12'h0)};
+    focus_percent = 100;
+    traffic       = TRAFFIC_POOL;
+    push_changes();
+    changes.delete();
+    clear_taken();
+    write_reg(A_CONTROL, C_COMMIT);
+    write_reg(A_CONTROL, C_COMMIT | C_CLEAR_MISSES);
+    check_model_reg(A_MISS_COUNT);
+    wait_commit();
+    run_cycles(50);
+    check_model_reg(A_MISS_COUNT);
+    focus_percent = 0;
+    drain();
+    check_model_reg(A_MISS_COUNT);
+
+    // The new list, counted exactly
+    write_reg(A_CONTROL, C_CLEAR_MISSES);
+    send_descriptors(tag_descriptor(9, 1, 12'd78, 0, 12'h0), 3);
+    send_descriptors(tag_descriptor(10, 1, 12'd300, 0, 12'h0), 2);
+    send_descriptors(tag_descriptor(7, 0, 12'h0, 0, 12'h0), 4);
+    expect_reg(A_MISS_COUNT, miss_word(3, 4));
+
+    // FREEZE_MISSES stops both fields and THAW_MISSES starts them again
+    write_reg(A_CONTROL, C_FREEZE_MISSES);
+    expect_frozen(1);
+    send_descriptors(table_miss, 3);
+    send_descriptors(port_miss, 2);
+    send_descriptors(zero_hit, 1);
+    expect_reg(A_MISS_COUNT, miss_word(3, 4));
+    write_reg(A_CONTROL, C_FREEZE_MISSES);
+    expect_frozen(1);
+    write_reg(A_CONTROL, C_THAW_MISSES);
+    expect_frozen(0);
+    send_descriptors(table_miss, 2);
+    send_descriptors(port_miss, 1);
+    expect_reg(A_MISS_COUNT, miss_word(5, 5));
+    write_reg(A_CONTROL, C_THAW_MISSES);
+    expect_frozen(0);
+    send_descriptors(port_miss, 1);
+    expect_reg(A_MISS_COUNT, miss_word(5, 6));
+
+    // Both bits in one write thaw, from either state
+    write_reg(A_CONTROL, C_FREEZE_MISSES);
+    write_reg(A_CONTROL, C_FREEZE_MISSES | C_THAW_MISSES);
+    expect_frozen(0);
+    send_descriptors(table_miss, 1);
+    expect_reg(A_MISS_COUNT, miss_word(6, 6));
+    write_reg(A_CONTROL, C_FREEZE_MISSES | C_THAW_MISSES);
+    expect_frozen(0);
+    send_descriptors(port_miss, 1);
+    expect_reg(A_MISS_COUNT, miss_word(6, 7));
+
+    // CLEAR_MISSES clears while frozen, and neither it nor the other
+    // commands end the freeze
+    write_reg(A_CONTROL, C_FREEZE_MISSES);
+    write_reg(A_CONTROL, C_CLEAR_MISSES);
+    expect_reg(A_MISS_COUNT, 32'h0);
+    expect_frozen(1);
+    send_descriptors(table_miss, 2);
+    send_descriptors(port_miss, 2);
+    expect_reg(A_MISS_COUNT, 32'h0);
+    write_reg(A_CONTROL, C_CLEAR_HITS | C_CLEAR_RESET | C_FLUSH);
+    expect_frozen(1);
+    write_reg(A_CONTROL, C_CLEAR_MISSES | C_THAW_MISSES);
+    expect_frozen(0);
+    send_descriptors(port_miss, 1);
+    expect_reg(A_MISS_COUNT, miss_word(0, 1));
+    write_reg(A_CONTROL, C_CLEAR_MISSES | C_FREEZE_MISSES);
+    expect_frozen(1);
+    send_descriptors(table_miss, 1);
+    expect_reg(A_MISS_COUNT, 32'h0);
+
+    // Frozen through a commit under traffic. Port 11 gains a slot on
+    // bundle 0 and port 9 loses its own, so both change field at the flip.
+    void'(stage_map(11, 1, map_entry(8'h00, 12'd0, 0, 8'h00)));
+    void'(stage_map(9, 0, '0));
+    focus_descs = '{table_miss, port_miss, zero_hit,
+                    tag_descriptor(9, 1, 12'd78, 0, 12'h0),
+                    tag_descriptor(11, 1, 12'd78, 0, 12'h0)};
+    focus_percent = 100;
+    traffic       = TRAFFIC_POOL;
+    push_changes();
+    changes.delete();
+    clear_taken();
+    write_reg(A_CONTROL, C_COMMIT);
+    expect_reg(A_MISS_COUNT, 32'h0);
+    wait_commit();
+    run_cycles(50);
+    expect_reg(A_MISS_COUNT, 32'h0);
+    expect_frozen(1);
+
+    // Thaw and freeze edges while every result misses, in either
+    // field (the register block's assertions)
+    focus_descs = '{table_miss, port_miss, tag_descriptor(9, 1, 12'd78, 0, 12'h0),
+                    tag_descriptor(11, 1, 12'd78, 0, 12'h0)};
+    for (int i = 0; i < 4; i++) begin
+      run_cycles(5 + 4 * i);
+      write_reg(A_CONTROL, C_THAW_MISSES);
+      check_model_reg(A_MISS_COUNT);
+      run_cycles(3 + 5 * i);
+      write_reg(A_CONTROL, C_FREEZE_MISSES);
+      check_model_reg(A_MISS_COUNT);
+      check_model_reg(A_STATUS);
+    end
+    focus_percent = 0;
+    drain();
+    read_reg(A_MISS_COUNT, frozen_count);
+    send_descriptors(table_miss, 2);
+    send_descriptors(port_miss, 2);
+    expect_reg(A_MISS_COUNT, frozen_count);
+    write_reg(A_CONTROL, C_THAW_MISSES);
+    send_descriptors(tag_descriptor(11, 1, 12'd78, 0, 12'h0), 1);
+    send_descriptors(tag_descriptor(9, 1, 12'd78, 0, 12'h0), 2);
+    expect_reg(A_MISS_COUNT, frozen_count + miss_word(1, 2));
+
+    // Thawed while a commit runs, as the write is not held. Eight stash
+    // entries move, with two writes in each phase, so that the commit
+    // outlasts the write that follows it.
+    new_pointer(pointer);
+    for (int k = 0; k < 8; k++) begin
+      stash_entries[k] = free_stash_entry();
+      void'(stage_stash_add(stash_entries[k], make_key(8'h11, 1, 12'(400 + k), 0, 12'h0), pointer));
+    end
+    apply_changes();
+    for (int k = 0; k < 8; k++) begin
+      lif_item_t item = empty_item();
+      item.old_present = 1;
+      item.old_place   = stash_entries[k];
+      item.old_entry   = model.current.stash[stash_entries[k]][44:0];
+      taken_stash[stash_entries[k]] = 1;
+      item.new_present = 1;
+      item.new_place   = free_stash_entry();
+      item.new_entry   = item.old_entry;
+      taken_stash[item.new_place] = 1;
+      stage(9, item);
+    end
+    void'(stage_map(9, 1, map_entry(8'h00, 12'd0, 0, 8'h00)));
+    push_changes();
+    changes.delete();
+    clear_taken();
+    focus_percent = 100;
+    traffic       = TRAFFIC_POOL;
+    write_reg(A_CONTROL, C_FREEZE_MISSES);
+    write_reg(A_CONTROL, C_COMMIT);
+    write_reg(A_CONTROL, C_THAW_MISSES);
+    wait_commit();
+    check_model_reg(A_MISS_COUNT);
+
+    // Frozen and thawed by writes held behind commits
+    void'(stage_map(9, 0, '0));
+    push_changes();
+    changes.delete();
+    clear_taken();
+    write_reg(A_CONTROL, C_COMMIT);
+    write_reg(A_CONTROL, C_COMMIT | C_FREEZE_MISSES);
+    read_reg(A_MISS_COUNT, frozen_count);
+    expect_frozen(1);
+    expect_reg(A_MISS_COUNT, frozen_count);
+    write_reg(A_CONTROL, C_COMMIT);
+    write_reg(A_CONTROL, C_COMMIT | C_THAW_MISSES);
+    expect_frozen(0);
+    wait_commit();
+    focus_percent = 0;
+    drain();
+    check_model_reg(A_MISS_COUNT);
+
+    write_reg(A_CONTROL, C_CLEAR_MISSES);
+    send_descriptors(port_miss, 4);
+
+    // Saturation, one field at a time
+    virus_desc = '{table_miss, table_miss};
+    traffic    = TRAFFIC_VIRUS;
+    run_cycles(COUNT_MAX + 100);
+    expect_reg(A_MISS_COUNT, miss_word(COUNT_MAX, 4));
+    virus_desc = '{port_miss, port_miss};
+    run_cycles(COUNT_MAX + 100);
+    drain();
+    expect_reg(A_MISS_COUNT, 32'hFFFF_FFFF);
+
+    // A core reset clears both fields and the freeze. The member map is
+    // cleared with them, so the table-miss pattern then counts as a port
+    // miss.
+    write_reg(A_CONTROL, C_FREEZE_MISSES);
+    expect_frozen(1);
+    pulse_core_reset(10);
+    expect_reg(A_STATUS, 32'h0000_00C1);
+    expect_reg(A_MISS_COUNT, 32'h0);
+    write_reg(A_CONTROL, C_CLEAR_RESET);
+    send_descriptors(table_miss, 2);
+    expect_reg(A_MISS_COUNT, miss_word(0, 2));
+  endtask
+
   // ================================================================
   // Run selection
   // ================================================================
@@ -2814,6 +3197,7 @@ module lif_tb;
     trace = $test$plusargs("trace");
     rng   = new(64'(seed) * 64'd7919 + 64'd17);
     model = new(64'(seed));
+    miss_counter = new();
     foreach (winner_hits[i])
       winner_hits[i] = 0;
     foreach (stash_hits[i])
@@ -2835,6 +3219,7 @@ module lif_tb;
       "cfg_reset":  fork test_cfg_reset();  join
       "vlans":      fork test_vlans();      join
       "held":       fork test_held();       join
+      "misses":     fork test_misses();     join
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

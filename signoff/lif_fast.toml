@@ -1,48 +1,31 @@
 # ------------------------------------------------------------------
-# lif_13.toml    Release 1.3 sign-off configuration, metal-only ECO
+# lif_fast.toml    Bowness-LIF sign-off, fast grade at 1.2 GHz
 # ------------------------------------------------------------------
 
-include = "signoff/lif.limits.toml"
-design  = "eco/design_1.3.json"
+include = "signoff/lif_fast.limits.toml"
+design  = "design_fast.json"
 
-# A trial's layout is judged with -D flow=build/eco13/NAME
+# A trial's layout is judged with -D flow=build/flow/NAME
 [vars]
-flow = "build/eco13/flow"
+flow = "build/flow"
 
 [files]
-synth = "build/eco13/synth/lif.v"
-def   = "$flow/13_metal.def"
+synth = "build/synth/lif.v"
+def   = "$flow/8_eco.def"
 gds   = "$flow/lif.gds"
 
 # ------------------------------------------------------------------
-# Frozen start
-# ------------------------------------------------------------------
-
-# The rebuilt 1.2 layout, equal to the release's DEF by its md5 sum
-# (make metal-start-check). Every cell keeps its master, place and
-# orientation, fill included, and the base layers, V0, M1 and the
-# power-only layers above M7 keep every shape. V1 and M2 to M7 change,
-# since each pin taken needs a new V1 via. The clock tree excepts the
-# spare flop taken for MISSES_FROZEN, a new sink on a leaf of the tree.
-[frozen]
-start  = "build/eco/flow/11_repair.def"
-keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V0", "M1", "V7", "M8", "V8", "M9", "V9", "Pad"]
-except = ["spare_36_sdf_1"]
-reason = "the spare flop that holds MISSES_FROZEN is a new sink on a leaf net of the 1.2 tree"
-
-# ------------------------------------------------------------------
-# Targets of the ECO, as 1.2 measured them
+# Targets of the grade
 # ------------------------------------------------------------------
 
 # Setup at the slow corner and hold at the fast one, in both modes
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min    = 0.050
+min    = 0.015
 
 [[goal]]
 figure = "setup_slack_shift_SS_ns"
-min    = 0.050
+min    = 0.015
 
 [[goal]]
 figure = "hold_slack_func_FF_ns"
@@ -61,17 +44,18 @@ max    = 0.340
 figure = "clock_skew_ns"
 max    = 0.072
 
-# Power of the cells at virus load, spares included, and their area
+# Power of the cells at virus load, spares included, and their area.
+# The fast grade's budget is the base grade's at the same energy a cycle.
 [[goal]]
 figure = "cell_power_mw"
 value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
-max    = 18.0
+max    = 21.6
 
 [[goal]]
 figure = "cell_area_um2"
 max    = 8300.0
 
-# Latency unchanged at nine cycles
+# Latency of nine cycles at every lookup
 [[goal]]
 figure = "bench_min_latency_cycles"
 min    = 9
@@ -87,7 +71,7 @@ max    = 9
 # The count must lose to a clear at one edge; swapped, the register
 # block's assertion fails the miss run
 [[fault]]
-patch = "tests/faults/miss_clear_priority_1.3.patch"
+patch = "tests/faults/miss_clear_priority.patch"
 fails = "bench:run/test=misses"
 
 # A freeze must stop both fields; gating the table field alone leaves
@@ -103,10 +87,12 @@ fails = "bench:run/test=misses"
 [[mode]]
 name = "func"
 sdc  = ["constraints/lif.sdc"]
+vars = { LIF_CORE_PERIOD = "833" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/lif.sdc"]
+vars = { LIF_CORE_PERIOD = "833" }
 
 # ------------------------------------------------------------------
 # Macros
