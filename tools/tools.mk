@@ -56,12 +56,13 @@ endef
 SYNTH_DIR     := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/lif.v
 SYNTH_WORDS    = out=$(SYNTH_DIR) files=$(RTL_LIST) sdc=$(LIF_SDC) threads=$(SYNTH_THREADS) \
-                 libs="$(SS_LIBS) $(MACRO_LIBS)" lefs="$(SYNTH_LEFS)" rc=$(ASAP7_DIR)/setRC.tcl
+                 libs="$(SS_LIBS) $(MACRO_LIBS)" lefs="$(SYNTH_LEFS)" rc=$(ASAP7_DIR)/setRC.tcl \
+                 keep=u_bit_*
 
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.md5: tools-stamps
-	$(call content_stamp,$(RTL_LIST) $(RTL_FILES) $(LIF_SDC) tools/synth.tcl,$(SYNTH_WORDS))
+	$(call content_stamp,$(RTL_LIST) $(RTL_FILES) $(LIF_SDC) tools/synth.tcl,$(SYNTH_WORDS) period=$(LIF_CORE_PERIOD))
 
 # SDC-002 is a constraint that failed or named nothing, SDC-003 a register
 # that no clock reaches and SDC-006 a port bus without a delay
@@ -94,106 +95,6 @@ $(EQ_DIR)/equivalent: $(EQ_DIR)/inputs.md5 $(SYNTH_NETLIST)
 	@rm -f $@
 	@echo "tclsh tools/eq.tcl netlist=$(EQ_NETLIST) out=$(EQ_DIR)"
 	@tclsh tools/eq.tcl $(EQ_WORDS)
-	@touch $@
-
-# ============================================================================
-# ECO resynthesis and equivalence
-# ============================================================================
-
-# The patched RTL of the ECO, synthesized as 1.1 was, is the reference of
-# the ECO netlist; the tie cells of CONFIG.REVISION are kept by name
-ECO_DIR           := build/eco
-ECO_FILES         := $(ECO_DIR)/files.f
-ECO_SYNTH_DIR     := build/eco/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/lif.v
-ECO_SYNTH_WORDS    = out=$(ECO_SYNTH_DIR) files=$(ECO_FILES) sdc=$(LIF_SDC) threads=$(SYNTH_THREADS) \
-                     libs="$(SS_LIBS) $(MACRO_LIBS)" lefs="$(SYNTH_LEFS)" rc=$(ASAP7_DIR)/setRC.tcl \
-                     keep=u_bit_*
-
-.PHONY: eco-synth eco-eq
-
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-$(ECO_SYNTH_DIR)/inputs.md5: tools-stamps $(ECO_FILES)
-	$(call content_stamp,$(ECO_FILES) $(ECO_DIR)/rtl/*.sv $(LIF_SDC) tools/synth.tcl,$(ECO_SYNTH_WORDS))
-
-$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.md5
-	@rm -f $@
-	@echo "$(SYNTH) tools/synth.tcl out=$(ECO_SYNTH_DIR) files=$(ECO_FILES) > $(ECO_SYNTH_DIR)/synth.log"
-	@$(SYNTH) tools/synth.tcl $(ECO_SYNTH_WORDS) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	@if grep -E '\[SDC-00[236]\]' $(ECO_SYNTH_DIR)/synth.log; then \
-	  echo "synthesis: a constraint names nothing or an endpoint is unconstrained"; rm -f $@; exit 1; fi
-	@grep -E '\[FLOW-040\]' $(ECO_SYNTH_DIR)/synth.log
-
-# The netlist change made on the placed 1.1 netlist, against the patched
-# RTL, guided by the resynthesis. The routed netlists of 1.1 and of the
-# ECO both end without an answer (no relation between the registers once
-# the tree stage has copied the clock gates), so the proof is made before
-# the tree, as the landing checks make theirs.
-ECO_EQ_DIR     := build/eco/eq
-ECO_EQ_NETLIST ?= build/eco/flow/placed_change.v
-ECO_EQ_WORDS    = netlist=$(ECO_EQ_NETLIST) out=$(ECO_EQ_DIR) files=$(ECO_FILES) threads=$(EQ_THREADS) \
-                  libs="$(SS_LIBS) $(MACRO_LIBS)" hints=$(ECO_SYNTH_DIR)/stages \
-                  synth="$(SYNTH)" eq="$(EQ)"
-
-eco-eq: $(ECO_EQ_DIR)/equivalent
-
-$(ECO_EQ_DIR)/inputs.md5: tools-stamps $(ECO_EQ_NETLIST) $(ECO_FILES)
-	$(call content_stamp,$(ECO_FILES) $(ECO_DIR)/rtl/*.sv $(ECO_EQ_NETLIST) tools/eq.tcl tools/lif_eq.yaml,$(ECO_EQ_WORDS))
-
-$(ECO_EQ_DIR)/equivalent: $(ECO_EQ_DIR)/inputs.md5 $(ECO_SYNTH_NETLIST)
-	@rm -f $@
-	@echo "tclsh tools/eq.tcl netlist=$(ECO_EQ_NETLIST) out=$(ECO_EQ_DIR)"
-	@tclsh tools/eq.tcl $(ECO_EQ_WORDS)
-	@touch $@
-
-# ============================================================================
-# Metal-only ECO resynthesis and equivalence
-# ============================================================================
-
-# The 1.3 RTL, patched on a copy of 1.2's, synthesized as 1.2 was, is the
-# reference of the 1.3 netlist
-METAL_DIR           := build/eco13
-METAL_FILES         := $(METAL_DIR)/files.f
-METAL_SYNTH_DIR     := $(METAL_DIR)/synth
-METAL_SYNTH_NETLIST := $(METAL_SYNTH_DIR)/lif.v
-METAL_SYNTH_WORDS    = out=$(METAL_SYNTH_DIR) files=$(METAL_FILES) sdc=$(LIF_SDC) threads=$(SYNTH_THREADS) \
-                       libs="$(SS_LIBS) $(MACRO_LIBS)" lefs="$(SYNTH_LEFS)" rc=$(ASAP7_DIR)/setRC.tcl \
-                       keep=u_bit_*
-
-.PHONY: metal-synth metal-eq
-
-metal-synth: $(METAL_SYNTH_NETLIST)
-
-$(METAL_SYNTH_DIR)/inputs.md5: tools-stamps $(METAL_FILES)
-	$(call content_stamp,$(METAL_FILES) $(METAL_DIR)/rtl/*.sv $(LIF_SDC) tools/synth.tcl,$(METAL_SYNTH_WORDS))
-
-$(METAL_SYNTH_NETLIST): $(METAL_SYNTH_DIR)/inputs.md5
-	@rm -f $@
-	@echo "$(SYNTH) tools/synth.tcl out=$(METAL_SYNTH_DIR) files=$(METAL_FILES) > $(METAL_SYNTH_DIR)/synth.log"
-	@$(SYNTH) tools/synth.tcl $(METAL_SYNTH_WORDS) > $(METAL_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(METAL_SYNTH_DIR)/synth.log; exit 1; }
-	@if grep -E '\[SDC-00[236]\]' $(METAL_SYNTH_DIR)/synth.log; then \
-	  echo "synthesis: a constraint names nothing or an endpoint is unconstrained"; rm -f $@; exit 1; fi
-	@grep -E '\[FLOW-040\]' $(METAL_SYNTH_DIR)/synth.log
-
-# The 1.2 and 1.3 changes made by their own scripts on the placed 1.1
-# netlist, against the 1.3 RTL, guided by its resynthesis; routed netlists
-# give no answer, as for 1.2
-METAL_EQ_DIR     := $(METAL_DIR)/eq
-METAL_EQ_NETLIST ?= $(METAL_DIR)/flow/placed_metal.v
-METAL_EQ_WORDS    = netlist=$(METAL_EQ_NETLIST) out=$(METAL_EQ_DIR) files=$(METAL_FILES) threads=$(EQ_THREADS) \
-                    libs="$(SS_LIBS) $(MACRO_LIBS)" hints=$(METAL_SYNTH_DIR)/stages \
-                    synth="$(SYNTH)" eq="$(EQ)"
-
-metal-eq: $(METAL_EQ_DIR)/equivalent
-
-$(METAL_EQ_DIR)/inputs.md5: tools-stamps $(METAL_EQ_NETLIST) $(METAL_FILES)
-	$(call content_stamp,$(METAL_FILES) $(METAL_DIR)/rtl/*.sv $(METAL_EQ_NETLIST) tools/eq.tcl tools/lif_eq.yaml,$(METAL_EQ_WORDS))
-
-$(METAL_EQ_DIR)/equivalent: $(METAL_EQ_DIR)/inputs.md5 $(METAL_SYNTH_NETLIST)
-	@rm -f $@
-	@echo "tclsh tools/eq.tcl netlist=$(METAL_EQ_NETLIST) out=$(METAL_EQ_DIR)"
-	@tclsh tools/eq.tcl $(METAL_EQ_WORDS)
 	@touch $@
 
 tools-stamps:

@@ -3,9 +3,8 @@
 # virus_writes.sh    Table writes inside the power virus window
 # ----------------------------------------------------------------------------
 
-# Usage: tools/virus_writes.sh [THREADS] [OUT_DIR] [SOURCE_ROOT]
-# SOURCE_ROOT holds rtl/ and tb/, the project's own by default, or the
-# ECO's patched copies (build/eco).
+# Usage: tools/virus_writes.sh [THREADS] [OUT_DIR] [PERIOD_NS]
+# PERIOD_NS is the core period of the grade, 1.0 by default.
 # Passes only when Poppy exits 0 and the log ends in BENCH PASS and
 # VIRUS WRITES PASS.
 set -uo pipefail
@@ -15,7 +14,7 @@ cd "$root" || exit 1
 
 threads=${1:-8}
 out=${2:-build/virus}
-sources=${3:-.}
+period=${3:-1.0}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$out"
 
@@ -28,19 +27,19 @@ fi
 # The RTL's clock gate is the kit's LVT cell, which the kit models only as
 # its RVT twin
 sed "s/_ASAP7_75t_R\b/_ASAP7_75t_L/g" "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/seq_L.v"
-# Tie cells of the ECO's revision field come from the kit's models
+# Tie cells of the revision field come from the kit's models
 {
   echo "$out/seq_L.v"
   ls "$cells"/asap7sc7p5t_SIMPLE_RVT_TT_*.v
   grep -v '^[[:space:]]*#' macros/files.f
-  grep -v '^[[:space:]]*#' "$sources/rtl/files.f" | sed "s:^rtl/:$sources/rtl/:"
-  echo "$sources/tb/lif_ref_model.sv"
-  echo "$sources/tb/lif_tb.sv"
+  grep -v '^[[:space:]]*#' rtl/files.f
+  echo tb/lif_ref_model.sv
+  echo tb/lif_tb.sv
   echo tests/virus/lif_virus_writes.sv
 } > "$out/files.f"
 
 poppy sim --threads "$threads" --build-threads "$threads" -f "$out/files.f" \
-  --top lif_virus_writes +test=virus +period_ns=1.0 > "$out/virus.log" 2>&1
+  --top lif_virus_writes +test=virus "+period_ns=$period" > "$out/virus.log" 2>&1
 status=$?
 grep -E '^(FIGURE|ERROR|BENCH|VIRUS)' "$out/virus.log"
 if [ $status -ne 0 ] || ! grep -q '^BENCH PASS' "$out/virus.log" \

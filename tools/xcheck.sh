@@ -3,7 +3,8 @@
 # xcheck.sh    Four-state reset check of the control outputs
 # ------------------------------------------------------------------
 
-# Usage: tools/xcheck.sh [NETLIST | -f RTL_FILE_LIST]
+# Usage: tools/xcheck.sh [--period NS] [NETLIST | -f RTL_FILE_LIST]
+# NS is the core period of the grade, 1.0 by default.
 # Passes only when Poppy exits 0 and the bench prints XCHECK PASS.
 
 set -u
@@ -23,6 +24,11 @@ fi
 
 rtl_list=rtl/files.f
 netlist=
+period=1.0
+if [ "${1:-}" = "--period" ]; then
+  period=$2
+  shift 2
+fi
 case "${1:-}" in
   -f) rtl_list=$2 ;;
   "") ;;
@@ -35,6 +41,8 @@ if [ -z "$netlist" ]; then
   # as its RVT twin
   sed "s/_ASAP7_75t_R\b/_ASAP7_75t_L/g" "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/seq_L.v"
   echo "$out/seq_L.v" >> "$list"
+  # Tie cells of the revision field
+  ls "$cells"/asap7sc7p5t_SIMPLE_RVT_TT_*.v >> "$list"
   grep -v '^[[:space:]]*#' macros/files.f >> "$list"
   grep -v '^[[:space:]]*#' "$rtl_list" >> "$list"
 else
@@ -58,7 +66,7 @@ else
 fi
 echo tests/xcheck/xcheck_tb.sv >> "$list"
 
-poppy sim -f "$list" --top xcheck_tb -nospecify > "$out/xcheck.log" 2>&1
+poppy sim -f "$list" --top xcheck_tb -nospecify "+period_ns=$period" > "$out/xcheck.log" 2>&1
 status=$?
 grep '^XCHECK' "$out/xcheck.log"
 if [ $status -ne 0 ] || ! grep -q '^XCHECK PASS' "$out/xcheck.log"; then
