@@ -94,7 +94,7 @@ $(FLOW_DIR)/2_scan.odb: $(STAMP_DIR)/2_scan.md5
 # ============================================================================
 
 $(STAMP_DIR)/3_place.md5: flow-stamps $(FLOW_DIR)/2_scan.odb
-	$(call flow_stamp,$(FLOW_DIR)/2_scan.odb $(LIF_SDC) $(FLOW_COMMON) flow/3_place.tcl flow/scan_chains.tcl flow/timing_report.tcl,PNR=$(PNR) PERIOD=$(FLOW_PERIOD))
+	$(call flow_stamp,$(FLOW_DIR)/2_scan.odb $(LIF_SDC) $(FLOW_COMMON) flow/3_place.tcl flow/scan_chains.tcl flow/spares.tcl flow/timing_report.tcl,PNR=$(PNR) PERIOD=$(FLOW_PERIOD))
 
 $(FLOW_DIR)/3_place.odb: $(STAMP_DIR)/3_place.md5
 	$(call run_stage,3_place)

@@ -36,7 +36,9 @@ ci-rules:
 # Coverage joins the bench and mutants from RTL freeze on. The fast grade's
 # bench runs at its own period beside the base grade's checks, each with
 # its own log.
-SIGNOFF_FAST := signoff/lif_fast.toml
+SIGNOFF_FAST   := signoff/lif_fast.toml
+BASE_PERIOD_NS := 1.0
+FAST_PERIOD_NS := 0.833
 
 ci-function:
 	@mkdir -p $(CI_DIR)
@@ -47,8 +49,9 @@ ci-function:
 	wait $$first; status_first=$$?; wait $$second; status_second=$$?; \
 	cat $(CI_DIR)/function.log $(CI_DIR)/function_fast.log; \
 	test $$status_first -eq 0 && test $$status_second -eq 0
-	bash tools/xcheck.sh
-	bash tools/virus_writes.sh $(THREADS) $(CI_DIR)/virus
+	bash tools/xcheck.sh --period $(FAST_PERIOD_NS)
+	bash tools/virus_writes.sh $(THREADS) $(CI_DIR)/virus $(BASE_PERIOD_NS)
+	bash tools/virus_writes.sh $(THREADS) $(CI_DIR)/virus_fast $(FAST_PERIOD_NS)
 
 # ============================================================================
 # Layout through placement
@@ -111,11 +114,12 @@ signoff:
 	if [ $$failed -eq 0 ]; then \
 	  step clock-report $(MAKE) clock-report; \
 	  step scan-shift bash tools/scan_shift.sh $(FLOW_DIR)/8_eco.v $(FLOW_DIR)/reports/3_scan_chains.rpt build/scan_routed; \
-	  step xcheck bash tools/xcheck.sh $(FLOW_DIR)/8_eco.v; \
+	  step xcheck bash tools/xcheck.sh --period $(FAST_PERIOD_NS) $(FLOW_DIR)/8_eco.v; \
 	  step vt-share $(PYTHON) scripts/vt_share.py $(FLOW_DIR)/8_eco.def; \
 	  step floorplan $(MAKE) check-floorplan; \
 	  step hold-budget $(MAKE) hold-budget; \
-	  step virus-writes bash tools/virus_writes.sh $(THREADS) build/signoff/virus; \
+	  step virus-writes bash tools/virus_writes.sh $(THREADS) build/signoff/virus $(BASE_PERIOD_NS); \
+	  step fast-virus-writes bash tools/virus_writes.sh $(THREADS) build/signoff/virus_fast $(FAST_PERIOD_NS); \
 	  step signoff signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
 	  verdict signoff; \
 	  step ir-map-vdd $(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv \

@@ -101,6 +101,12 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# Spare clusters for later changes of metal alone, on free sites
+source [file join $flow_dir spares.tcl]
+sow_spares
+check_placement -verbose
+report_spares $report_dir/3_spares.rpt
+
 # Every cell on the supply nets and every supply shape joined to the grid
 global_connect
 set unpowered 0
@@ -134,10 +140,20 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 estimate_parasitics -placement
 
 # A gap in the constraints stops the flow: an unclocked register, an
-# unconstrained endpoint or a loop
+# unconstrained endpoint or a loop. The spare flops, whose clock pins are
+# tied low, are the only registers allowed without a clock.
 set gaps_file $report_dir/3_place_constraint_gaps.rpt
 check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks > $gaps_file
-if {[file size $gaps_file] > 0} {
+set gaps_channel [open $gaps_file]
+set gap_lines [split [string trim [read $gaps_channel]] "\n"]
+close $gaps_channel
+set spare_clocks [lsearch -all -inline -regexp $gap_lines {^\s+spare_\d+_sdf_\d+/CLK$}]
+set other_lines [lsearch -all -inline -not -regexp $gap_lines {^\s+spare_\d+_sdf_\d+/CLK$}]
+if {[llength $other_lines] == 1 && [llength $spare_clocks] > 0 &&
+    [lindex $other_lines 0] eq "Warning: There are [llength $spare_clocks] unclocked register/latch pins."} {
+  set other_lines {}
+}
+if {[llength [lsearch -all -inline -not -exact $other_lines ""]] > 0} {
   error "constraints leave gaps, see $gaps_file"
 }
 

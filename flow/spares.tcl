@@ -39,8 +39,9 @@ set ::spare_ties {
 # Placement rule
 # ============================================================================
 
-# Largest distance from a point to the nearest cluster centre (um), over the
-# whole core and in the control and register-port regions
+# Largest distance from a point outside the macros to the nearest cluster
+# centre (um), over the whole core and in the control and register-port
+# regions
 set ::spare_reach         30.0
 set ::spare_region_reach  15.0
 
@@ -56,6 +57,11 @@ set ::spare_regions {
   "core reset"      {10  67  15  68}
   "register reset"  {34 242  36 243}
 }
+
+# Largest distance from a spare flop to the nearest scan register, so that
+# a taken flop can join a chain without a long scan link (um). A cluster
+# planned farther away holds gates alone.
+set ::spare_scan_reach    20.0
 
 # A centre needs free sites of spare_room times the cluster's area within
 # the spare_window x spare_window um around it
@@ -322,14 +328,25 @@ proc spare::take_site {x y width} {
 # Coverage
 # ============================================================================
 
-# Sample points on a 1 um grid over a box (um), the far edges included
+# Sample points on a 1 um grid over a box (um), the far edges included,
+# and with skip_macros only those outside the macros and their halos
 proc spare::samples {box {skip_macros 0}} {
   lassign $box x0 y0 x1 y1
   set macros {}
   if {$skip_macros} {
     foreach inst [[ord::get_db_block] getInsts] {
       if {[[$inst getMaster] isBlock]} {
-        lappend macros [inst_box_um $inst]
+        lassign [inst_box_um $inst] mx0 my0 mx1 my1
+        set halo_box [list [expr {$mx0 - $::macro_halo}] [expr {$my0 - $::macro_halo}] \
+                           [expr {$mx1 + $::macro_halo}] [expr {$my1 + $::macro_halo}]]
+        # A strip under 1 um between a halo and the core's edge holds no cell
+        lassign [core_box] cx0 cy0 cx1 cy1
+        lassign $halo_box hx0 hy0 hx1 hy1
+        if {$hx0 - $cx0 < 1.0} { set hx0 [expr {$cx0 - 1.0}] }
+        if {$hy0 - $cy0 < 1.0} { set hy0 [expr {$cy0 - 1.0}] }
+        if {$cx1 - $hx1 < 1.0} { set hx1 [expr {$cx1 + 1.0}] }
+        if {$cy1 - $hy1 < 1.0} { set hy1 [expr {$cy1 + 1.0}] }
+        lappend macros [list $hx0 $hy0 $hx1 $hy1]
       }
     }
   }
@@ -451,7 +468,7 @@ proc spare::plan {area} {
     }
   }
 
-  set checks [list [list [samples $core_box] $core_reach]]
+  set checks [list [list [samples $core_box 1] $core_reach]]
   foreach {name box} $::spare_regions {
     lappend checks [list [samples [region_box $box] 1] $region_reach]
   }
@@ -487,7 +504,38 @@ proc spare::plan {area} {
     lappend centres $x $y
     set nearest [lmap check $checks distances $nearest {closer [lindex $check 0] $distances $x $y}]
   }
-  error "the planned reach is not met after 100 added clusters"
+  error "the planned reach is not met after 100 added clusters, worst at ([join $where {, }]) um"
+}
+
+# Centres (um, die) of the scan registers, which are the flops with a scan
+# input that no spare cluster holds
+proc spare::scan_points {} {
+  set points {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] || [$inst findITerm SI] eq "NULL"} {
+      continue
+    }
+    lassign [inst_box_um $inst] x0 y0 x1 y1
+    lappend points [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+  }
+  if {![llength $points]} {
+    error "no scan register in the design"
+  }
+  return $points
+}
+
+# Nearest scan register to x, y: its distance and centre
+proc spare::nearest_scan {scan x y} {
+  set best inf
+  set where {}
+  foreach {sx sy} $scan {
+    set d2 [expr {($sx - $x) * ($sx - $x) + ($sy - $y) * ($sy - $y)}]
+    if {$d2 < $best} {
+      set best $d2
+      set where [list $sx $sy]
+    }
+  }
+  return [list [expr {sqrt($best)}] {*}$where]
 }
 
 # Squared distances to the nearest centre, with one centre more
@@ -543,8 +591,11 @@ proc sow_spares {} {
   spare::read_rows
   spare::bin_free_area
   set centres [spare::plan $area]
+  set scan [spare::scan_points]
+  set flop_reach [expr {$::spare_scan_reach - $::spare_window - $::spare_margin}]
 
   set created {}
+  set gates_only {}
   set cluster 0
   foreach {x y} $centres {
     incr cluster
@@ -559,8 +610,18 @@ proc sow_spares {} {
       dict set nets $level $net
     }
 
+    # A cluster with no scan register in reach holds gates alone, since a
+    # flop taken there would need a long scan link
+    set with_flops [expr {[lindex [spare::nearest_scan $scan $x $y] 0] <= $flop_reach}]
+    if {!$with_flops} {
+      lappend gates_only $prefix
+    }
+
     foreach cell $cells {
       lassign $cell name master_name level tie_pin
+      if {!$with_flops && [[$db findMaster $master_name] isSequential]} {
+        continue
+      }
       if {[$block findInst ${prefix}_$name] ne "NULL"} {
         error "instance ${prefix}_$name exists already"
       }
@@ -590,8 +651,8 @@ proc sow_spares {} {
       }
     }
   }
-  puts [format "Spares: %d clusters of %d cells, %.2f um2 each, %d instances" \
-          $cluster [llength $cells] $area [llength $created]]
+  puts [format "Spares: %d clusters of %d cells, %.2f um2 each, %d instances, %d clusters without flops (%s)" \
+          $cluster [llength $cells] $area [llength $created] [llength $gates_only] [join $gates_only {, }]]
   return $created
 }
 
@@ -689,6 +750,7 @@ proc report_spares {report_file} {
   }
 
   set clusters {}
+  set flops {}
   set masters {}
   set levels {}
   set faults {}
@@ -702,6 +764,9 @@ proc report_spares {report_file} {
     dict lappend masters [$master getName] $inst
     lassign [inst_box_um $inst] x0 y0 x1 y1
     dict lappend clusters $cluster [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    if {[$inst findITerm SI] ne "NULL"} {
+      dict lappend flops $cluster [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    }
     if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM FIXED}} {
       lappend faults "$name is not placed"
     }
@@ -767,10 +832,19 @@ proc report_spares {report_file} {
     set total_leakage [expr {$total_leakage + $leakage}]
   }
 
+  set scan [spare::scan_points]
   set centres {}
   set cluster_rows {}
   set widest 0.0
+  set scan_worst 0.0
   foreach cluster [lsort -integer [dict keys $clusters]] {
+    set scan_distance 0.0
+    if {[dict exists $flops $cluster]} {
+      foreach {x y} [dict get $flops $cluster] {
+        set scan_distance [expr {max($scan_distance, [lindex [spare::nearest_scan $scan $x $y] 0])}]
+      }
+    }
+    set scan_worst [expr {max($scan_worst, $scan_distance)}]
     set points [dict get $clusters $cluster]
     set sum_x 0.0
     set sum_y 0.0
@@ -784,14 +858,15 @@ proc report_spares {report_file} {
     set spread [lindex [spare::largest_distance $points [list $cx $cy]] 0]
     set widest [expr {max($widest, $spread)}]
     lappend centres $cx $cy
-    lappend cluster_rows [format "spare_%02d %9d %8.2f %8.2f %7.2f" $cluster $count $cx $cy $spread]
+    lappend cluster_rows [format "spare_%02d %9d %8.2f %8.2f %7.2f %7.2f" $cluster $count $cx $cy $spread $scan_distance]
   }
 
   set distance_rows {}
   set core_box [spare::core_box]
-  lassign [spare::largest_distance [spare::samples $core_box] $centres] core_worst x y
-  lappend distance_rows [format "%-16s %7.2f %7.2f %7.2f %7.2f %6.1f %9.2f %9s   (%.1f, %.1f)" \
-                           "whole core" {*}$core_box $::spare_reach $core_worst - $x $y]
+  lassign [spare::largest_distance [spare::samples $core_box] $centres] core_all
+  lassign [spare::largest_distance [spare::samples $core_box 1] $centres] core_worst x y
+  lappend distance_rows [format "%-16s %7.2f %7.2f %7.2f %7.2f %6.1f %9.2f %9.2f   (%.1f, %.1f)" \
+                           "whole core" {*}$core_box $::spare_reach $core_all $core_worst $x $y]
   set region_worst 0.0
   foreach {name box} $::spare_regions {
     set box [spare::region_box $box]
@@ -803,7 +878,10 @@ proc report_spares {report_file} {
   }
 
   if {$core_worst > $::spare_reach} {
-    lappend faults [format "a point of the core lies %.2f um from the nearest cluster" $core_worst]
+    lappend faults [format "a point of the core outside the macros lies %.2f um from the nearest cluster" $core_worst]
+  }
+  if {$scan_worst > $::spare_scan_reach} {
+    lappend faults [format "a spare flop lies %.2f um from the nearest scan register" $scan_worst]
   }
   if {$region_worst > $::spare_region_reach} {
     lappend faults [format "a point of a region lies %.2f um from the nearest cluster" $region_worst]
@@ -816,6 +894,7 @@ proc report_spares {report_file} {
   puts $channel [format "%-26s %.3f um2, master areas from the LEF" area $total_area]
   puts $channel [format "%-26s %.3f nW, Liberty leakage of the tied inputs at TT, summed" leakage [expr {$total_leakage / 1000}]]
   puts $channel [format "%-26s %.2f um from its cluster centre" "widest cell" $widest]
+  puts $channel [format "%-26s %.2f um from the nearest scan register" "farthest spare flop" $scan_worst]
   puts $channel [format "%-26s %d" faults [llength $faults]]
   foreach fault $faults {
     puts $channel "  $fault"
@@ -828,8 +907,9 @@ proc report_spares {report_file} {
   puts $channel "over all points of the box and over those outside the macros\n"
   puts $channel [format "%-16s %7s %7s %7s %7s %6s %9s %9s   %s" region x0 y0 x1 y1 limit all outside "worst point"]
   puts $channel [join $distance_rows "\n"]
-  puts $channel "\nClusters: cells, centre and the largest distance of a cell from it (um)\n"
-  puts $channel [format "%-11s %6s %8s %8s %7s" cluster cells x y spread]
+  puts $channel "\nClusters: cells, centre, the largest distance of a cell from it and of a"
+  puts $channel "flop from the nearest scan register (um)\n"
+  puts $channel [format "%-11s %6s %8s %8s %7s %7s" cluster cells x y spread scan]
   puts $channel [join $cluster_rows "\n"]
   close $channel
 

@@ -53,7 +53,15 @@ module xcheck_tb;
     .scan_out   (scan_out)
   );
 
-  always #0.5 clk = ~clk;
+  // Core period of the grade under test
+  real period_ns = 1.0;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns))
+      $display("XCHECK core period %0.3f ns", period_ns);
+  end
+
+  always #(period_ns / 2.0) clk = ~clk;
 
   initial begin
     #1.37;
