@@ -336,17 +336,20 @@ clock-report-selftest: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 # Hand-off views and timing
 # ============================================================================
 
-# Each session reads one mode at one corner. The timing views are of func
-# alone, each mode gets its SDC, and both modes are reported at both
-# corners. The sessions run one at a time on HANDOFF_THREADS.
+# Each session reads one mode at one corner at one grade's core period. The
+# timing views are of func alone, each mode gets its SDC at each grade, and
+# both modes are reported at both corners at both grades. The sessions run
+# one at a time on HANDOFF_THREADS.
 HANDOFF_DIR     := $(FLOW_DIR)/handoff
 HANDOFF_THREADS ?= 4
-HANDOFF_VIEWS   := func:slow func:fast shift:slow
-HANDOFF_TIMING  := func:slow func:fast shift:slow shift:fast
+HANDOFF_GRADES  := fast:833 base:1000
+HANDOFF_VIEWS   := fast:func:slow fast:func:fast fast:shift:slow base:func:slow base:shift:slow
+HANDOFF_TIMING  := $(foreach grade,fast base,$(addprefix $(grade):,func:slow func:fast shift:slow shift:fast))
 HANDOFF_REPORTS := $(foreach view,$(HANDOFF_TIMING),$(HANDOFF_DIR)/lif_timing_$(subst :,_,$(view)).rpt)
-HANDOFF_FILES   := $(addprefix $(HANDOFF_DIR)/,lif.gds lif.lef lif_slow.lib lif_fast.lib lif.v lif_lvs.v \
-                     lif.spef lif_func.sdc lif_shift.sdc) $(HANDOFF_REPORTS)
+HANDOFF_FILES   := $(addprefix $(HANDOFF_DIR)/,lif.gds lif.lef lif_slow.lib lif_fast.lib lif.v lif_lvs.v lif.spef \
+                     lif_fast_func.sdc lif_fast_shift.sdc lif_base_func.sdc lif_base_shift.sdc) $(HANDOFF_REPORTS)
 HANDOFF_RUN      = HANDOFF_THREADS=$(HANDOFF_THREADS) SDC=$(LIF_SDC) FLOW_DIR=$(FLOW_DIR) $(PNR) -exit -no_splash
+grade_period     = $(patsubst $(1):%,%,$(filter $(1):%,$(HANDOFF_GRADES)))
 
 .PHONY: handoff handoff-notes
 
@@ -354,22 +357,28 @@ handoff: $(HANDOFF_FILES)
 
 $(STAMP_DIR)/handoff.md5: flow-stamps $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.spef $(FLOW_DIR)/lif.gds
 	$(call flow_stamp,$(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.spef $(FLOW_DIR)/lif.gds $(LIF_SDC) \
-	  $(FLOW_COMMON) flow/corners.tcl flow/9_handoff.tcl scripts/handoff_timing.tcl,PNR=$(PNR) PERIOD=$(FLOW_PERIOD))
+	  $(FLOW_COMMON) flow/corners.tcl flow/9_handoff.tcl scripts/handoff_timing.tcl,PNR=$(PNR) $(HANDOFF_GRADES))
 
 $(HANDOFF_FILES) &: $(STAMP_DIR)/handoff.md5
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
 	@for view in $(HANDOFF_VIEWS); do \
-	  mode=$${view%:*}; corner=$${view#*:}; log=$(LOG_DIR)/9_handoff_$${mode}_$$corner.log; \
-	  SIGNOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(HANDOFF_RUN) flow/9_handoff.tcl > $$log 2>&1 \
-	    || { tail -20 $$log; echo "hand-off views of $$mode at $$corner failed, see $$log"; exit 1; }; \
+	  grade=$${view%%:*}; rest=$${view#*:}; mode=$${rest%:*}; corner=$${rest#*:}; \
+	  period=$$(case $$grade in fast) echo $(call grade_period,fast);; base) echo $(call grade_period,base);; esac); \
+	  log=$(LOG_DIR)/9_handoff_$${grade}_$${mode}_$$corner.log; \
+	  LIF_CORE_PERIOD=$$period HANDOFF_GRADE=$$grade SIGNOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    $(HANDOFF_RUN) flow/9_handoff.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; echo "hand-off views of $$mode at $$corner, $$grade grade, failed, see $$log"; exit 1; }; \
 	done
 	@for view in $(HANDOFF_TIMING); do \
-	  mode=$${view%:*}; corner=$${view#*:}; log=$(LOG_DIR)/9_timing_$${mode}_$$corner.log; \
-	  SIGNOFF_MODE=$$mode HANDOFF_CORNER=$$corner TIMING_REPORT=$(HANDOFF_DIR)/lif_timing_$${mode}_$$corner.rpt \
+	  grade=$${view%%:*}; rest=$${view#*:}; mode=$${rest%:*}; corner=$${rest#*:}; \
+	  period=$$(case $$grade in fast) echo $(call grade_period,fast);; base) echo $(call grade_period,base);; esac); \
+	  log=$(LOG_DIR)/9_timing_$${grade}_$${mode}_$$corner.log; \
+	  LIF_CORE_PERIOD=$$period HANDOFF_GRADE=$$grade SIGNOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    TIMING_REPORT=$(HANDOFF_DIR)/lif_timing_$${grade}_$${mode}_$$corner.rpt \
 	    $(HANDOFF_RUN) scripts/handoff_timing.tcl > $$log 2>&1 \
-	    || { tail -20 $$log; echo "timing of $$mode at $$corner failed, see $$log"; exit 1; }; \
-	  grep -E '^(func|shift) ' $$log; \
+	    || { tail -20 $$log; echo "timing of $$mode at $$corner, $$grade grade, failed, see $$log"; exit 1; }; \
+	  grep -E '^(func|shift) ' $$log | sed "s/^/$$grade /"; \
 	done
 	@cp $(FLOW_DIR)/lif.gds $(HANDOFF_DIR)/lif.gds
 	@cp $(FLOW_DIR)/8_eco.spef $(HANDOFF_DIR)/lif.spef

@@ -11,6 +11,7 @@ set_thread_count [require_env HANDOFF_THREADS]
 # clock-to-output and hides hold misses at the level above
 set corner [require_env HANDOFF_CORNER]
 set mode   [require_env SIGNOFF_MODE]
+set grade  [require_env HANDOFF_GRADE]
 set handoff_dir $build_dir/handoff
 file mkdir $handoff_dir
 
@@ -40,21 +41,23 @@ read_spef $build_dir/$stage.spef
 # Timing view and constraints
 # ============================================================================
 
-if {$mode eq "func"} {
+# The views and netlists are the same at both grades and come from the
+# fast grade's sessions, at whose period the layout was closed
+if {$mode eq "func" && $grade eq "fast"} {
   write_timing_model -library_name lif_$corner $handoff_dir/lif_$corner.lib
 }
 
 # The port budgets count from a register at the mean clock arrival, and the
 # slow corner picks that register
 if {$corner eq "slow"} {
-  write_sdc $handoff_dir/lif_$mode.sdc
+  write_sdc $handoff_dir/lif_${grade}_$mode.sdc
 }
 
 # ============================================================================
 # Abstract and netlists
 # ============================================================================
 
-if {$mode eq "func" && $corner eq "slow"} {
+if {$mode eq "func" && $corner eq "slow" && $grade eq "fast"} {
   write_abstract_lef -bloat_occupied_layers $handoff_dir/lif.lef
 
   # Timing netlist without the cells that have no timing view

@@ -179,7 +179,7 @@ proc electrical {out} {
 # ============================================================================
 
 set out [open $report_file w]
-puts $out "Timing of $top_module in mode $mode at corner $corner"
+puts $out "Timing of $top_module in mode $mode at corner $corner, grade [require_env HANDOFF_GRADE] at $::env(LIF_CORE_PERIOD) ps"
 puts $out "Design $stage.odb, parasitics $stage.spef, [file tail [require_env SDC]] with port drivers and loads"
 puts $out ""
 group_summary $out max "Setup by path group and capture clock"

@@ -33,9 +33,9 @@ def macro_masters():
 
 def read_report(file_name, masters):
     lines = open(file_name).read().splitlines()
-    title = re.match(r"Timing of \S+ in mode (\S+) at corner (\S+)$", lines[0]) if lines else None
+    title = re.match(r"Timing of \S+ in mode (\S+) at corner (\S+), grade (\S+) at (\d+) ps$", lines[0]) if lines else None
     if not title:
-        fail(f"{file_name} does not begin with its mode and corner")
+        fail(f"{file_name} does not begin with its mode, corner and grade")
 
     # Summary tables up to the tool's limit report
     try:
@@ -92,7 +92,7 @@ def read_report(file_name, masters):
         index += 1
     if not paths:
         fail(f"{file_name} has no path")
-    return title.group(1), title.group(2), summary, limits, paths
+    return title.groups(), summary, limits, paths
 
 
 def main():
@@ -125,8 +125,8 @@ def main():
         "is marked so below.",
     ]
     for file_name in args.reports:
-        mode, corner, summary, limits, paths = read_report(file_name, masters)
-        title = f"Mode {mode} at {corner}"
+        (mode, corner, grade, period), summary, limits, paths = read_report(file_name, masters)
+        title = f"Mode {mode} at {corner}, {grade} grade ({period} ps)"
         text += ["", title, "=" * len(title), "",
                  f"The summary tables of ``{file_name.rsplit('/', 1)[-1]}`` are the following.", "", "::", ""]
         text += [f"  {line}".rstrip() for line in summary]
