@@ -12,8 +12,8 @@ architecture is checked the same way and adds its rows here.
 Findings
 ========
 
-The findings against the architecture, and the release 1.2 and 1.3 changes
-with the findings against them, are given in the next table.
+The findings against the architecture, and the release 1.2, 1.3 and 2.0
+changes with the findings against them, are given in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -315,6 +315,85 @@ with the findings against them, are given in the next table.
      - The bench and design checks of the 1.3 sign-off, and the fault
        ``tests/faults/freeze_one_field.patch``, which lets port misses
        count while frozen and must fail the miss run.
+   * - 2.0
+     - Release 2.0 change. The block is spun again on all layers and is to
+       run at 1.2 GHz as well as at 1.0 GHz, with the function of 1.3 and
+       no budget of the specification eased.
+     - change
+     - ``rtl/`` carries the 1.3 function, with the 1.2 and 1.3 changes and
+       the register block's assertions folded in, and ``CONFIG.REVISION``
+       reads 0x13 from one kept tie cell a bit. ``tb/`` is the 1.3 bench,
+       unchanged. One layout, made at 0.833 ns, is signed off in a fast
+       grade (``signoff/lif_fast.toml`` with ``design_fast.json``) and a
+       base grade (``signoff/lif.toml``), and the constraints take the core
+       period from the grade.
+     - The locked 1.3 bench on the 2.0 RTL at 0.833 ns and at 1.0 ns, and
+       the sign-off of ``signoff/lif_fast.toml`` and ``signoff/lif.toml``.
+   * - 24
+     - A configuration without its own design file takes ``design.json``,
+       whose first clock is ``clk`` at 1.0 ns. Sign-off runs every bench
+       run at that period, and its power check requires that period to
+       match the SDC's within 1%. With the SDC at 0.833 ns the power check then fails, and
+       otherwise power and IR would be 1.0 GHz figures. The virus write
+       count also sets the period itself.
+     - high
+     - The fast grade has its own design file with ``clk`` at 0.833 ns.
+       Every project script takes the period from the grade, and the virus
+       write count and the four-state check take it as an argument. The
+       lock, design and bench of the fast configuration were run early.
+     - The early run of lock, design and bench of the fast configuration
+       (passed, 16 bench items, latency 9, lookup rate 100%, virus window
+       of 45 cycles), and the power, IR and virus write count of the fast
+       grade's sign-off.
+   * - 25
+     - The locked bench fixes the virus window in cycles. The first write
+       comes 11 cycles after the edge that samples the request. The
+       prepare writes then take 16 cycles, flip and drain 13, and the
+       retire writes 16. A register added between a walker's index and its write
+       value keeps the latency at 9 and passes every functional check, but
+       the first write lands a cycle late, the virus write count fails and
+       the power window holds an idle cycle.
+     - high
+     - An RTL change for timing keeps the engine's write schedule as well
+       as the cycle behaviour at the ports. A walker that gains a stage
+       wins the cycle back inside the commit's start.
+     - The virus write count and the virus run of both grades.
+   * - 26
+     - As first drawn up, the 2.0 change let a fixed point of the
+       architecture, or a target missed three times, stay listed as open.
+       The release run with its release bars admits no open item, and
+       ``make signoff`` fails unless the verdict is SIGNOFF PASS. The bank
+       tiles' collision forward into the compare lies inside a fixed point
+       and had under 167 ps of slack at 1.0 GHz.
+     - high
+     - A change of a fixed point lies outside the 2.0 change and needs a
+       review of its own. A target still missed after three attempts stays
+       listed. Release 2.0 then goes out with that grade not signed off at
+       that target, as 1.3 did, and the README says so.
+     - The release run's verdicts as the README gives them.
+   * - 27
+     - With ``tb/`` made equal to the 1.3 bench while ``rtl/`` is still 1.1
+       and the ECO stages still apply 1.2's bench patch, the patch no
+       longer applies and CI fails, and the base grade judges 1.1 RTL
+       against a bench that expects ``REVISION`` 0x13. An earlier release
+       rebuilt beside a checkout whose locked files are newer than its own
+       fails its lock item.
+     - medium
+     - The bench lock, the RTL fold-in and the removal of the ECO stages
+       from make and CI land in one commit. The README states that the
+       verdict of each earlier release is the one in its release record.
+     - CI on that commit, and the README's section on earlier releases.
+   * - 28
+     - As first drawn up, the 2.0 change set a cell-area target of
+       8,600 um2 for both grades, but the specification's budget of
+       8,300 um2 holds for every layout after release 1.0. A layout at
+       8,450 um2 would have passed both goals while missing the budget.
+     - medium
+     - Both configurations hold cell area to 8,300 um2, and a miss is listed
+       with its figure and cause. The fast grade's power budget, 21.6 mW,
+       is the 18.0 mW budget at the same energy per cycle, and the
+       specification gives it beside the base grade's.
+     - The cell-area and power goals of both configurations.
 
 Further cases
 =============

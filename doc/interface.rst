@@ -9,6 +9,11 @@ cycle of ``clk``. This document gives what is seen at its ports and
 registers, in enough detail to build a model and a testbench from it. The
 internal structure is in the specification.
 
+This document holds for releases 1.3 and 2.0 and for both speed grades of
+2.0. They present the same ports, registers and cycle behaviour, and all
+read ``REVISION`` 0x13. The grades differ only in the frequency of
+``clk``.
+
 Ports
 =====
 
@@ -18,7 +23,7 @@ clock named, and the edge is the die edge on which its pin is placed.
 ============== ===== ===== ======= ==================================================
 Port           Dir   Width Clock   Use
 ============== ===== ===== ======= ==================================================
-``clk``        in    1             core clock, 1.0 GHz
+``clk``        in    1             core clock, 1.2 GHz or 1.0 GHz by speed grade
 ``rst_n``      in    1             core reset, active low, asynchronous assertion
 ``desc_valid`` in    1     clk     descriptor offered
 ``desc_data``  in    64    clk     descriptor
@@ -218,8 +223,8 @@ Address     Name             Access Content
 Writes to the read-only windows and to ``ID``, ``STATUS`` and the other
 read-only registers are acknowledged and ignored. A stash address beyond
 ``STASH_DEPTH`` reads 0. The item registers, ``SUBIF_ROW`` and
-``SUBIF_DATA*`` reset to 0 with the core. ``REVISION`` gives the release,
-0x13 for release 1.3 (0x12 for release 1.2).
+``SUBIF_DATA*`` reset to 0 with the core. ``REVISION`` gives the function
+of the release, 0x13 for releases 1.3 and 2.0 (0x12 for release 1.2).
 
 Commands
 --------

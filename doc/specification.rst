@@ -5,7 +5,7 @@ Bowness-LIF specification
 .. sectnum::
 
 Bowness-LIF is the ingress logical-interface resolver of one pipeline of a
-data-center switch ASIC. Every cycle of its 1.0 GHz core clock it accepts a
+data-center switch ASIC. Every cycle of its core clock it accepts a
 64-bit descriptor from the parser, maps the physical port to its
 link-aggregation bundle, looks the bundle and both VLAN tags up in a
 four-bank hash table with a flop stash beside it, reads the matching row of
@@ -13,7 +13,9 @@ the subinterface table and returns a 96-bit result to the forwarding stage.
 A member-change engine rewrites the tables under traffic without taking a
 lookup slot, so throughput stays at one lookup per cycle during a change.
 The block is implemented flat as one level, ``lif`` (top module
-``lif_top``), in ASAP7 with eleven SRAM macros.
+``lif_top``), in ASAP7 with eleven SRAM macros. One layout is signed off in
+two speed grades, a fast grade with the core clock at 1.2 GHz and a base
+grade at 1.0 GHz.
 
 What is seen at the ports and registers, with the outcome of every case in
 which requests meet, is specified in the Bowness-LIF interface and register
@@ -49,16 +51,18 @@ then frees the old entries.
 Clocks, resets and modes
 ========================
 
-The block has two clocks, which are asynchronous to each other. The next
-table gives them with the two modes.
+The block has two clocks, which are asynchronous to each other. The speed
+grades differ only in the period of ``clk`` in ``func`` mode, and the
+register port and scan shift run at the same rates in both. The next table
+gives the clocks in ``func`` mode at each grade and in ``shift`` mode.
 
-============= ===================================== =========== ===========
-Name          Use                                   ``func``    ``shift``
-============= ===================================== =========== ===========
-``clk``       core clock, pipeline, engine, tables  1.000 ns    10 ns
-``cfg_clk``   register port                         5.000 ns    10 ns
-``scan_en``   mode select                           0           1
-============= ===================================== =========== ===========
+============= ===================================== ============ ============ ===========
+Name          Use                                   Fast grade   Base grade   ``shift``
+============= ===================================== ============ ============ ===========
+``clk``       core clock, pipeline, engine, tables  0.833 ns     1.000 ns     10 ns
+``cfg_clk``   register port                         5.000 ns     5.000 ns     10 ns
+``scan_en``   mode select                           0            0            1
+============= ===================================== ============ ============ ===========
 
 Each clock has its own active-low reset (``rst_n``, ``cfg_rst_n``). A reset
 is asserted asynchronously and released through a two-flop synchronizer in
@@ -155,9 +159,11 @@ bits), and the 80 items come to about 8,200 scan flops, or about 3,000 um2
 of cells.
 
 Each bit of ``CONFIG.REVISION`` comes from a tie cell of its own
-(``u_revision``), so that a later metal-only change can alter the field by
-rewiring. Release 1.3 reads 0x13. Its bit 0 is rewired to the tie-high
-cell of bit 1, and the tie-low cell of bit 0 stays in place without a load.
+(``u_revision``), which synthesis keeps, so that a later revision change
+can be made in metal alone. Releases 1.3 and 2.0 read 0x13. In 1.3, a
+metal-only change on the 1.2 layout, bit 0 is rewired to the tie-high cell
+of bit 1, and the tie-low cell of bit 0 stays in place without a load. In
+2.0 the cell of every bit holds that bit's level.
 
 Tables and key
 ==============
@@ -400,9 +406,10 @@ sampled only after the request has crossed. The core raises its acknowledge
 only while the synchronized request is high and holds it until the request
 falls, and the acknowledge level returns through a two-flop synchronizer in
 ``cfg_clk``. A write takes about five ``cfg_clk`` cycles, about 25 core
-cycles. Every path between the two clocks is bounded to one core period of
-delay, so the held fields settle well before the synchronized level that
-qualifies them.
+cycles at the base grade and 30 at the fast grade. Every path between the
+two clocks, and every asynchronous reset input, is bounded to one core
+period of the grade (833 ps or 1000 ps), so the held fields settle well
+before the synchronized level that qualifies them.
 
 Memories
 ========
@@ -410,16 +417,17 @@ Memories
 The eleven macros are ASAP7 fakeram views, each behind a wrapper of the
 project's own that ties both clocks of a register file to ``clk``, holds
 every write mask high and ANDs every enable with the reset synchronizer
-output. The next table lists them with the estimated power at one access per
-port every cycle.
+output. The next table lists them with the estimated power of one macro at
+one access per port every cycle. That power scales with the access rate, so
+it is given at each grade's core clock.
 
-================== ====================== ===== ============= ===== =================== ======
-Use                Macro                  Count Size (um)     Ports Wrapper             Power
-================== ====================== ===== ============= ===== =================== ======
-Member map         ``fakeregfile_64x64``  1     8.36 x 28.0   1R1W  ``lif_rf64x64``     1.5 mW
-Hash banks         ``fakeregfile_128x64`` 8     8.36 x 33.6   1R1W  ``lif_rf128x64``    2.5 mW
-Subinterface table ``fakeram7_2048x39``   2     20.33 x 166.6 1RW   ``lif_sram2048x39`` 4.0 mW
-================== ====================== ===== ============= ===== =================== ======
+================== ====================== ===== ============= ===== =================== ======== ========
+Use                Macro                  Count Size (um)     Ports Wrapper             1.2 GHz  1.0 GHz
+================== ====================== ===== ============= ===== =================== ======== ========
+Member map         ``fakeregfile_64x64``  1     8.36 x 28.0   1R1W  ``lif_rf64x64``     1.8 mW   1.5 mW
+Hash banks         ``fakeregfile_128x64`` 8     8.36 x 33.6   1R1W  ``lif_rf128x64``    3.0 mW   2.5 mW
+Subinterface table ``fakeram7_2048x39``   2     20.33 x 166.6 1RW   ``lif_sram2048x39`` 4.8 mW   4.0 mW
+================== ====================== ===== ============= ===== =================== ======== ========
 
 The macros cover 9,255 um2. All signal pins lie on the left edge on M4. The
 register files have read data at the bottom and clocks at the top. The
@@ -877,27 +885,30 @@ feeds the M9 straps under its 16 um landing pad.
 IR budget
 ---------
 
-Static drop must be at most 3% per rail at 1.25 times virus power. Drop is
-linear in load current, so the limit at the virus run's own power is
-3% / 1.25 = 2.4%, which is 16.8 mV of the 0.70 V typical supply. The bumps
-feed the block's own M9, so no drop of a higher level adds to it and the
-whole limit belongs to this block. Drop is analysed at the typical corner
-on the virus run's power window (section `Power virus`_), with the macros'
-estimated power added per instance. IR maps are kept before and after each
-hot-spot fix.
+Static drop must be at most 3% per rail at 1.25 times the virus power of
+the grade. Drop is linear in load current, so the limit at the virus run's
+own power is 3% / 1.25 = 2.4%, which is 16.8 mV of the 0.70 V typical
+supply. The limit is the same at both grades. The bumps feed the block's
+own M9, so no drop of a higher level adds to it and the whole limit belongs
+to this block. Drop is analysed at the typical corner on the virus run's
+power window (section `Power virus`_) at the grade's period, with the
+macros' estimated power at the grade's rate added per instance. IR maps are
+kept before and after each hot-spot fix.
 
 The macro load at one access per port every cycle is
-2 x 4 mW + 8 x 2.5 mW + 1.5 mW = 29.5 mW, or 42 mA at 0.70 V. The next table
-shares it out.
+2 x 4 mW + 8 x 2.5 mW + 1.5 mW = 29.5 mW, or 42 mA at 0.70 V, at the base
+grade, and 2 x 4.8 mW + 8 x 3.0 mW + 1.8 mW = 35.4 mW, or about 51 mA, at
+the fast grade. The next table shares it out. The shares are the same at
+both grades.
 
-================== ===== ========= ========== ==================
-Group              Count Power     Share      Region
-================== ===== ========= ========== ==================
-Hash banks         8     20.0 mW   67.8%      bank column
-Subinterface table 2     8.0 mW    27.1%      east side
-Member map         1     1.5 mW    5.1%       west edge
-total              11    29.5 mW   100%
-================== ===== ========= ========== ==================
+================== ===== ========= ========= ========== ==================
+Group              Count 1.2 GHz   1.0 GHz   Share      Region
+================== ===== ========= ========= ========== ==================
+Hash banks         8     24.0 mW   20.0 mW   67.8%      bank column
+Subinterface table 2     9.6 mW    8.0 mW    27.1%      east side
+Member map         1     1.8 mW    1.5 mW    5.1%       west edge
+total              11    35.4 mW   29.5 mW   100%
+================== ===== ========= ========= ========== ==================
 
 The bank column carries two thirds of the macro power on 15% of the core,
 beside the four 64-bit read buses and the compare. It is the expected hot
@@ -924,22 +935,32 @@ every cycle and meets these rules:
   and a new entry, with complementary words on consecutive writes.
 
 Staging through the register port costs about 25 core cycles a register
-write and five writes an item, so the 80 items take about 10,000 cycles,
-against 8 to 16 cycles of writes on each port in each of prepare and retire.
+write at the base grade and five writes an item, so the 80 items take
+about 10,000 cycles, against 8 to 16 cycles of writes on each port in each of prepare and retire.
 Activity averaged over the whole run would leave the write ports idle over
 99% of the time and nearly omit the engine. The power window is therefore
 one full commit, from the cycle of its first prepare write to that of its
 last retire write, 45 cycles in all. Every bank macro and the stash are
 written for 16 cycles of each phase and the member map for 8, because a
 member-map row holds both slots, while lookups run every cycle. No port
-writes in the 13 cycles of flip and drain between the phases. Only
-register slots write the subinterface table, so it is only read in the
-window. The run prints the window's ends as
+writes in the 13 cycles of flip and drain between the phases. The first
+prepare write comes 11 cycles after the edge at which the commit's request
+is sampled. Only register slots write the subinterface table, so it is only
+read in the window. The run prints the window's ends as
 ``FIGURE power_from_ns`` and ``FIGURE power_to_ns``, and sign-off's power
 and IR checks take that window by name. The run also prints
 ``FIGURE lookup_rate_pct``, results per cycle over the same window in
 percent, which must be 100, and every run prints ``FIGURE latency_cycles``,
 its longest latency.
+
+The testbench fixes this schedule in cycles, and sign-off counts the virus
+run's writes against it. An RTL change, for timing or for any other reason,
+must therefore keep the engine's write schedule as well as the cycle
+behaviour at the ports. A walker that gains a register stage must win the
+cycle back inside the commit's start, because a late first write fails the
+write count and leaves an idle cycle in the power window. Every testbench
+run, and with it the virus window, power and IR, is made at the core period
+of the grade being signed off.
 
 Power and area budget
 ---------------------
@@ -948,29 +969,36 @@ Sign-off reports the power of the virus window in groups. The clock,
 sequential and combinational groups are the cells that the layout
 controls. The macro group holds two parts. One is the internal power of
 the kit's macro Liberty views, which sign-off reads as it reads any
-cell's. The other is the estimate of section `IR budget`_, 29.5 mW, which
+cell's. The other is the estimate of section `IR budget`_ at the grade's
+rate (29.5 mW at the base grade, 35.4 mW at the fast grade), which
 sign-off adds to each instance. Both count the same accesses, so their sum
 overstates the macros' power. IR drop is judged at that sum, which is
 pessimistic, and the integration notes give the power at the estimate
 alone beside it.
 
-The budgets of the next table hold for every layout after release 1.0.
-They were set from the breakdown of the release-1.0 run. Release 1.1 was
-measured in run signoff-6 (run record 011) and release 1.2, whose ECO
-adds its cells and the spare clusters to the 1.1 layout, in run signoff-7
-(run record 013). Cell area counts the placed cells without fill, taps
-and macros, spares included, from their LEF sizes. Release 1.3 adds the
-freeze of the miss counters as a metal-only ECO on the spare cells of the
-1.2 layout, measured in run signoff-8 (run record 015). It places no new
-cell, so its cell area and hold buffers are those of release 1.2.
+The budgets of the next table hold for every layout after release 1.0, at
+both grades. They were set from the breakdown of the release-1.0 run at
+1.0 GHz. The fast grade's power budget is the base grade's at the same
+energy per cycle (18.0 mW x 1.2 = 21.6 mW), and its hold-buffer and
+cell-area budgets are not eased. Cell area counts the placed cells without
+fill, taps and macros, spares included, from their LEF sizes.
 
-=========================================== ========= ============= ============= ============= =============
-Item                                        Budget    Release 1.0   Release 1.1   Release 1.2   Release 1.3
-=========================================== ========= ============= ============= ============= =============
-Clock, sequential and combinational power   18.0 mW   20.1 mW       16.9 mW       17.0 mW       17.0 mW
-Hold buffers                                1,000     2,803         618           672           672
-Cell area                                   8,300 um2 8,501.6 um2   7,939.4 um2   8,068.0 um2   8,068.0 um2
-=========================================== ========= ============= ============= ============= =============
+Releases 1.0 to 1.3 ran at 1.0 GHz. Release 1.1 was measured in
+run signoff-6 (run record 011) and release 1.2, whose ECO adds its cells
+and the spare clusters to the 1.1 layout, in run signoff-7 (run record
+013). Release 1.3 adds the freeze of the miss counters as a metal-only ECO
+on the spare cells of the 1.2 layout, measured in run signoff-8 (run
+record 015). It places no new cell, so its cell area and hold buffers are
+those of release 1.2. Release 2.0 is laid out again and signed off
+against the budgets of both grades (section `Speed grades`_).
+
+=========================================== ============ ============ ============= ============= ============= =============
+Item                                        Budget, fast Budget, base Release 1.0   Release 1.1   Release 1.2   Release 1.3
+=========================================== ============ ============ ============= ============= ============= =============
+Clock, sequential and combinational power   21.6 mW      18.0 mW      20.1 mW       16.9 mW       17.0 mW       17.0 mW
+Hold buffers                                1,000        1,000        2,803         618           672           672
+Cell area                                   8,300 um2    8,300 um2    8,501.6 um2   7,939.4 um2   8,068.0 um2   8,068.0 um2
+=========================================== ============ ============ ============= ============= ============= =============
 
 Timing
 ======
@@ -987,46 +1015,56 @@ TT        0.70 V, 25 C      typical    power and IR only
 ========= ================= ========== ===============================
 
 Clock uncertainty is 30 ps for setup and 8 ps for hold. Port budgets are
-relative to the mean clock arrival at the registers. The next table gives
-them with the time that is left inside the block after the budget and the
-setup uncertainty.
+relative to the mean clock arrival at the registers, and they are absolute
+figures that stay the same at both grades. The fast grade therefore leaves
+167 ps less inside the block on the descriptor and result ports. Scan ports
+take 30% of their chain's clock period. The next table gives the budgets
+with the time that is left inside the block after the budget and the setup
+uncertainty at each grade.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 8 20 28
+   :widths: 36 8 20 18 18
 
    * - Ports
      - Dir
      - Budget
-     - Left in the block
+     - Left, fast grade
+     - Left, base grade
    * - ``desc_valid``, ``desc_data``
      - in
      - 400 ps
+     - 403 ps
      - 570 ps
    * - ``desc_ready``
      - out
      - 400 ps
+     - 403 ps
      - 570 ps
    * - ``res_valid``, ``res_hit``, ``res_data``, ``res_meta``
      - out
      - 450 ps
+     - 353 ps
      - 520 ps
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 2.5 ns
      - 2.47 ns
+     - 2.47 ns
    * - ``cfg_ack``, ``cfg_rdata``
      - out
      - 2.5 ns
+     - 2.47 ns
      - 2.47 ns
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, out
      - 3 ns (30% of the shift period)
      - 6.97 ns
+     - 6.97 ns
 
-The tightest stage is CMP, whose budget is given in the next table. The
-read buses of the two macros of a tile meet in the tile channel, so the
-wire from the read pins to the compare is short.
+The tightest stage is CMP, whose budget at the base grade is given in the
+next table. The read buses of the two macros of a tile meet in the tile
+channel, so the wire from the read pins to the compare is short.
 
 =================================================== ============
 Item                                                Time (ps)
@@ -1037,12 +1075,54 @@ two 2:1 selects (half, collision forward), 34-bit   about 660
 equality, epoch and valid terms, pointer select
 =================================================== ============
 
+At the fast grade the period is 167 ps shorter, and the structure of the
+stage, with the half select and the collision forward ahead of the compare,
+is the same. That structure is a fixed point of the architecture. A change
+to it lies outside release 2.0 and needs a review of its own.
+
 The stash compare of the key against every entry, and the five-way merge in
 MRG, are the other wide paths. SLVT cells are held to 25% of the cells and
 are spent first on CMP, the stash compare and MRG. Long paths found in the
 trial netlist are mended in the RTL until placed slack at SS, with scan
 flops, clock gates, OCV and uncertainty included, is within 5% of the
 period. Every timing exception has a written reason in the constraints.
+
+Speed grades
+============
+
+Releases 1.3 and 2.0 share the function and differ in implementation.
+Release 1.2 was a functional ECO on the 1.1 layout, and 1.3 a metal-only
+change on the 1.2 layout. The RTL of release 2.0 carries the 1.3 function
+directly, with the register block's assertions, and the block is laid out
+again from it. The layout flow closes timing at the fast grade's period,
+and the one layout is signed off at both grades. The outline, pins, bumps
+and power grid are those of release 1.3, and spare cells are sown by the
+layout flow after detailed placement. Software sees no difference between
+1.3 and 2.0, nor between the grades.
+
+The constraints take the core period in ps from ``LIF_CORE_PERIOD`` (833
+for the fast grade, 1000 by default). The crossing and asynchronous-input
+bound follows the period, while the port budgets of section `Timing`_ and
+the ``cfg_clk`` and shift rates do not.
+
+The targets of the next table are judged on the one layout at each grade.
+None of them eases a limit of this specification. Hold is judged on the
+same layout at both grades, so its target is the same. The power,
+hold-buffer and cell-area budgets of both grades are given in section
+`Power and area budget`_.
+
+=============================================== ================ ================
+Item                                            Fast grade       Base grade
+=============================================== ================ ================
+Setup slack at SS, ``func`` and ``shift``       +15 ps or more   +50 ps or more
+Hold slack at FF, ``func`` and ``shift``        +9 ps or more    +9 ps or more
+Clock insertion delay at SS (limit 350 ps)      340 ps or less   340 ps or less
+Clock skew at SS (limit 80 ps)                  72 ps or less    72 ps or less
+Static IR drop per rail at the virus power      2.4% or less     2.4% or less
+SLVT share of cells                             25% or less      25% or less
+Latency                                         9 cycles         9 cycles
+Lookup rate over the virus window               100%             100%
+=============================================== ================ ================
 
 Size
 ====
