@@ -511,11 +511,15 @@ the clock tree after the ECO).
 A region is the box that holds 90% of its unit's cell area, bounded by
 equal area quantiles of the cell centres in x and in y. It was measured on
 the placement of route-6 and on the ECO database of route-6, and the two
-boxes are joined and rounded outward to whole um. Run route-8, whose scan
-chains follow the clock gates, put the four cells of the core reset
-synchronizer 1.3 um further west, so that row also takes in route-8's
-placement. Every other unit of route-8's placement has at least 86% of its
-area in its region. The floorplan check reads
+boxes are joined and rounded outward to whole um. Release 2.0 is
+synthesized and placed again at the fast grade's period, and its units
+settle in the same arrangement with other spreads, so the table now gives
+the boxes measured on the placement and on the ECO database of run
+route-2.0-2, joined and rounded outward in the same way. Against the 1.x
+table, which stands in the earlier releases' commits, 12 units of that
+placement had less than 85% of their area in their regions (the staging
+queues, the register block, the merge, the bank tile 3 and both reset
+synchronizers). The floorplan check reads
 the regions from this table and requires at least 85% of every unit's cell
 area within its region grown by 1 um. The pull of a unit is the number of
 its nets, through the flow's buffers and without scan inputs or nets of
@@ -537,116 +541,116 @@ and its centroid at placement and after the ECO.
      - Reason
    * - Ingress
      - ``u_lookup/u_ingress``
-     - 0 to 26
-     - 38 to 78
-     - 26.2 and 26.7
-     - (5.2, 54.6) and (5.3, 54.8)
+     - 0 to 42
+     - 39 to 78
+     - 26.4 and 27.4
+     - (4.8, 57.1) and (5.0, 57.1)
      - ACC registers at the descriptor pins (64 nets, west edge at y 46.2
        to 77.7), feeding the key (35) and the stage flags (40).
    * - Member map and key
      - ``u_lookup/u_member_map``
-     - 5 to 67
-     - 37 to 82
-     - 123.0 and 126.4
-     - (23.4, 70.6) and (23.5, 70.5)
+     - 5 to 60
+     - 37 to 86
+     - 123.1 and 127.8
+     - (21.0, 71.9) and (21.0, 71.8)
      - 205 nets to the member map, whose pins face east at x 10.4, and 72
        write nets from the map queue. The key registers reach east toward
        the tiles.
    * - Stage control
      - ``u_lookup/u_sideband``
-     - 15 to 111
-     - 38 to 103
-     - 154.6 and 158.0
-     - (81.1, 53.8) and (80.9, 54.2)
+     - 40 to 114
+     - 45 to 112
+     - 164.4 and 163.0
+     - (88.3, 60.3) and (88.0, 60.5)
      - Valid bits and slot flags of MMR to SDT, strung along the pipeline
        from the ingress (40 nets) to the result stage (52) below the
        column and the table, so the region is a band and not a block.
    * - Bank tile 0
      - ``u_lookup/g_bank[0].u_tile``
-     - 36 to 71
-     - 90 to 246
-     - 183.9 and 188.6
-     - (49.5, 210.0) and (46.2, 211.7)
+     - 37 to 59
+     - 100 to 237
+     - 183.6 and 188.9
+     - (49.3, 210.3) and (49.2, 210.2)
      - 384 nets to its two macros and 112 write nets from its queues. The
        write registers stand west of the column and the key, forward and
        compare registers in the tile channel, while the pointer and part
        of the read-back run down the column to the merge.
    * - Bank tile 1
      - ``u_lookup/g_bank[1].u_tile``
-     - 33 to 67
-     - 91 to 209
-     - 182.9 and 186.8
-     - (47.4, 174.8) and (44.5, 174.5)
+     - 34 to 59
+     - 99 to 198
+     - 182.2 and 186.8
+     - (47.8, 178.1) and (47.7, 177.9)
      - As tile 0, beside its macros at y 172 to 206 (384 and 112 nets),
        with the pointer and read-back down to the merge.
    * - Bank tile 2
      - ``u_lookup/g_bank[2].u_tile``
-     - 33 to 98
-     - 88 to 170
-     - 182.7 and 188.0
-     - (49.8, 128.9) and (53.5, 128.0)
+     - 34 to 64
+     - 84 to 159
+     - 182.6 and 186.3
+     - (50.2, 130.3) and (50.2, 130.0)
      - As tile 0, beside its macros at y 133 to 167 (384 and 112 nets).
        After the ECO the region reaches east to the merge.
    * - Bank tile 3
      - ``u_lookup/g_bank[3].u_tile``
-     - 54 to 97
+     - 50 to 72
      - 68 to 118
-     - 183.7 and 187.1
-     - (64.7, 84.1) and (65.5, 83.8)
+     - 184.0 and 187.7
+     - (60.2, 83.6) and (60.4, 83.6)
      - 382 nets to the lowest pair of macros (y 95 to 129) and 112 write
        nets from its queues, which lie south of it, so the whole tile sits
        at and below the column's south end, beside the merge.
    * - Stash
      - ``u_lookup/u_stash``
-     - 31 to 107
-     - 2 to 39
-     - 1,513.6 and 1,541.7
-     - (70.4, 19.4) and (70.4, 19.4)
+     - 36 to 104
+     - 2 to 45
+     - 1547.9 and 1560.1
+     - (72.3, 21.5) and (72.4, 21.7)
      - No macro or port pulls it. Its nets go north to the stash queue
        (57 write nets), the read-back capture (52), the merge and the
        tiles, and as the largest lookup unit it fills the free band along
        the south edge.
    * - Merge
      - ``u_lookup/u_merge``
-     - 57 to 98
-     - 73 to 102
-     - 9.5 and 10.0
-     - (84.9, 92.6) and (85.4, 91.7)
+     - 50 to 97
+     - 79 to 110
+     - 9.5 and 9.7
+     - (83.5, 95.9) and (83.9, 96.8)
      - Hits and pointers of the four tiles (12 nets each) and the stash
        (13) meet below the column, next to the table's address pins at
        its south end (y 86 to 104 in MX).
    * - Subinterface table
      - ``u_lookup/u_subif_table``
      - 96 to 99
-     - 106 to 145
-     - 29.0 and 29.4
-     - (97.2, 127.1) and (97.2, 128.5)
+     - 115 to 140
+     - 28.9 and 30.0
+     - (97.2, 127.5) and (97.1, 127.5)
      - Row capture in the table channel, 39 nets from each macro and 78
        on to the result stage and 79 to the read-back capture.
    * - Result stage
      - ``u_lookup/u_result``
-     - 96 to 120
-     - 56 to 103
-     - 70.6 and 65.5
-     - (107.1, 72.7) and (107.1, 72.5)
+     - 98 to 121
+     - 59 to 112
+     - 73.2 and 68.0
+     - (112.7, 73.0) and (112.6, 72.8)
      - RES registers at the result pins (128 nets, east edge at y 61.7 to
        75.8) below the table, with 78 nets from the row capture.
    * - Read-back capture
      - ``u_lookup/u_readback``
-     - 40 to 98
-     - 74 to 132
-     - 62.0 and 62.4
-     - (61.2, 95.9) and (60.3, 94.9)
+     - 40 to 99
+     - 74 to 123
+     - 62.4 and 64.2
+     - (57.3, 99.9) and (57.5, 100.3)
      - Between its sources and the register block: 85 nets to the
        register block, 79 to the row capture, 66 to the member map and
        about 53 to each tile.
    * - Map queue
      - ``u_control/u_engine/g_queue[0].u_queue``,
        ``u_control/u_engine/u_map_walker``
-     - 2 to 19
-     - 29 to 64
-     - 296.8 and 301.0
-     - (10.0, 46.6) and (10.2, 46.8)
+     - 2 to 20
+     - 32 to 69
+     - 297.1 and 306.7
+     - (9.4, 50.8) and (9.4, 50.6)
      - 72 write nets to the member map, south of the macro on the west
        edge.
    * - Tile 0 queues
@@ -654,10 +658,10 @@ and its centroid at placement and after the ECO.
        ``u_control/u_engine/g_queue[2].u_queue``,
        ``u_control/u_engine/g_bank[0].u_bank_walker``,
        ``u_control/u_engine/g_bank[1].u_bank_walker``
-     - 3 to 35
-     - 164 to 235
-     - 902.1 and 913.3
-     - (19.7, 203.5) and (19.7, 203.2)
+     - 6 to 37
+     - 126 to 237
+     - 904.1 and 939.8
+     - (23.4, 195.0) and (23.4, 195.5)
      - 112 write nets to tile 0, whose write registers face them from
        the west side of the column at the tile's height.
    * - Tile 1 queues
@@ -665,10 +669,10 @@ and its centroid at placement and after the ECO.
        ``u_control/u_engine/g_queue[4].u_queue``,
        ``u_control/u_engine/g_bank[2].u_bank_walker``,
        ``u_control/u_engine/g_bank[3].u_bank_walker``
-     - 3 to 34
-     - 130 to 195
-     - 903.8 and 914.3
-     - (18.7, 161.6) and (18.7, 161.5)
+     - 1 to 30
+     - 141 to 207
+     - 903.7 and 941.5
+     - (13.8, 175.8) and (13.8, 176.0)
      - 112 write nets to tile 1 and 39 item nets from the register
        block, below the tile 0 queues.
    * - Tile 2 queues
@@ -676,10 +680,10 @@ and its centroid at placement and after the ECO.
        ``u_control/u_engine/g_queue[6].u_queue``,
        ``u_control/u_engine/g_bank[4].u_bank_walker``,
        ``u_control/u_engine/g_bank[5].u_bank_walker``
-     - 8 to 53
-     - 65 to 128
-     - 906.0 and 917.5
-     - (28.1, 93.1) and (28.0, 93.1)
+     - 12 to 85
+     - 62 to 127
+     - 908.4 and 942.6
+     - (37.2, 89.3) and (37.4, 89.1)
      - 112 write nets to tile 2 and 60 item nets from the register block.
        The queues above push them south of the tile.
    * - Tile 3 queues
@@ -687,54 +691,54 @@ and its centroid at placement and after the ECO.
        ``u_control/u_engine/g_queue[8].u_queue``,
        ``u_control/u_engine/g_bank[6].u_bank_walker``,
        ``u_control/u_engine/g_bank[7].u_bank_walker``
-     - 19 to 107
-     - 48 to 75
-     - 903.9 and 914.5
-     - (70.4, 60.4) and (70.1, 60.4)
+     - 23 to 104
+     - 42 to 88
+     - 908.6 and 938.8
+     - (64.4, 58.6) and (64.6, 58.6)
      - 112 write nets to tile 3, whose write registers lie below the
        column, so the queues spread east in a band under the column and
        the table, north of the stash.
    * - Stash queue
      - ``u_control/u_engine/g_queue[9].u_queue``,
        ``u_control/u_engine/u_stash_walker``
-     - 20 to 87
-     - 28 to 52
-     - 438.6 and 443.9
-     - (47.2, 42.6) and (47.1, 42.6)
+     - 14 to 45
+     - 16 to 54
+     - 455.4 and 457.9
+     - (26.4, 34.4) and (26.6, 34.7)
      - 57 write nets to the stash, on its north side.
    * - Engine control
      - ``u_control/u_engine``
-     - 20 to 36
-     - 62 to 104
-     - 17.5 and 17.6
-     - (29.6, 79.2) and (29.6, 79.2)
+     - 23 to 36
+     - 71 to 110
+     - 17.0 and 17.1
+     - (29.3, 88.7) and (29.2, 88.7)
      - Phase control of all ten queues (33 nets to the tile 3 queues, 20
        to the register block), in the middle of the queues' stack.
    * - Register block
      - ``u_control/u_regs``, ``u_control/u_cfg_port``
-     - 31 to 47
-     - 88 to 156
-     - 220.6 and 228.2
-     - (38.0, 117.1) and (37.9, 116.8)
+     - 28 to 42
+     - 99 to 177
+     - 253.6 and 258.1
+     - (35.7, 126.3) and (35.7, 126.4)
      - 85 nets to the read-back capture, 99 item nets to the tile 1 and
        tile 2 queues and 78 write nets to the table hold it in the middle
        of the west half, with its centroid about 130 um south of its pins
        on the north edge (x 29.1 to 42.0).
    * - Core reset
      - ``u_core_reset``
-     - 10 to 15
-     - 67 to 68
+     - 15 to 18
+     - 70 to 72
      - 0.8 and 0.8
-     - (13.4, 67.4) and (13.7, 67.2)
+     - (15.6, 71.0) and (16.2, 70.9)
      - Its output fans out over the whole ``clk`` domain, and the
        placer put the four cells beside the ingress, about 70 um north of
        ``rst_n``.
    * - Register reset
      - ``u_cfg_reset``
-     - 34 to 36
+     - 36 to 38
      - 242 to 243
      - 0.8 and 0.8
-     - (35.3, 242.5) and (35.3, 242.5)
+     - (37.1, 242.2) and (37.2, 242.2)
      - At ``cfg_rst_n`` on the north edge.
 
 The lookup units follow the data flow from the west pins to the east

@@ -83,3 +83,9 @@ signoff-8,2026-12-21,19eda9f,signoff,78.5,0.0,10.0,0,0,8068.0,40085,"signoff run
 release-1.3,2026-12-21,bf4c28f,signoff,78.5,0.0,10.0,0,0,8068.0,40085,"make signoff SIGNOFF_FLAGS=--release on the release commit in an empty build folder (129 min): 1.1 and 1.2 rebuilt equal to their releases, SIGNOFF PASS on signoff/lif.toml (28 checks) and signoff/lif_eco.toml (30); 1.3 rebuilt with DEF and netlist byte-equal to metal-1, every project step passed, signoff/lif_13.toml failed on the frozen M1 item alone (29 checks passed), which the release bars refuse as pending; lock not applicable in the worktree (record 016)"
 ci-1.3-load,2026-12-21,bf4c28f,ci,,,,,,,,".ci/run on a fresh clone of the release commit with an empty HOME while the release run shared the machine: every check passed in 24.6 min, over the 20-min aim, the two function runs one after the other taking 11 min (record 016)"
 ci-1.3,2026-12-21,9de550c,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME after the release run, the function runs of 1.1 and 1.3 side by side: every check passed in 16.1 min (record 016)"
+start-2.0,2026-12-21,df34e7b,signoff,-88.5,-11720.0,10.0,,,,,"signoff run signoff/lif_fast.toml --only slack on the 1.3 release layout (13_metal.def md5 c429c9a6): setup at SS fails at 0.833 ns, 371 of 29721 endpoints, 258 in the bank walkers and 46 in the stash walker; hold at FF +10.0 ps (record 017)"
+bench-fast-1,2026-12-21,df34e7b,signoff,,,,,,,,"signoff run signoff/lif_fast.toml --only lock,design,bench on the 2.0 RTL at 0.833 ns: 16 bench items passed, latency 9, lookup rate 100%, virus window 45 cycles (records 017 and 018)"
+route-2.0-1,2026-12-21,4f20bd4,ECO stage,94.9,0.0,26.9,0,0,,,"2.0 RTL synthesized at 0.833 ns (34303 cells, 14068 registers) and laid out by the unchanged flow without spares; flow's slow-corner slack after the ECO stage (record 017)"
+route-2.0-1-so,2026-12-21,4f20bd4,signoff,95.0,0.0,10.0,,,,,"signoff run signoff/lif_fast.toml --only slack,electrical,clocks on route-2.0-1: all three passed at 0.833 ns (record 017)"
+route-2.0-2,2026-12-21,8d235dd,ECO stage,78.8,0.0,26.9,0,0,8140.3,40522,"as route-2.0-1 with the spares sown after detailed placement (45 clusters, 665 cells, 5 without flops); flow's slack after the ECO stage; clock report 293.7/65.9 ps SS, 188.7/46.7 ps FF; 810 hold buffers, SLVT 0.4% (record 018)"
+full-fast-1,2026-12-21,8d235dd,signoff,81.9,0.0,10.1,0,0,8140.3,40522,"signoff run signoff/lif_fast.toml on route-2.0-2 (25 min): 29 checks passed, record failed for want of a lif_fast row; 14 goals passed; cell power 20.9 mW, power 122.0 mW, IR 2.07%, clock 243.1/56.1 ps (record 018)"

@@ -643,15 +643,23 @@ foreach {domain count} $target_chains {
 }
 result chains [expr {$counts eq $target_chains}] "chains by clock: $counts, target $target_chains"
 
-# Every flop is in a chain but the synchronizers, which stay plain
+# Every flop is in a chain but the synchronizers, which stay plain, and the
+# spare flops, whose clock is tied low until a change takes them
 set unstitched {}
 set plain {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(DFF|SDF|ASYNC_DFF)} $master]} {
     continue
   }
   if {[dict exists $chain_flops [$inst getName]]} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {[regexp {^spare_\d+_sdf_\d+$} [$inst getName]] && $clock_net ne "NULL" &&
+      [regexp {^spare_\d+_lo$} [$clock_net getName]]} {
+    incr spare_flops
     continue
   }
   set name [regsub -all {\\(.)} [$inst getName] {\1}]
@@ -670,6 +678,7 @@ foreach inst [$block getInsts] {
 result chains [expr {[llength $unstitched] == 0}] \
   "[dict size $chain_flops] flops stitched, [llength $unstitched] left out[expr {[llength $unstitched] ? " such as [lindex $unstitched 0]" : ""}]"
 result chains [expr {[llength $plain] > 0}] "[llength $plain] synchronizer flops kept out of the chains: [join $plain {, }]"
+puts "INFO chains: $spare_flops spare flops with their clock tied low, kept out of the chains"
 
 # ============================================================================
 # Verdict
