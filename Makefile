@@ -74,7 +74,7 @@ flow-stamps:
 # ============================================================================
 
 $(STAMP_DIR)/1_floorplan.md5: flow-stamps $(SYNTH_NETLIST)
-	$(call flow_stamp,$(SYNTH_NETLIST) $(LIF_SDC) $(FLOW_COMMON) flow/1_floorplan.tcl flow/grid.tcl,TABLE_ORIENT=$(TABLE_ORIENT) PNR=$(PNR) PERIOD=$(FLOW_PERIOD))
+	$(call flow_stamp,$(SYNTH_NETLIST) $(LIF_SDC) $(FLOW_COMMON) flow/1_floorplan.tcl flow/grid.tcl flow/pin_plan.tcl,TABLE_ORIENT=$(TABLE_ORIENT) PNR=$(PNR) PERIOD=$(FLOW_PERIOD))
 
 $(FLOW_DIR)/1_floorplan.odb: $(STAMP_DIR)/1_floorplan.md5
 	$(call run_stage,1_floorplan)
@@ -393,6 +393,21 @@ handoff-notes: $(HANDOFF_FILES)
 	@test -n "$(RUN)" || { echo "handoff-notes: name the run of the database, as RUN=route-6"; exit 1; }
 	$(PYTHON) scripts/timing_excerpts.py --run $(RUN) --out runs/timing_excerpts.rst $(HANDOFF_REPORTS)
 	$(PYTHON) scripts/pin_table.py --run $(RUN) --doc doc/integration.rst $(HANDOFF_DIR)/lif.lef
+
+# Signal pins of a layout against the pin plan, which is 1.3's pin map; the
+# self-test moves one planned pin by 0.1 nm and must see the check fail
+PIN_DEF ?= $(FLOW_DIR)/8_eco.def
+
+.PHONY: pin-plan pin-plan-selftest
+pin-plan: $(PIN_DEF)
+	$(PYTHON) scripts/pin_plan.py $(PIN_DEF) --check flow/pin_plan.tcl
+
+pin-plan-selftest: $(PIN_DEF)
+	@mkdir -p $(REPORT_DIR)
+	@awk 'done == 0 && /^place_pin/ { sub(/-location \{[0-9.]+/, "&1"); done = 1 } { print }' flow/pin_plan.tcl > $(REPORT_DIR)/pin_plan_bad.tcl
+	@if $(PYTHON) scripts/pin_plan.py $(PIN_DEF) --check $(REPORT_DIR)/pin_plan_bad.tcl > /dev/null; then \
+	  echo "pin plan check accepted a moved pin"; exit 1; fi
+	@echo "pin plan check refuses a moved pin"
 
 # Hold buffers of the routed layout against the specification's budget
 HOLD_BUDGET := 1000

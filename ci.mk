@@ -76,6 +76,7 @@ vt-share: $(FLOW_DIR)/3_place.def
 	$(PYTHON) scripts/vt_share.py $(FLOW_DIR)/3_place.def
 
 ci-layout: place eq check-floorplan check-floorplan-selftest vt-share scan-shift scan-shift-selftest
+	$(MAKE) --no-print-directory pin-plan pin-plan-selftest PIN_DEF=$(FLOW_DIR)/3_place.def
 
 ci-early: $(FLOW_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(CI_DIR)/early
@@ -117,6 +118,7 @@ signoff:
 	  step xcheck bash tools/xcheck.sh --period $(FAST_PERIOD_NS) $(FLOW_DIR)/8_eco.v; \
 	  step vt-share $(PYTHON) scripts/vt_share.py $(FLOW_DIR)/8_eco.def; \
 	  step floorplan $(MAKE) check-floorplan; \
+	  step pin-plan $(MAKE) pin-plan; \
 	  step hold-budget $(MAKE) hold-budget; \
 	  step virus-writes bash tools/virus_writes.sh $(THREADS) build/signoff/virus $(BASE_PERIOD_NS); \
 	  step fast-virus-writes bash tools/virus_writes.sh $(THREADS) build/signoff/virus_fast $(FAST_PERIOD_NS); \

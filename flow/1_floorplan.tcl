@@ -319,32 +319,19 @@ tapcell -distance $tap_distance \
 # Pins
 # ============================================================================
 
-# Stretches of each edge, in die coordinates, along the logic that the pins feed
-lassign [inst_box_um [dict get $slot_insts map]] - map_y0
-lassign [inst_box_um [dict get $slot_insts table_east]] - table_y0
-lassign [inst_box_um [dict get $slot_insts bank0_west]] column_x0
+# Every signal pin where release 1.3 placed it, so that the level above
+# keeps its wiring
+source [file join $flow_dir pin_plan.tcl]
 
-set pin_stretch [dict create \
-  west  [list [expr {$core_y0 + [lindex $ingress_band 0]}] [expr {$map_y0 - $macro_halo}]] \
-  east  [list [expr {$core_y0 + $macro_halo}] [expr {$table_y0 - $macro_halo}]] \
-  north [list $core_x0 [expr {$column_x0 - $macro_halo}]]]
-set edge_name {west left east right north top south bottom}
-
-foreach {group side patterns} $pin_groups {
-  if {$group eq "clock"} {
-    set stretch [list 0.5 [expr {$clock_corner - 0.5}]]
-  } elseif {$side eq "south"} {
-    set stretch [list [expr {$clock_corner + 2.0}] [expr {$die_w - 2.0}]]
-  } else {
-    set stretch [dict get $pin_stretch $side]
+set unplaced {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[[$bterm getNet] getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {
+    lappend unplaced [$bterm getName]
   }
-  set_io_pin_constraint -pin_names [port_names $patterns] \
-    -region [format "%s:%.3f-%.3f" [dict get $edge_name $side] {*}$stretch]
-  puts [format "  pins %-10s %-5s %8.3f to %8.3f um" $group $side {*}$stretch]
 }
-
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver \
-  -min_distance $pin_spacing -min_distance_in_tracks -corner_avoidance 0
+if {[llength $unplaced]} {
+  error "[llength $unplaced] signal pins are not in the pin plan, such as [lindex $unplaced 0]"
+}
 
 # ============================================================================
 # Power grid

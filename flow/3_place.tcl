@@ -44,18 +44,9 @@ foreach inst [$block getInsts] {
 }
 
 # Ports in chain order: clk chains west to east, then cfg_clk
+# The scan ports stay where the pin plan puts them
 set chain_index 0
 set chain_rows  {}
-set south_taken {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {![string match $scan_in_port* $name] && ![string match $scan_out_port* $name]} {
-    set box [$bterm getBBox]
-    if {[$box yMin] == [[$block getDieArea] yMin]} {
-      lappend south_taken [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    }
-  }
-}
 
 dict for {domain chain_count} $scan_chains {
   if {![dict exists $flops_by_domain $domain]} {
@@ -72,8 +63,6 @@ dict for {domain chain_count} $scan_chains {
 
     set head [lindex $order 0]
     set tail [lindex $order end]
-    place_scan_pin $scan_in  [um [lindex [inst_center $head] 0]] south_taken
-    place_scan_pin $scan_out [um [lindex [inst_center $tail] 0]] south_taken
     lappend chain_rows [list $chain_index $domain [llength $order] \
       [plain_name [$head getName]] [plain_name [$tail getName]]]
     incr chain_index

@@ -249,33 +249,6 @@ proc free_output {bterm} {
   }
 }
 
-proc spot_is_free {x taken step} {
-  foreach used $taken {
-    if {abs($used - $x) < $step - 1e-6} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# Moves a scan pin onto the south edge near x, clear of the pins there
-proc place_scan_pin {bterm x taken_var} {
-  upvar $taken_var taken
-  global clock_corner pin_layer_ver
-  set layer  [[[ord::get_db] getTech] findLayer $pin_layer_ver]
-  set pitch  [um [$layer getPitch]]
-  set step   [expr {4 * $pitch}]
-  set die_x1 [um [[[ord::get_db_block] getDieArea] xMax]]
-  set x [expr {max($clock_corner + 2.0, min($die_x1 - 2.0, $x))}]
-  set x [expr {round($x / $pitch) * $pitch}]
-  while {![spot_is_free $x $taken $step]} {
-    set x [expr {$x + $step}]
-  }
-  lappend taken $x
-  place_pin -pin_name [$bterm getName] -layer $pin_layer_ver -location [list $x 0] \
-    -force_to_die_boundary
-}
-
 # ============================================================================
 # Stitch
 # ============================================================================
