@@ -515,9 +515,10 @@ boxes are joined and rounded outward to whole um. Release 2.0 is
 synthesized and placed again at the fast grade's period, and its units
 settle in the same arrangement with other spreads, so the table now gives
 the boxes measured on the placement and on the ECO database of run
-route-2.0-2, joined and rounded outward in the same way. Against the 1.x
-table, which stands in the earlier releases' commits, 12 units of that
-placement had less than 85% of their area in their regions (the staging
+route-2.0-3, joined and rounded outward in the same way. Against the 1.x
+table, which stands in the earlier releases' commits, 12 units of the
+first 2.0 placement with spares (route-2.0-2) had less than 85% of their
+area in their regions (the staging
 queues, the register block, the merge, the bank tile 3 and both reset
 synchronizers). The floorplan check reads
 the regions from this table and requires at least 85% of every unit's cell
@@ -541,71 +542,71 @@ and its centroid at placement and after the ECO.
      - Reason
    * - Ingress
      - ``u_lookup/u_ingress``
-     - 0 to 42
-     - 39 to 78
-     - 26.4 and 27.4
-     - (4.8, 57.1) and (5.0, 57.1)
+     - 0 to 35
+     - 42 to 78
+     - 26.5 and 27.5
+     - (5.3, 57.4) and (5.4, 57.4)
      - ACC registers at the descriptor pins (64 nets, west edge at y 46.2
        to 77.7), feeding the key (35) and the stage flags (40).
    * - Member map and key
      - ``u_lookup/u_member_map``
-     - 5 to 60
-     - 37 to 86
-     - 123.1 and 127.8
-     - (21.0, 71.9) and (21.0, 71.8)
+     - 6 to 60
+     - 43 to 83
+     - 122.8 and 127.2
+     - (22.0, 71.7) and (21.9, 71.6)
      - 205 nets to the member map, whose pins face east at x 10.4, and 72
        write nets from the map queue. The key registers reach east toward
        the tiles.
    * - Stage control
      - ``u_lookup/u_sideband``
-     - 40 to 114
-     - 45 to 112
-     - 164.4 and 163.0
-     - (88.3, 60.3) and (88.0, 60.5)
+     - 40 to 111
+     - 42 to 107
+     - 160.4 and 162.8
+     - (86.8, 59.5) and (87.0, 59.6)
      - Valid bits and slot flags of MMR to SDT, strung along the pipeline
        from the ingress (40 nets) to the result stage (52) below the
        column and the table, so the region is a band and not a block.
    * - Bank tile 0
      - ``u_lookup/g_bank[0].u_tile``
-     - 37 to 59
-     - 100 to 237
-     - 183.6 and 188.9
-     - (49.3, 210.3) and (49.2, 210.2)
+     - 37 to 64
+     - 89 to 237
+     - 183.5 and 188.5
+     - (49.8, 209.8) and (49.7, 209.7)
      - 384 nets to its two macros and 112 write nets from its queues. The
        write registers stand west of the column and the key, forward and
        compare registers in the tile channel, while the pointer and part
        of the read-back run down the column to the merge.
    * - Bank tile 1
      - ``u_lookup/g_bank[1].u_tile``
-     - 34 to 59
-     - 99 to 198
-     - 182.2 and 186.8
-     - (47.8, 178.1) and (47.7, 177.9)
+     - 35 to 59
+     - 95 to 197
+     - 182.3 and 186.7
+     - (47.8, 177.9) and (47.7, 177.7)
      - As tile 0, beside its macros at y 172 to 206 (384 and 112 nets),
        with the pointer and read-back down to the merge.
    * - Bank tile 2
      - ``u_lookup/g_bank[2].u_tile``
-     - 34 to 64
-     - 84 to 159
-     - 182.6 and 186.3
-     - (50.2, 130.3) and (50.2, 130.0)
+     - 33 to 59
+     - 84 to 157
+     - 182.4 and 185.9
+     - (50.2, 130.0) and (50.2, 129.6)
      - As tile 0, beside its macros at y 133 to 167 (384 and 112 nets).
        After the ECO the region reaches east to the merge.
    * - Bank tile 3
      - ``u_lookup/g_bank[3].u_tile``
-     - 50 to 72
-     - 68 to 118
-     - 184.0 and 187.7
-     - (60.2, 83.6) and (60.4, 83.6)
+     - 48 to 71
+     - 69 to 118
+     - 183.9 and 187.6
+     - (58.6, 83.8) and (58.7, 83.7)
      - 382 nets to the lowest pair of macros (y 95 to 129) and 112 write
        nets from its queues, which lie south of it, so the whole tile sits
        at and below the column's south end, beside the merge.
    * - Stash
      - ``u_lookup/u_stash``
-     - 36 to 104
+     - 39 to 105
      - 2 to 45
-     - 1547.9 and 1560.1
-     - (72.3, 21.5) and (72.4, 21.7)
+     - 1516.7 and 1557.0
+     - (74.3, 21.2) and (74.3, 21.2)
      - No macro or port pulls it. Its nets go north to the stash queue
        (57 write nets), the read-back capture (52), the merge and the
        tiles, and as the largest lookup unit it fills the free band along
@@ -613,44 +614,44 @@ and its centroid at placement and after the ECO.
    * - Merge
      - ``u_lookup/u_merge``
      - 50 to 97
-     - 79 to 110
-     - 9.5 and 9.7
-     - (83.5, 95.9) and (83.9, 96.8)
+     - 78 to 108
+     - 9.5 and 9.0
+     - (85.8, 92.8) and (85.1, 93.9)
      - Hits and pointers of the four tiles (12 nets each) and the stash
        (13) meet below the column, next to the table's address pins at
        its south end (y 86 to 104 in MX).
    * - Subinterface table
      - ``u_lookup/u_subif_table``
      - 96 to 99
-     - 115 to 140
-     - 28.9 and 30.0
-     - (97.2, 127.5) and (97.1, 127.5)
+     - 111 to 146
+     - 29.0 and 29.9
+     - (97.2, 129.4) and (97.2, 129.5)
      - Row capture in the table channel, 39 nets from each macro and 78
        on to the result stage and 79 to the read-back capture.
    * - Result stage
      - ``u_lookup/u_result``
-     - 98 to 121
-     - 59 to 112
-     - 73.2 and 68.0
-     - (112.7, 73.0) and (112.6, 72.8)
+     - 96 to 119
+     - 60 to 106
+     - 65.1 and 67.5
+     - (108.3, 74.7) and (108.3, 74.6)
      - RES registers at the result pins (128 nets, east edge at y 61.7 to
        75.8) below the table, with 78 nets from the row capture.
    * - Read-back capture
      - ``u_lookup/u_readback``
-     - 40 to 99
-     - 74 to 123
-     - 62.4 and 64.2
-     - (57.3, 99.9) and (57.5, 100.3)
+     - 41 to 98
+     - 75 to 118
+     - 62.4 and 63.6
+     - (60.6, 97.0) and (60.7, 97.3)
      - Between its sources and the register block: 85 nets to the
        register block, 79 to the row capture, 66 to the member map and
        about 53 to each tile.
    * - Map queue
      - ``u_control/u_engine/g_queue[0].u_queue``,
        ``u_control/u_engine/u_map_walker``
-     - 2 to 20
-     - 32 to 69
-     - 297.1 and 306.7
-     - (9.4, 50.8) and (9.4, 50.6)
+     - 2 to 21
+     - 30 to 67
+     - 297.1 and 306.0
+     - (9.9, 48.1) and (9.8, 47.9)
      - 72 write nets to the member map, south of the macro on the west
        edge.
    * - Tile 0 queues
@@ -658,10 +659,10 @@ and its centroid at placement and after the ECO.
        ``u_control/u_engine/g_queue[2].u_queue``,
        ``u_control/u_engine/g_bank[0].u_bank_walker``,
        ``u_control/u_engine/g_bank[1].u_bank_walker``
-     - 6 to 37
-     - 126 to 237
-     - 904.1 and 939.8
-     - (23.4, 195.0) and (23.4, 195.5)
+     - 7 to 37
+     - 122 to 238
+     - 904.0 and 935.0
+     - (24.1, 195.8) and (24.1, 196.3)
      - 112 write nets to tile 0, whose write registers face them from
        the west side of the column at the tile's height.
    * - Tile 1 queues
@@ -669,10 +670,10 @@ and its centroid at placement and after the ECO.
        ``u_control/u_engine/g_queue[4].u_queue``,
        ``u_control/u_engine/g_bank[2].u_bank_walker``,
        ``u_control/u_engine/g_bank[3].u_bank_walker``
-     - 1 to 30
-     - 141 to 207
-     - 903.7 and 941.5
-     - (13.8, 175.8) and (13.8, 176.0)
+     - 2 to 29
+     - 138 to 208
+     - 904.1 and 929.3
+     - (13.4, 176.3) and (13.4, 176.6)
      - 112 write nets to tile 1 and 39 item nets from the register
        block, below the tile 0 queues.
    * - Tile 2 queues
@@ -680,10 +681,10 @@ and its centroid at placement and after the ECO.
        ``u_control/u_engine/g_queue[6].u_queue``,
        ``u_control/u_engine/g_bank[4].u_bank_walker``,
        ``u_control/u_engine/g_bank[5].u_bank_walker``
-     - 12 to 85
-     - 62 to 127
-     - 908.4 and 942.6
-     - (37.2, 89.3) and (37.4, 89.1)
+     - 13 to 82
+     - 62 to 130
+     - 907.6 and 940.9
+     - (36.3, 89.9) and (36.5, 89.9)
      - 112 write nets to tile 2 and 60 item nets from the register block.
        The queues above push them south of the tile.
    * - Tile 3 queues
@@ -691,54 +692,54 @@ and its centroid at placement and after the ECO.
        ``u_control/u_engine/g_queue[8].u_queue``,
        ``u_control/u_engine/g_bank[6].u_bank_walker``,
        ``u_control/u_engine/g_bank[7].u_bank_walker``
-     - 23 to 104
-     - 42 to 88
-     - 908.6 and 938.8
-     - (64.4, 58.6) and (64.6, 58.6)
+     - 22 to 103
+     - 42 to 79
+     - 906.8 and 936.3
+     - (63.2, 57.9) and (63.6, 58.0)
      - 112 write nets to tile 3, whose write registers lie below the
        column, so the queues spread east in a band under the column and
        the table, north of the stash.
    * - Stash queue
      - ``u_control/u_engine/g_queue[9].u_queue``,
        ``u_control/u_engine/u_stash_walker``
-     - 14 to 45
-     - 16 to 54
-     - 455.4 and 457.9
-     - (26.4, 34.4) and (26.6, 34.7)
+     - 14 to 42
+     - 15 to 50
+     - 460.8 and 457.7
+     - (26.8, 31.7) and (26.9, 32.0)
      - 57 write nets to the stash, on its north side.
    * - Engine control
      - ``u_control/u_engine``
-     - 23 to 36
-     - 71 to 110
-     - 17.0 and 17.1
-     - (29.3, 88.7) and (29.2, 88.7)
+     - 25 to 41
+     - 71 to 102
+     - 17.0 and 16.7
+     - (31.7, 86.2) and (31.7, 86.3)
      - Phase control of all ten queues (33 nets to the tile 3 queues, 20
        to the register block), in the middle of the queues' stack.
    * - Register block
      - ``u_control/u_regs``, ``u_control/u_cfg_port``
      - 28 to 42
-     - 99 to 177
-     - 253.6 and 258.1
-     - (35.7, 126.3) and (35.7, 126.4)
+     - 93 to 169
+     - 253.6 and 256.6
+     - (36.5, 119.9) and (36.6, 120.1)
      - 85 nets to the read-back capture, 99 item nets to the tile 1 and
        tile 2 queues and 78 write nets to the table hold it in the middle
        of the west half, with its centroid about 130 um south of its pins
        on the north edge (x 29.1 to 42.0).
    * - Core reset
      - ``u_core_reset``
-     - 15 to 18
-     - 70 to 72
+     - 12 to 14
+     - 88 to 89
      - 0.8 and 0.8
-     - (15.6, 71.0) and (16.2, 70.9)
+     - (13.5, 88.8) and (13.5, 88.8)
      - Its output fans out over the whole ``clk`` domain, and the
        placer put the four cells beside the ingress, about 70 um north of
        ``rst_n``.
    * - Register reset
      - ``u_cfg_reset``
-     - 36 to 38
-     - 242 to 243
+     - 34 to 36
+     - 241 to 243
      - 0.8 and 0.8
-     - (37.1, 242.2) and (37.2, 242.2)
+     - (35.2, 242.1) and (35.5, 242.1)
      - At ``cfg_rst_n`` on the north edge.
 
 The lookup units follow the data flow from the west pins to the east
