@@ -580,7 +580,7 @@ set port_registers [get_fanout -from [get_ports $port_gate_inputs] -endpoints_on
 set port_register_names [lmap cell $port_registers {get_full_name $cell}]
 
 set lift_file [open $report_dir/4_cts_gate_lifts.rpt w]
-puts $lift_file [format "%-56s %9s %9s %9s" gate before after target]
+puts $lift_file [format "%-56s %9s %9s %9s %5s" gate before after target pads]
 foreach inst [$block getInsts] {
   if {![is_clock_gate $inst]} {
     continue
@@ -630,7 +630,32 @@ foreach inst [$block getInsts] {
   $clock_input connect $best
   estimate_parasitics -placement
   set after [tcl::mathfunc::max {*}[lmap pin $gated_registers {late_arrival $pin}]]
-  puts $lift_file [format "%-56s %9.1f %9.1f %9.1f" [plain_name [$inst getName]] $before $after $gate_target]
+
+  # A lift moves a whole level of the tree, which can leave the gate's
+  # registers far ahead of the mean and widen the skew. Delay buffers ahead
+  # of the gate give that back, one at a time, while its last register
+  # stays within the threshold of the mean.
+  set pads 0
+  while {$pads < $gate_pad_limit && $gate_target + $threshold - $after > $gate_pad_window} {
+    set feed [$clock_input getNet]
+    lassign [iterm_xy $clock_input] x y
+    set pad_name "clock_gate_pad_[llength $trunk_insts]"
+    set pad_net [add_buffer $pad_name $tap_pad_buffer $x [expr {$y - $row_h}] $feed]
+    $clock_input connect $pad_net
+    estimate_parasitics -placement
+    set padded [tcl::mathfunc::max {*}[lmap pin $gated_registers {late_arrival $pin}]]
+    if {$padded - $gate_target > $threshold} {
+      $clock_input connect $feed
+      odb::dbInst_destroy [$block findInst $pad_name]
+      odb::dbNet_destroy $pad_net
+      estimate_parasitics -placement
+      break
+    }
+    lappend trunk_insts [$block findInst $pad_name]
+    set after $padded
+    incr pads
+  }
+  puts $lift_file [format "%-56s %9.1f %9.1f %9.1f %5d" [plain_name [$inst getName]] $before $after $gate_target $pads]
 }
 close $lift_file
 

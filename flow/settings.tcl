@@ -245,6 +245,14 @@ set gate_lift_threshold 25
 set port_gate_inputs    {desc_valid desc_data* cfg_write cfg_addr* cfg_wdata*}
 set port_gate_threshold 0
 
+# A lifted gate whose last register lands more than gate_pad_window ahead
+# of its limit gets up to gate_pad_limit delay buffers back (ps). The
+# descriptor gates of route-2.0-3 were lifted 31 ps ahead of the mean, and
+# with the north tap's gated registers 51 ps after it the skew at SS came
+# to 80.7 ps.
+set gate_pad_window 10
+set gate_pad_limit  3
+
 # Macros are clocked macro_clock_lead ahead of the mean arrival of the
 # registers that launch into them (ps). Their write and address inputs have
 # over 200 ps of setup slack, and their 50 ps hold times took about 1,400

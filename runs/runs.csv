@@ -89,3 +89,5 @@ route-2.0-1,2026-12-21,4f20bd4,ECO stage,94.9,0.0,26.9,0,0,,,"2.0 RTL synthesize
 route-2.0-1-so,2026-12-21,4f20bd4,signoff,95.0,0.0,10.0,,,,,"signoff run signoff/lif_fast.toml --only slack,electrical,clocks on route-2.0-1: all three passed at 0.833 ns (record 017)"
 route-2.0-2,2026-12-21,8d235dd,ECO stage,78.8,0.0,26.9,0,0,8140.3,40522,"as route-2.0-1 with the spares sown after detailed placement (45 clusters, 665 cells, 5 without flops); flow's slack after the ECO stage; clock report 293.7/65.9 ps SS, 188.7/46.7 ps FF; 810 hold buffers, SLVT 0.4% (record 018)"
 full-fast-1,2026-12-21,8d235dd,signoff,81.9,0.0,10.1,0,0,8140.3,40522,"signoff run signoff/lif_fast.toml on route-2.0-2 (25 min): 29 checks passed, record failed for want of a lif_fast row; 14 goals passed; cell power 20.9 mW, power 122.0 mW, IR 2.07%, clock 243.1/56.1 ps (record 018)"
+route-2.0-3,2026-12-21,5828725,ECO stage,62.4,0.0,24.9,0,0,,40160,"as route-2.0-2 with every signal pin from the pin plan of 1.3 (296 as planned, grid special nets byte-equal to 1.3's); 40 spare clusters, 3 without flops; 834 hold buffers, SLVT 0.0%; flow's slack after the ECO stage (record 018)"
+pins-fast,2026-12-21,5828725,signoff,,,,,,,,"signoff run signoff/lif_fast.toml --only slack,electrical,clocks on route-2.0-3: slack and electrical passed at 0.833 ns (record 018)"
