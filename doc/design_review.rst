@@ -383,6 +383,11 @@ changes with the findings against them, are given in the next table.
        from make and CI land in one commit. The README states that the
        verdict of each earlier release is the one in its release record.
      - CI on that commit, and the README's section on earlier releases.
+       On that commit (df34e7b) the four-state check of the RTL, which CI
+       runs, fails because its file list lacked the kit's models of the
+       revision tie cells, so CI fails there (the check was run alone on
+       that commit, not the whole of CI). The tools commit that followed
+       (4f20bd4) added them, and CI passed on 72a3e3d in 16.3 minutes.
    * - 28
      - As first drawn up, the 2.0 change set a cell-area target of
        8,600 um2 for both grades, but the specification's budget of

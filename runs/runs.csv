@@ -91,3 +91,6 @@ route-2.0-2,2026-12-21,8d235dd,ECO stage,78.8,0.0,26.9,0,0,8140.3,40522,"as rout
 full-fast-1,2026-12-21,8d235dd,signoff,81.9,0.0,10.1,0,0,8140.3,40522,"signoff run signoff/lif_fast.toml on route-2.0-2 (25 min): 29 checks passed, record failed for want of a lif_fast row; 14 goals passed; cell power 20.9 mW, power 122.0 mW, IR 2.07%, clock 243.1/56.1 ps (record 018)"
 route-2.0-3,2026-12-21,5828725,ECO stage,62.4,0.0,24.9,0,0,,40160,"as route-2.0-2 with every signal pin from the pin plan of 1.3 (296 as planned, grid special nets byte-equal to 1.3's); 40 spare clusters, 3 without flops; 834 hold buffers, SLVT 0.0%; flow's slack after the ECO stage (record 018)"
 pins-fast,2026-12-21,5828725,signoff,,,,,,,,"signoff run signoff/lif_fast.toml --only slack,electrical,clocks on route-2.0-3: slack and electrical passed at 0.833 ns (record 018)"
+ci-2.0-1,2026-12-21,72a3e3d,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME while a sign-off run shared the machine: every check passed in 16.3 min"
+xcheck-df34e7b,2026-12-21,df34e7b,four-state,,,,,,,,"tools/xcheck.sh on the RTL of the first 2.0 commit, in a worktree of it: failed, the revision tie cells had no model in its file list (added by 4f20bd4); CI therefore fails on that commit"
+route-2.0-4,2026-12-21,8dc3f32,ECO stage,87.3,0.0,21.1,0,0,,,"as route-2.0-3 from the tree stage on, with delay buffers back ahead of the lifted descriptor gates; clock report 306.7/66.5 ps SS, 195.9/49.0 ps FF; 832 hold buffers; pins as planned, floorplan check passed (trial C of record 018, rebuilt by the recorded make signoff)"
