@@ -995,15 +995,16 @@ and the spare clusters to the 1.1 layout, in run signoff-7 (run record
 on the spare cells of the 1.2 layout, measured in run signoff-8 (run
 record 015). It places no new cell, so its cell area and hold buffers are
 those of release 1.2. Release 2.0 is laid out again and signed off
-against the budgets of both grades (section `Speed grades`_).
+against the budgets of both grades (section `Speed grades`_), in runs
+signoff-10 (fast grade) and signoff-9 (base grade) on route-2.0-4.
 
-=========================================== ============ ============ ============= ============= ============= =============
-Item                                        Budget, fast Budget, base Release 1.0   Release 1.1   Release 1.2   Release 1.3
-=========================================== ============ ============ ============= ============= ============= =============
-Clock, sequential and combinational power   21.6 mW      18.0 mW      20.1 mW       16.9 mW       17.0 mW       17.0 mW
-Hold buffers                                1,000        1,000        2,803         618           672           672
-Cell area                                   8,300 um2    8,300 um2    8,501.6 um2   7,939.4 um2   8,068.0 um2   8,068.0 um2
-=========================================== ============ ============ ============= ============= ============= =============
+=========================================== ============ ============ ============= ============= ============= ============= ============= =============
+Item                                        Budget, fast Budget, base Release 1.0   Release 1.1   Release 1.2   Release 1.3   2.0 fast      2.0 base
+=========================================== ============ ============ ============= ============= ============= ============= ============= =============
+Clock, sequential and combinational power   21.6 mW      18.0 mW      20.1 mW       16.9 mW       17.0 mW       17.0 mW       20.6 mW       17.4 mW
+Hold buffers                                1,000        1,000        2,803         618           672           672           832           832
+Cell area                                   8,300 um2    8,300 um2    8,501.6 um2   7,939.4 um2   8,068.0 um2   8,068.0 um2   8,127.9 um2   8,127.9 um2
+=========================================== ============ ============ ============= ============= ============= ============= ============= =============
 
 Timing
 ======

@@ -48,8 +48,10 @@ set ::spare_region_reach  15.0
 # Clusters are planned this much nearer, for the spread of their cells
 set ::spare_margin        0.5
 
-# Boxes of the specification's region table, in um from the core's
-# south-west corner
+# Boxes of the control and register-port units in the region table of
+# releases 1.0 to 1.3, in um from the core's south-west corner. The 2.0
+# table moved them, and these boxes were kept, so that the spares are sown
+# by the rule of 1.2.
 set ::spare_regions {
   "stage control"   {15  38 111 103}
   "engine control"  {20  62  36 104}

@@ -94,3 +94,5 @@ pins-fast,2026-12-21,5828725,signoff,,,,,,,,"signoff run signoff/lif_fast.toml -
 ci-2.0-1,2026-12-21,72a3e3d,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME while a sign-off run shared the machine: every check passed in 16.3 min"
 xcheck-df34e7b,2026-12-21,df34e7b,four-state,,,,,,,,"tools/xcheck.sh on the RTL of the first 2.0 commit, in a worktree of it: failed, the revision tie cells had no model in its file list (added by 4f20bd4); CI therefore fails on that commit"
 route-2.0-4,2026-12-21,8dc3f32,ECO stage,87.3,0.0,21.1,0,0,,,"as route-2.0-3 from the tree stage on, with delay buffers back ahead of the lifted descriptor gates; clock report 306.7/66.5 ps SS, 195.9/49.0 ps FF; 832 hold buffers; pins as planned, floorplan check passed (trial C of record 018, rebuilt by the recorded make signoff)"
+signoff-9,2026-12-21,469ddba,signoff,254.5,0.0,10.1,0,0,8127.9,40165,"signoff run signoff/lif.toml --record (base grade, 1.0 GHz) on route-2.0-4 in make signoff: SIGNOFF PASS, 29 checks, 14 goals; cell power 17.4 mW, power 102.5 mW, IR 1.75% VDD and 1.57% VSS; every project step passed (record 019)"
+signoff-10,2026-12-21,469ddba,signoff,87.5,0.0,10.1,0,0,8127.9,40165,"signoff run signoff/lif_fast.toml --record (fast grade, 1.2 GHz) on route-2.0-4 in the same make signoff: SIGNOFF PASS, 29 checks, 14 goals; cell power 20.6 mW, power 121.7 mW, IR 2.08% VDD and 1.87% VSS (record 019)"

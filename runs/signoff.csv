@@ -4,19 +4,20 @@ lif,bench_lookup_rate_pct,100
 lif,bench_power_from_ns,35412.5
 lif,bench_power_to_ns,35457.5
 lif,bench_virus_window_cycles,45
-lif,cell_area_um2,7939.41
+lif,cell_area_um2,8127.94
+lif,cell_power_mw,17.3737
 lif,core_area_um2,30583.6
 lif,die_area_um2,31661.3
 lif,excepted_endpoints,336
 lif,exceptions,9
-lif,hold_slack_ns,0.010098
+lif,hold_slack_ns,0.010062
 lif,max_delays_ns,1
 lif,period_ns,1
-lif,power_mw,102.03
-lif,setup_slack_ns,0.078876
-lif,synth_cells,34127
-lif,timed_endpoints,59634
-lif,wire_length_um,364898
+lif,power_mw,102.461
+lif,setup_slack_ns,0.254479
+lif,synth_cells,34292
+lif,timed_endpoints,59792
+lif,wire_length_um,372491
 lif_13,bench_latency_cycles,9
 lif_13,bench_lookup_rate_pct,100
 lif_13,bench_power_from_ns,35412.5
@@ -55,3 +56,22 @@ lif_eco,setup_slack_ns,0.078499
 lif_eco,synth_cells,34387
 lif_eco,timed_endpoints,59790
 lif_eco,wire_length_um,368620
+lif_fast,bench_latency_cycles,9
+lif_fast,bench_lookup_rate_pct,100
+lif_fast,bench_power_from_ns,35381.2
+lif_fast,bench_power_to_ns,35418.7
+lif_fast,bench_virus_window_cycles,45
+lif_fast,cell_area_um2,8127.94
+lif_fast,cell_power_mw,20.5681
+lif_fast,core_area_um2,30583.6
+lif_fast,die_area_um2,31661.3
+lif_fast,excepted_endpoints,336
+lif_fast,exceptions,9
+lif_fast,hold_slack_ns,0.010062
+lif_fast,max_delays_ns,0.833
+lif_fast,period_ns,0.833
+lif_fast,power_mw,121.659
+lif_fast,setup_slack_ns,0.087479
+lif_fast,synth_cells,34292
+lif_fast,timed_endpoints,59792
+lif_fast,wire_length_um,372491
