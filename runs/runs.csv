@@ -96,3 +96,5 @@ xcheck-df34e7b,2026-12-21,df34e7b,four-state,,,,,,,,"tools/xcheck.sh on the RTL 
 route-2.0-4,2026-12-21,8dc3f32,ECO stage,87.3,0.0,21.1,0,0,,,"as route-2.0-3 from the tree stage on, with delay buffers back ahead of the lifted descriptor gates; clock report 306.7/66.5 ps SS, 195.9/49.0 ps FF; 832 hold buffers; pins as planned, floorplan check passed (trial C of record 018, rebuilt by the recorded make signoff)"
 signoff-9,2026-12-21,469ddba,signoff,254.5,0.0,10.1,0,0,8127.9,40165,"signoff run signoff/lif.toml --record (base grade, 1.0 GHz) on route-2.0-4 in make signoff: SIGNOFF PASS, 29 checks, 14 goals; cell power 17.4 mW, power 102.5 mW, IR 1.75% VDD and 1.57% VSS; every project step passed (record 019)"
 signoff-10,2026-12-21,469ddba,signoff,87.5,0.0,10.1,0,0,8127.9,40165,"signoff run signoff/lif_fast.toml --record (fast grade, 1.2 GHz) on route-2.0-4 in the same make signoff: SIGNOFF PASS, 29 checks, 14 goals; cell power 20.6 mW, power 121.7 mW, IR 2.08% VDD and 1.87% VSS (record 019)"
+ci-2.0-2,2026-12-21,3fc1096,ci,,,,,,,,".ci/run on a fresh clone of the release commit with an empty HOME, while the release run shared the machine: every check passed in 12.9 min (record 020)"
+release-2.0,2026-12-21,3fc1096,signoff,87.5,0.0,10.1,0,0,8127.9,40165,"make signoff SIGNOFF_FLAGS=--release on the release commit in an empty build folder (64.6 min): every project step passed, SIGNOFF PASS on signoff/lif.toml and signoff/lif_fast.toml with 30 checks each, record compared; DEF and netlist byte-equal to route-2.0-4 (record 020)"
