@@ -40,11 +40,12 @@ RTL_FILES      = $(shell sed -e 's://.*::' -e '/^[[:space:]]*$$/d' -e '/^+/d' $(
 LIF_SDC       := constraints/lif.sdc
 
 # A stamp is rewritten only when the md5 sums of its inputs change, so
-# rules rerun on content and not on dates
+# rules rerun on content and not on dates. The scratch file carries the
+# shell's number, since both layouts' builds may check one stamp at once.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(1) && echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ md5sum $(1) && echo '$(2)'; } > $@.new$$$$; \
+	if cmp -s $@.new$$$$ $@; then rm $@.new$$$$; else mv $@.new$$$$ $@; fi
 endef
 
 .PHONY: synth eq tools-stamps
@@ -53,6 +54,8 @@ endef
 # Synthesis
 # ============================================================================
 
+# Both layouts read the one netlist, synthesized at the fast grade's period
+SYNTH_PERIOD  ?= 833
 SYNTH_DIR     := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/lif.v
 SYNTH_WORDS    = out=$(SYNTH_DIR) files=$(RTL_LIST) sdc=$(LIF_SDC) threads=$(SYNTH_THREADS) \
@@ -62,14 +65,14 @@ SYNTH_WORDS    = out=$(SYNTH_DIR) files=$(RTL_LIST) sdc=$(LIF_SDC) threads=$(SYN
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.md5: tools-stamps
-	$(call content_stamp,$(RTL_LIST) $(RTL_FILES) $(LIF_SDC) tools/synth.tcl,$(SYNTH_WORDS) period=$(LIF_CORE_PERIOD))
+	$(call content_stamp,$(RTL_LIST) $(RTL_FILES) $(LIF_SDC) tools/synth.tcl,$(SYNTH_WORDS) period=$(SYNTH_PERIOD))
 
 # SDC-002 is a constraint that failed or named nothing, SDC-003 a register
 # that no clock reaches and SDC-006 a port bus without a delay
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 	@rm -f $@
 	@echo "$(SYNTH) tools/synth.tcl out=$(SYNTH_DIR) sdc=$(LIF_SDC) > $(SYNTH_DIR)/synth.log"
-	@$(SYNTH) tools/synth.tcl $(SYNTH_WORDS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@LIF_CORE_PERIOD=$(SYNTH_PERIOD) $(SYNTH) tools/synth.tcl $(SYNTH_WORDS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@if grep -E '\[SDC-00[236]\]' $(SYNTH_DIR)/synth.log; then \
 	  echo "synthesis: a constraint names nothing or an endpoint is unconstrained"; rm -f $@; exit 1; fi
 	@grep -E '\[FLOW-040\]' $(SYNTH_DIR)/synth.log
@@ -79,7 +82,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 # ============================================================================
 
 # The last netlist of the layout flow; the layout's make sets it
-EQ_DIR        := build/eq
+EQ_DIR        ?= build/eq
 EQ_NETLIST    ?= $(SYNTH_NETLIST)
 EQ_WORDS       = netlist=$(EQ_NETLIST) out=$(EQ_DIR) files=$(RTL_LIST) threads=$(EQ_THREADS) \
                  libs="$(SS_LIBS) $(MACRO_LIBS)" hints=$(SYNTH_DIR)/stages \
