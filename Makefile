@@ -2,25 +2,40 @@
 # Makefile    Bowness-LIF build from RTL to placement
 # ----------------------------------------------------------------------------
 
-# The equivalence check proves the last netlist of the layout flow
-EQ_NETLIST   := build/flow/3_place.v
+# Two layouts of one netlist: lif, the layout of release 2.0, closed at
+# the fast grade's core period and signed off at both grades, and q, the
+# square derivative, closed and signed off at 1.0 GHz. Synthesis runs once,
+# at the fast grade's period, for both. The constraints read the period
+# from LIF_CORE_PERIOD (ps).
+LAYOUT       ?= lif
 
-# The one layout is closed at the fast grade's core period and signed off
-# at both grades. The constraints read the period from LIF_CORE_PERIOD (ps).
+ifeq ($(LAYOUT),q)
+FLOW_DIR     ?= build/flow_q
+FLOW_PERIOD  ?= 1000
+EQ_DIR       ?= build/eq_q
+else ifeq ($(LAYOUT),lif)
+FLOW_DIR     ?= build/flow
 FLOW_PERIOD  ?= 833
+EQ_DIR       ?= build/eq
+else
+$(error LAYOUT is lif or q)
+endif
 export LIF_CORE_PERIOD := $(FLOW_PERIOD)
+export LAYOUT
+
+# The equivalence check proves the last netlist of the layout flow
+EQ_NETLIST   := $(FLOW_DIR)/3_place.v
 
 include tools/tools.mk
 
-# A trial runs in a folder of its own below build/flow
-FLOW_DIR     ?= build/flow
+# A trial runs in a folder of its own, given as FLOW_DIR
 STAMP_DIR    := $(FLOW_DIR)/stamps
 LOG_DIR      := $(FLOW_DIR)/logs
 REPORT_DIR   := $(FLOW_DIR)/reports
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TABLE_ORIENT ?= MX
-PICTURE      := doc/images/lif_placed.png
-DENSITY_MAP  := doc/images/lif_density.png
+PICTURE      := doc/images/$(LAYOUT)_placed.png
+DENSITY_MAP  := doc/images/$(LAYOUT)_density.png
 
 # Open tools for checks and pictures, on the thread count of the layout
 OPENROAD     := openroad -threads 8
@@ -28,8 +43,9 @@ PYTHON       := python3
 
 export PLATFORM_DIR
 
-LAYOUT_ENV    = NETLIST=$(SYNTH_NETLIST) SDC=$(LIF_SDC) TABLE_ORIENT=$(TABLE_ORIENT) FLOW_DIR=$(FLOW_DIR)
-FLOW_COMMON  := flow/settings.tcl flow/common.tcl
+LAYOUT_ENV    = NETLIST=$(SYNTH_NETLIST) SDC=$(LIF_SDC) TABLE_ORIENT=$(TABLE_ORIENT) FLOW_DIR=$(FLOW_DIR) LAYOUT=$(LAYOUT)
+FLOW_COMMON  := flow/settings.tcl flow/common.tcl flow/layout_$(LAYOUT).tcl
+PIN_PLAN     := $(if $(filter q,$(LAYOUT)),flow/pin_plan_q.tcl,flow/pin_plan.tcl)
 
 .PHONY: floorplan scan place picture power-sources check-floorplan \
         check-floorplan-selftest clean-flow flow-stamps cts route finish eco gds \
@@ -74,7 +90,7 @@ flow-stamps:
 # ============================================================================
 
 $(STAMP_DIR)/1_floorplan.md5: flow-stamps $(SYNTH_NETLIST)
-	$(call flow_stamp,$(SYNTH_NETLIST) $(LIF_SDC) $(FLOW_COMMON) flow/1_floorplan.tcl flow/grid.tcl flow/pin_plan.tcl,TABLE_ORIENT=$(TABLE_ORIENT) PNR=$(PNR) PERIOD=$(FLOW_PERIOD))
+	$(call flow_stamp,$(SYNTH_NETLIST) $(LIF_SDC) $(FLOW_COMMON) flow/1_floorplan.tcl flow/grid.tcl $(PIN_PLAN),TABLE_ORIENT=$(TABLE_ORIENT) PNR=$(PNR) PERIOD=$(FLOW_PERIOD) LAYOUT=$(LAYOUT))
 
 $(FLOW_DIR)/1_floorplan.odb: $(STAMP_DIR)/1_floorplan.md5
 	$(call run_stage,1_floorplan)
@@ -120,7 +136,7 @@ $(PICTURE) $(DENSITY_MAP) &: $(STAMP_DIR)/picture.md5
 	@cat $(REPORT_DIR)/3_place_density.rpt
 
 # The routed picture of the README, from the ECO's database
-ROUTED_PICTURE := doc/images/lif_routed.png
+ROUTED_PICTURE := doc/images/$(LAYOUT)_routed.png
 
 .PHONY: routed-picture
 routed-picture: $(FLOW_DIR)/8_eco.def
@@ -181,7 +197,9 @@ power-breakdown: $(FLOW_DIR)/8_eco.def
 # Each case spoils one target; the check must fail on it, naming that target
 check-floorplan-selftest: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/2_scan.def
 	@mkdir -p $(LOG_DIR)
-	@for case in tests/cases/floorplan_*.tcl; do \
+	@cases="$(if $(filter q,$(LAYOUT)),$(sort $(wildcard tests/cases/floorplan_q_*.tcl)),$(filter-out tests/cases/floorplan_q_%,$(sort $(wildcard tests/cases/floorplan_*.tcl))))"; \
+	[ -n "$$cases" ] || { echo "selftest: no floorplan cases for layout $(LAYOUT)"; exit 1; }; \
+	for case in $$cases; do \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  PLACED_DEF=$(FLOW_DIR)/3_place.def SCAN_DEF=$(FLOW_DIR)/2_scan.def FLOORPLAN_CASE=$$case \
 	    $(CHECK_FLOORPLAN) > $(LOG_DIR)/selftest_$$(basename $$case .tcl).log 2>&1; status=$$?; \
@@ -340,14 +358,21 @@ clock-report-selftest: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 # timing views are of func alone, each mode gets its SDC at each grade, and
 # both modes are reported at both corners at both grades. The sessions run
 # one at a time on HANDOFF_THREADS.
+# Q is handed off at the base grade alone, from its own sessions.
 HANDOFF_DIR     := $(FLOW_DIR)/handoff
 HANDOFF_THREADS ?= 4
+ifeq ($(LAYOUT),q)
+HANDOFF_GRADES  := base:1000
+HANDOFF_VIEWS   := base:func:slow base:func:fast base:shift:slow
+else
 HANDOFF_GRADES  := fast:833 base:1000
 HANDOFF_VIEWS   := fast:func:slow fast:func:fast fast:shift:slow base:func:slow base:shift:slow
-HANDOFF_TIMING  := $(foreach grade,fast base,$(addprefix $(grade):,func:slow func:fast shift:slow shift:fast))
+endif
+HANDOFF_NAMES   := $(foreach grade,$(HANDOFF_GRADES),$(firstword $(subst :, ,$(grade))))
+HANDOFF_TIMING  := $(foreach grade,$(HANDOFF_NAMES),$(addprefix $(grade):,func:slow func:fast shift:slow shift:fast))
 HANDOFF_REPORTS := $(foreach view,$(HANDOFF_TIMING),$(HANDOFF_DIR)/lif_timing_$(subst :,_,$(view)).rpt)
 HANDOFF_FILES   := $(addprefix $(HANDOFF_DIR)/,lif.gds lif.lef lif_slow.lib lif_fast.lib lif.v lif_lvs.v lif.spef \
-                     lif_fast_func.sdc lif_fast_shift.sdc lif_base_func.sdc lif_base_shift.sdc) $(HANDOFF_REPORTS)
+                     $(foreach grade,$(HANDOFF_NAMES),lif_$(grade)_func.sdc lif_$(grade)_shift.sdc)) $(HANDOFF_REPORTS)
 HANDOFF_RUN      = HANDOFF_THREADS=$(HANDOFF_THREADS) SDC=$(LIF_SDC) FLOW_DIR=$(FLOW_DIR) $(PNR) -exit -no_splash
 grade_period     = $(patsubst $(1):%,%,$(filter $(1):%,$(HANDOFF_GRADES)))
 
@@ -394,17 +419,25 @@ handoff-notes: $(HANDOFF_FILES)
 	$(PYTHON) scripts/timing_excerpts.py --run $(RUN) --out runs/timing_excerpts.rst $(HANDOFF_REPORTS)
 	$(PYTHON) scripts/pin_table.py --run $(RUN) --doc doc/integration.rst $(HANDOFF_DIR)/lif.lef
 
-# Signal pins of a layout against the pin plan, which is 1.3's pin map; the
-# self-test moves one planned pin by 0.1 nm and must see the check fail
+# Signal pins of a layout against its pin plan (1.3's pin map for lif, the
+# pin table's for q); the self-test moves one planned pin by 0.1 nm and
+# must see the check fail
 PIN_DEF ?= $(FLOW_DIR)/8_eco.def
 
-.PHONY: pin-plan pin-plan-selftest
+.PHONY: pin-plan pin-plan-selftest pin-plan-table
 pin-plan: $(PIN_DEF)
-	$(PYTHON) scripts/pin_plan.py $(PIN_DEF) --check flow/pin_plan.tcl
+	$(PYTHON) scripts/pin_plan.py $(PIN_DEF) --check $(PIN_PLAN)
+
+# Q's plan must be the one that its pin table gives
+pin-plan-table:
+	@mkdir -p build
+	$(PYTHON) scripts/pin_plan.py --table flow/pin_table_q.txt --write build/pin_plan_q.tcl > /dev/null
+	@cmp -s build/pin_plan_q.tcl flow/pin_plan_q.tcl || { echo "flow/pin_plan_q.tcl is not the plan of flow/pin_table_q.txt"; exit 1; }
+	@echo "pin plan of Q equals its pin table"
 
 pin-plan-selftest: $(PIN_DEF)
 	@mkdir -p $(REPORT_DIR)
-	@awk 'done == 0 && /^place_pin/ { sub(/-location \{[0-9.]+/, "&1"); done = 1 } { print }' flow/pin_plan.tcl > $(REPORT_DIR)/pin_plan_bad.tcl
+	@awk 'done == 0 && /^place_pin/ { sub(/-location \{[0-9.]+/, "&1"); done = 1 } { print }' $(PIN_PLAN) > $(REPORT_DIR)/pin_plan_bad.tcl
 	@if $(PYTHON) scripts/pin_plan.py $(PIN_DEF) --check $(REPORT_DIR)/pin_plan_bad.tcl > /dev/null; then \
 	  echo "pin plan check accepted a moved pin"; exit 1; fi
 	@echo "pin plan check refuses a moved pin"

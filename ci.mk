@@ -3,11 +3,16 @@
 # ----------------------------------------------------------------------------
 
 SIGNOFF_CONFIG := signoff/lif.toml
+SIGNOFF_Q      := signoff/lif_q.toml
 CI_DIR         := build/ci
 
-.PHONY: ci ci-rules ci-function ci-layout ci-early vt-share scan-shift scan-shift-selftest
+# Configuration that judges this layout at its closing grade
+LAYOUT_CONFIG  := $(if $(filter q,$(LAYOUT)),$(SIGNOFF_Q),$(SIGNOFF_CONFIG))
+LAYOUT_SUFFIX  := $(if $(filter q,$(LAYOUT)),_q,)
 
-ci: ci-rules ci-function ci-layout ci-early
+.PHONY: ci ci-rules ci-function ci-layout ci-layouts ci-early vt-share scan-shift scan-shift-selftest
+
+ci: ci-rules ci-function ci-layouts
 	@echo "ci: every check passed"
 
 # ============================================================================
@@ -61,42 +66,58 @@ ci-function:
 # one chain a wrong length and must see the shift fail
 SCAN_NETLIST ?= $(FLOW_DIR)/3_place.v
 SCAN_REPORT  ?= $(FLOW_DIR)/reports/3_scan_chains.rpt
+SCAN_DIR     := build/scan$(LAYOUT_SUFFIX)
 
 scan-shift: $(SCAN_NETLIST)
-	bash tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) build/scan
+	bash tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_DIR)
 
 scan-shift-selftest: $(SCAN_NETLIST)
-	@mkdir -p build/scan_selftest
-	@awk 'NR == 2 { $$3 = $$3 + 1 } { print }' OFS='\t' $(SCAN_REPORT) > build/scan_selftest/chains.rpt
-	@if bash tools/scan_shift.sh $(SCAN_NETLIST) build/scan_selftest/chains.rpt build/scan_selftest > /dev/null; then \
+	@mkdir -p $(SCAN_DIR)_selftest
+	@awk 'NR == 2 { $$3 = $$3 + 1 } { print }' OFS='\t' $(SCAN_REPORT) > $(SCAN_DIR)_selftest/chains.rpt
+	@if bash tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_DIR)_selftest/chains.rpt $(SCAN_DIR)_selftest > /dev/null; then \
 	  echo "scan shift accepted a wrong chain length"; exit 1; fi
 	@echo "scan shift refuses a wrong chain length"
 
 vt-share: $(FLOW_DIR)/3_place.def
 	$(PYTHON) scripts/vt_share.py $(FLOW_DIR)/3_place.def
 
-ci-layout: place eq check-floorplan check-floorplan-selftest vt-share scan-shift scan-shift-selftest
+# One layout through placement: its equivalence proof in its own folder,
+# its own floorplan, pin, scan and SLVT checks, and early sign-off
+ci-layout: place eq check-floorplan check-floorplan-selftest vt-share scan-shift scan-shift-selftest ci-early
 	$(MAKE) --no-print-directory pin-plan pin-plan-selftest PIN_DEF=$(FLOW_DIR)/3_place.def
+	$(if $(filter q,$(LAYOUT)),$(MAKE) --no-print-directory pin-plan-table)
 
 ci-early: $(FLOW_DIR)/3_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(CI_DIR)/early
+	signoff run $(LAYOUT_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(CI_DIR)/early$(LAYOUT_SUFFIX)
+
+# Both layouts side by side, once the one netlist that they read is built
+ci-layouts: synth
+	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory ci-layout LAYOUT=lif > $(CI_DIR)/layout_lif.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory ci-layout LAYOUT=q > $(CI_DIR)/layout_q.log 2>&1 & second=$$!; \
+	wait $$first; status_first=$$?; wait $$second; status_second=$$?; \
+	cat $(CI_DIR)/layout_lif.log $(CI_DIR)/layout_q.log; \
+	test $$status_first -eq 0 && test $$status_second -eq 0
 
 # ============================================================================
 # Full sign-off, outside CI
 # ============================================================================
 
-# Builds the layout from the RTL to the GDS and hand-off views, runs the
-# project's own checks on it and signs the one layout off at both grades,
-# the base grade first. Each step runs even when an earlier one failed,
-# unless it needs what failed; one summary closes the run, and any failure
-# fails it. A recorded run is make signoff SIGNOFF_FLAGS=--record.
+# Builds both layouts from the RTL to the GDS and hand-off views, runs the
+# project's own checks on each and signs lif off at both grades and Q at
+# its one grade, lif's base grade first. Each step runs even when an
+# earlier one failed, unless it needs what failed; one summary closes the
+# run, and any failure fails it. A recorded run is make signoff
+# SIGNOFF_FLAGS=--record.
 SIGNOFF_OUT      := build/signoff/lif
 SIGNOFF_FAST_OUT := build/signoff/lif_fast
+SIGNOFF_Q_OUT    := build/signoff/lif_q
 SIGNOFF_LOGS     := build/signoff/steps
 SIGNOFF_SUMMARY  := build/signoff/summary.txt
 IR_SUPPLY        := 0.70
 IR_LIMIT         := 2.4
 SIGNOFF_FLAGS    ?=
+Q_FLOW_DIR       := build/flow_q
 
 .PHONY: signoff
 signoff:
@@ -106,37 +127,52 @@ signoff:
 	  name=$$1; shift; \
 	  if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then result=PASS; else result=FAIL; failed=1; fi; \
 	  printf '%-20s %s  %s\n' "$$name" "$$result" "$(SIGNOFF_LOGS)/$$name.log" | tee -a $(SIGNOFF_SUMMARY); \
+	  [ $$result = PASS ]; \
 	}; \
 	verdict() { \
 	  if ! grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/$$1.log; then \
 	    failed=1; printf '%-20s verdict is not SIGNOFF PASS\n' "$$1" | tee -a $(SIGNOFF_SUMMARY); fi; \
 	}; \
-	step layout $(MAKE) gds handoff; \
-	if [ $$failed -eq 0 ]; then \
-	  step clock-report $(MAKE) clock-report; \
+	ir_maps() { \
+	  step $$1-vdd $(PYTHON) scripts/ir_map.py $$2/ir/VDD.voltage.csv \
+	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vdd$$3.png; \
+	  step $$1-vss $(PYTHON) scripts/ir_map.py $$2/ir/VSS.voltage.csv --ground \
+	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vss$$3.png; \
+	}; \
+	if step layout $(MAKE) gds handoff LAYOUT=lif; then \
+	  step clock-report $(MAKE) clock-report LAYOUT=lif; \
 	  step scan-shift bash tools/scan_shift.sh $(FLOW_DIR)/8_eco.v $(FLOW_DIR)/reports/3_scan_chains.rpt build/scan_routed; \
 	  step xcheck bash tools/xcheck.sh --period $(FAST_PERIOD_NS) $(FLOW_DIR)/8_eco.v; \
 	  step vt-share $(PYTHON) scripts/vt_share.py $(FLOW_DIR)/8_eco.def; \
-	  step floorplan $(MAKE) check-floorplan; \
-	  step pin-plan $(MAKE) pin-plan; \
-	  step hold-budget $(MAKE) hold-budget; \
+	  step floorplan $(MAKE) check-floorplan LAYOUT=lif; \
+	  step pin-plan $(MAKE) pin-plan LAYOUT=lif; \
+	  step hold-budget $(MAKE) hold-budget LAYOUT=lif; \
+	  step eq $(MAKE) eq LAYOUT=lif; \
 	  step virus-writes bash tools/virus_writes.sh $(THREADS) build/signoff/virus $(BASE_PERIOD_NS); \
 	  step fast-virus-writes bash tools/virus_writes.sh $(THREADS) build/signoff/virus_fast $(FAST_PERIOD_NS); \
 	  step signoff signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
 	  verdict signoff; \
-	  step ir-map-vdd $(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv \
-	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vdd.png; \
-	  step ir-map-vss $(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv --ground \
-	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vss.png; \
+	  ir_maps ir-map $(SIGNOFF_OUT) ""; \
 	  step fast-signoff signoff run $(SIGNOFF_FAST) --out $(SIGNOFF_FAST_OUT) $(SIGNOFF_FLAGS); \
 	  verdict fast-signoff; \
-	  step fast-ir-map-vdd $(PYTHON) scripts/ir_map.py $(SIGNOFF_FAST_OUT)/ir/VDD.voltage.csv \
-	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vdd_fast.png; \
-	  step fast-ir-map-vss $(PYTHON) scripts/ir_map.py $(SIGNOFF_FAST_OUT)/ir/VSS.voltage.csv --ground \
-	    --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --image build/signoff/ir_vss_fast.png; \
+	  ir_maps fast-ir-map $(SIGNOFF_FAST_OUT) _fast; \
 	fi; \
-	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/signoff.log 2>/dev/null | tail -1; \
-	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/fast-signoff.log 2>/dev/null | tail -1; \
+	if step q-layout $(MAKE) gds handoff LAYOUT=q; then \
+	  step q-clock-report $(MAKE) clock-report LAYOUT=q; \
+	  step q-scan-shift bash tools/scan_shift.sh $(Q_FLOW_DIR)/8_eco.v $(Q_FLOW_DIR)/reports/3_scan_chains.rpt build/scan_routed_q; \
+	  step q-xcheck bash tools/xcheck.sh --period $(BASE_PERIOD_NS) $(Q_FLOW_DIR)/8_eco.v; \
+	  step q-vt-share $(PYTHON) scripts/vt_share.py $(Q_FLOW_DIR)/8_eco.def; \
+	  step q-floorplan $(MAKE) check-floorplan LAYOUT=q; \
+	  step q-pin-plan $(MAKE) pin-plan pin-plan-table LAYOUT=q; \
+	  step q-hold-budget $(MAKE) hold-budget LAYOUT=q; \
+	  step q-eq $(MAKE) eq LAYOUT=q; \
+	  step q-signoff signoff run $(SIGNOFF_Q) --out $(SIGNOFF_Q_OUT) $(SIGNOFF_FLAGS); \
+	  verdict q-signoff; \
+	  ir_maps q-ir-map $(SIGNOFF_Q_OUT) _q; \
+	fi; \
+	for name in signoff fast-signoff q-signoff; do \
+	  grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/$$name.log 2>/dev/null | tail -1 | sed "s/^/$$name: /"; \
+	done; \
 	if [ $$failed -eq 0 ]; then echo "make signoff: every step passed"; \
 	else echo "make signoff: a step failed, see $(SIGNOFF_SUMMARY)"; fi; \
 	exit $$failed

@@ -82,49 +82,6 @@ proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]
 }
 
-# Core width for a standard-cell area; H = 2 W, rows and sites whole
-proc core_width {area} {
-  global macro_area utilization aspect_ratio row_h
-  set width [expr {sqrt(($area + $macro_area) / $utilization / $aspect_ratio)}]
-  set step  [expr {$row_h * 2.0 / $aspect_ratio}]
-  return [expr {round($width / $step) * $step}]
-}
-
-# Lower-left corners (core coordinates) and orientations of every macro
-# slot. Each place is rounded onto the site and row grid away from the
-# macro it is measured from, so that channels and gaps only grow.
-proc macro_slots {core_w core_h} {
-  global macro_w macro_h macro_halo pair_channel tile_gap column_gap
-  global ingress_band table_orient site_w macro_row_h
-
-  set table_y      [snap_down [expr {$core_h - $macro_halo - $macro_h(table)}] $macro_row_h]
-  set table_east_x [snap_down [expr {$core_w - $macro_halo - $macro_w(table)}] $site_w]
-  set table_west_x [snap_down [expr {$table_east_x - $pair_channel - $macro_w(table)}] $site_w]
-  if {$table_orient eq "MX"} {
-    set east_orient MX
-    set west_orient R180
-  } else {
-    set east_orient R0
-    set west_orient MY
-  }
-  dict set slots table_west [list $table_west_x $table_y $west_orient table]
-  dict set slots table_east [list $table_east_x $table_y $east_orient table]
-
-  set bank_east_x [snap_down [expr {$table_west_x - $column_gap - $macro_w(bank)}] $site_w]
-  set bank_west_x [snap_down [expr {$bank_east_x - $pair_channel - $macro_w(bank)}] $site_w]
-  set y [expr {$core_h - $macro_halo + $tile_gap}]
-  for {set tile 0} {$tile < 4} {incr tile} {
-    set y [snap_down [expr {$y - $tile_gap - $macro_h(bank)}] $macro_row_h]
-    dict set slots bank${tile}_west [list $bank_west_x $y MY bank]
-    dict set slots bank${tile}_east [list $bank_east_x $y R0 bank]
-  }
-
-  set map_x [snap_up $macro_halo $site_w]
-  set map_y [snap_down [expr {[lindex $ingress_band 1] - $macro_halo - $macro_h(map)}] $macro_row_h]
-  dict set slots map [list $map_x $map_y MY map]
-  return $slots
-}
-
 proc slot_footprint {spec} {
   global macro_w macro_h macro_halo
   lassign $spec x y orient use
@@ -163,69 +120,11 @@ foreach {group side patterns} $pin_groups {
                                  [llength [port_names $patterns]] * $pin_spacing * $pitch}]
 }
 
-# Faults of the macro plan at one outline; empty when it fits
-proc fit_faults {area} {
-  global aspect_ratio ingress_band macro_halo fit_density min_west_strip pin_room
-  set core_w [core_width $area]
-  set core_h [expr {$core_w * $aspect_ratio}]
-  set slots  [macro_slots $core_w $core_h]
-  set faults {}
-
-  set used 0.0
-  dict for {slot spec} $slots {
-    lassign [slot_footprint $spec] x0 y0 x1 y1
-    set used [expr {$used + ($x1 - $x0) * ($y1 - $y0)}]
-    if {$x0 < -1e-6 || $y0 < -1e-6 || $x1 > $core_w + 1e-6 || $y1 > $core_h + 1e-6} {
-      lappend faults "$slot leaves the core"
-    }
-    dict for {other other_spec} $slots {
-      if {[string compare $slot $other] < 0 && [boxes_overlap [slot_footprint $spec] [slot_footprint $other_spec]]} {
-        lappend faults "$slot overlaps $other"
-      }
-    }
-  }
-
-  lassign [slot_footprint [dict get $slots map]] map_x0 map_y0 map_x1 map_y1
-  if {$map_y0 < [lindex $ingress_band 0] - 1e-6} {
-    lappend faults "member map leaves the ingress band"
-  }
-  lassign [slot_footprint [dict get $slots bank3_west]] column_x0 column_y0
-  set west_strip [expr {$column_x0 - $map_x1}]
-  if {$west_strip < $min_west_strip} {
-    lappend faults [format "west strip %.1f um is under %.1f um" $west_strip $min_west_strip]
-  }
-
-  # Pin stretches: west beside the ingress band, east below the table,
-  # north over the register port
-  lassign [dict get $slots table_east] - table_y
-  lassign [dict get $slots bank0_west] column_x
-  set stretches [dict create \
-    west  [expr {$map_y0 - [lindex $ingress_band 0]}] \
-    east  [expr {$table_y - 2 * $macro_halo}] \
-    north [expr {$column_x - $macro_halo}]]
-  dict for {side length} $stretches {
-    if {$length < [dict get $pin_room $side]} {
-      lappend faults [format "%s pins need %.1f um of %.1f um" $side [dict get $pin_room $side] $length]
-    }
-  }
-
-  set free [expr {$core_w * $core_h - $used}]
-  if {$free * $fit_density < $area} {
-    lappend faults [format "%.0f um2 free for %.0f um2 of cells" $free $area]
-  }
-  puts [format "Fit at %6.0f um2: core %6.2f x %6.2f um, free %7.0f um2, west strip %5.1f um, %s" \
-          $area $core_w $core_h $free $west_strip [expr {[llength $faults] ? [join $faults "; "] : "fits"}]]
-  return $faults
-}
-
 # ============================================================================
-# Fit at the smallest and the planned outline, and at this netlist
+# Fit of the macro plan
 # ============================================================================
 
-set fit_faults {}
-foreach area [concat $outline_trials [list $cell_area]] {
-  set fit_faults [concat $fit_faults [fit_faults $area]]
-}
+set fit_faults [macro_plan_faults $cell_area]
 if {[llength $fit_faults]} {
   error "macro plan does not fit: [join $fit_faults {; }]"
 }
@@ -234,8 +133,7 @@ if {[llength $fit_faults]} {
 # Outline and rows
 # ============================================================================
 
-set core_w [core_width $frozen_cell_area]
-set core_h [expr {$core_w * $aspect_ratio}]
+lassign [core_outline] core_w core_h
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set die_w  [expr {$core_w + 2 * $core_margin_x}]
@@ -319,9 +217,7 @@ tapcell -distance $tap_distance \
 # Pins
 # ============================================================================
 
-# Every signal pin where release 1.3 placed it, so that the level above
-# keeps its wiring
-source [file join $flow_dir pin_plan.tcl]
+source [file join $flow_dir $pin_plan_file]
 
 set unplaced {}
 foreach bterm [[ord::get_db_block] getBTerms] {

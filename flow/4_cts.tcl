@@ -23,7 +23,6 @@ set db    [ord::get_db]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-lassign [inst_box_um [lindex [macros_of $table_master] 0]] - table_y0
 set core [$block getCoreArea]
 set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
@@ -305,26 +304,7 @@ proc trunk_run {name net from to} {
 # Regions and taps
 # ============================================================================
 
-# South of the table: split at the bank column's east edge. North of it:
-# split halfway up the bank column.
-set column_x1 0.0
-foreach inst [macros_of $bank_master] {
-  set column_x1 [expr {max($column_x1, [lindex [inst_box_um $inst] 2])}]
-}
-set split_y [expr {($table_y0 + $core_y1) / 2}]
-
-proc region_of {x y} {
-  if {$y < $::table_y0} {
-    return [expr {$x < $::column_x1 ? "south_west" : "south_east"}]
-  }
-  return [expr {$y < $::split_y ? "middle" : "north"}]
-}
-
-set region_sinks {}
-foreach iterm [net_loads $clk_net] {
-  lassign [iterm_xy $iterm] x y
-  dict lappend region_sinks [region_of $x $y] $iterm
-}
+set region_sinks [clock_tap_regions [net_loads $clk_net]]
 
 # Each tap stands at the mean place of its sinks
 set tap_point {}
@@ -380,6 +360,11 @@ foreach {branch layer regions} $trunk_branches {
   # line; the last tap hangs on the line itself
   set net  $root_net
   set here $root_point
+  if {$trunk_branch_buffers} {
+    set net [add_buffer "clock_${branch}_start" $trunk_buffer {*}$root_point $root_net]
+    lappend trunk_nets $net
+    lappend trunk_insts [$block findInst "clock_${branch}_start"]
+  }
   foreach point $points {
     lassign $point region tap_x tap_y
     if {$branch eq "east"} {
@@ -422,8 +407,7 @@ set cfg_bterm [lindex [$cfg_clk_net getBTerms] 0]
 set cfg_box [$cfg_bterm getBBox]
 set cfg_loads [net_loads $cfg_clk_net]
 set cfg_root_net [add_buffer cfg_clock_root [lindex $clock_buffers end-1] \
-                    [um [expr {([$cfg_box xMin] + [$cfg_box xMax]) / 2}]] \
-                    [expr {$core_y1 - 2 * $row_h}] $cfg_clk_net]
+                    {*}[cfg_root_point $cfg_box] $cfg_clk_net]
 foreach iterm $cfg_loads {
   $iterm connect $cfg_root_net
 }

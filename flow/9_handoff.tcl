@@ -41,9 +41,9 @@ read_spef $build_dir/$stage.spef
 # Timing view and constraints
 # ============================================================================
 
-# The views and netlists are the same at both grades and come from the
-# fast grade's sessions, at whose period the layout was closed
-if {$mode eq "func" && $grade eq "fast"} {
+# The views and netlists are the same at every grade and come from the
+# sessions of the grade at whose period the layout was closed
+if {$mode eq "func" && $grade eq $view_grade} {
   write_timing_model -library_name lif_$corner $handoff_dir/lif_$corner.lib
 }
 
@@ -57,7 +57,7 @@ if {$corner eq "slow"} {
 # Abstract and netlists
 # ============================================================================
 
-if {$mode eq "func" && $corner eq "slow" && $grade eq "fast"} {
+if {$mode eq "func" && $corner eq "slow" && $grade eq $view_grade} {
   write_abstract_lef -bloat_occupied_layers $handoff_dir/lif.lef
 
   # Timing netlist without the cells that have no timing view

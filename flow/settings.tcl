@@ -45,14 +45,6 @@ set tracks_file      $platform_dir/openRoad/make_tracks.tcl
 # Floorplan
 # ============================================================================
 
-# Core size: (cell area after scan + macro area) / core area, core H = 2 W
-set utilization      0.54
-set aspect_ratio     2.0
-
-# The outline was fixed at RTL freeze from that netlist's cell area after
-# scan, so later netlists keep the die that the bumps and grid assume
-set frozen_cell_area 7282.0
-
 # Die margin around the core; y is twice x so that the die is 2:1 as well
 set core_margin_x    1.08
 set core_margin_y    2.16
@@ -68,30 +60,6 @@ set pair_channel     8.0
 set tile_gap         4.0
 set column_gap       4.0
 
-# Subinterface table orientation: MX puts address and clock at the south
-# end, beside the merge, and R0 at the north end. The west macro is
-# mirrored in both. MX won the placement trial on insertion delay and the
-# address path, and its read data still has over 600 ps of slack.
-set table_orient     [expr {[info exists ::env(TABLE_ORIENT)] ? $::env(TABLE_ORIENT) : "MX"}]
-
-# Member map in the ingress band, north end (um from the core's south edge)
-set ingress_band     {30.0 110.0}
-
-# Outlines that the floorplan must fit: standard-cell area (um2) of the
-# smallest and of the planned netlist
-set outline_trials   {2600 6500}
-set fit_density      0.75
-set min_west_strip   8.0
-
-# Pin sides; clock and reset go within clock_corner of the west corner
-set pin_groups {
-  descriptor  west   {desc_valid desc_data* desc_ready}
-  result      east   {res_valid res_hit res_data* res_meta*}
-  register    north  {cfg_*}
-  clock       south  {clk rst_n}
-  scan        south  {scan_en scan_in* scan_out*}
-}
-set clock_corner     10.0
 set pin_layer_hor    M4
 set pin_layer_ver    M5
 set pin_spacing      2
@@ -123,9 +91,8 @@ set macro_strap      {M5 0.120 0.072 2.160 0.300}
 set cut_pitch_m6_m7  {0.34 0.08}
 set cut_pitch_m8_m9  0.114
 
-# Bumps: 50 um array, VDD at (25, 25) from the die's corner, 16 um pads
+# Bumps: 50 um array of 16 um pads, VDD and VSS alternating
 set bump_pitch       50.0
-set bump_origin      {25.0 25.0}
 set bump_pad         16.0
 
 # ============================================================================
@@ -204,14 +171,6 @@ set clock_rc_layer   M5
 # Trunk buffers stand at most trunk_stage apart along their branch (um)
 set trunk_stage      160.0
 
-# Branches of the trunk from the clock pin, each with its route and taps.
-# The east branch runs along the south edge at trunk_south_y above the
-# core; the north spine runs up at the mean x of its taps' sinks.
-set trunk_branches {
-  east   M6  {south_west south_east}
-  north  M7  {middle north}
-}
-set trunk_south_y    3.0
 set trunk_rule       clock_trunk
 set trunk_rule_scale 2
 
@@ -313,3 +272,16 @@ set top_layer_rc     {M8 8.4e-3 M9 8.9e-3}
 
 set fill_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                       FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+# Everything that places the design in its outline: the outline itself,
+# macro slots, pins, bumps, clock taps and spare regions. Release 2.0 is
+# the layout lif, derivative Q the layout q.
+set layout_name      [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "lif"}]
+if {$layout_name ni {lif q}} {
+  error "layout $layout_name is neither lif nor q"
+}
+source [file join $flow_dir layout_$layout_name.tcl]

@@ -48,17 +48,8 @@ set ::spare_region_reach  15.0
 # Clusters are planned this much nearer, for the spread of their cells
 set ::spare_margin        0.5
 
-# Boxes of the control and register-port units in the region table of
-# releases 1.0 to 1.3, in um from the core's south-west corner. The 2.0
-# table moved them, and these boxes were kept, so that the spares are sown
-# by the rule of 1.2.
-set ::spare_regions {
-  "stage control"   {15  38 111 103}
-  "engine control"  {20  62  36 104}
-  "register block"  {31  88  47 156}
-  "core reset"      {10  67  15  68}
-  "register reset"  {34 242  36 243}
-}
+# Boxes of the control and register-port units, from the layout's settings
+set ::spare_regions $::spare_region_boxes
 
 # Largest distance from a spare flop to the nearest scan register, so that
 # a taken flop can join a chain without a long scan link (um). A cluster

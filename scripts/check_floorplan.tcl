@@ -2,40 +2,90 @@
 # check_floorplan.tcl    Placed design against the floorplan and scan targets
 # ----------------------------------------------------------------------------
 
+# The targets are those of the layout that the settings load (LAYOUT: lif,
+# release 2.0, or q, the square derivative); the output names the layout.
+
 # ============================================================================
 # Targets
 # ============================================================================
 
+# Targets of both layouts
 set target_utilization   0.54
 set utilization_margin   0.005
-set target_aspect        2.0
 set aspect_margin        0.005
 set target_halo          2.0
 set target_channel       8.0
 set target_gap           4.0
-set ingress_band         {30.0 110.0}
 set target_chains        {clk 7 cfg_clk 1}
 set target_clock_corner  10.0
 set top_signal_layer     M7
 set lowest_signal_layer  M1
 
-# Edge of every port group; clk and rst_n also lie near the west corner
-set target_sides {
-  desc_*   west
-  res_*    east
-  cfg_*    north
-  clk      south
-  rst_n    south
-  scan_*   south
+# Targets of each layout, taken for the layout that the settings load
+# (LAYOUT, lif unless set):
+#   target_aspect     die height over width, and the settings' aspect ratio
+#   target_core       aspect A: core height over width; or width W height
+#                     H sites S rows R: a core of W x H um, which the
+#                     settings give as S sites by R rows
+#   target_sides      edge of every port group; clk and rst_n also lie
+#                     within target_clock_corner of the west corner
+#   target_east_of    pairs of port patterns: every port of the first lies
+#                     east of every port of the second
+#   target_map        west Y0 Y1: member map at the core's west edge, within
+#                     y Y0 to Y1 (um from the core's south edge) with its
+#                     halo; south Y0 Y1: member map above the core's south
+#                     edge, its halo's south edge Y0 to Y1 above it, east of
+#                     the ports of that edge and west of the bank column
+#   target_standing   1 when the table must stand, taller than wide
+#
+# Release 2.0 (lif): a 2:1 die and core, the descriptors on the west edge
+# and the member map in the ingress band beside them. Q: a square die over
+# a core of whole sites and rows that is not square, the descriptors and
+# scan ports on the south edge with the scan ports east of them, and the
+# member map above the south edge, east of those ports, with rows below it
+# for the clock trunk. The table pair stands at the core's east edge and
+# the bank column stands west of it in both.
+set layout_targets {
+  lif {
+    target_aspect    2.0
+    target_core      {aspect 2.0}
+    target_sides {
+      desc_*   west
+      res_*    east
+      cfg_*    north
+      clk      south
+      rst_n    south
+      scan_*   south
+    }
+    target_east_of   {}
+    target_map       {west 30.0 110.0}
+    target_standing  0
+  }
+  q {
+    target_aspect    1.0
+    target_core      {width 176.31 height 174.15 sites 3265 rows 645}
+    target_sides {
+      desc_*   south
+      res_*    north
+      cfg_*    west
+      clk      south
+      rst_n    south
+      scan_*   south
+    }
+    target_east_of   {scan_* desc_*}
+    target_map       {south 3.0 10.0}
+    target_standing  1
+  }
 }
 
 set table_master  fakeram7_2048x39
 set bank_master   fakeregfile_128x64
 set map_master    fakeregfile_64x64
 
-# Unit regions come from the specification's region table; a unit keeps at
-# least region_share of its cell area within its region grown by
-# region_margin (um)
+# Unit regions come from the layout's region table in the specification,
+# under the heading that the layout's settings give (region_heading); a
+# unit keeps at least region_share of its cell area within its region
+# grown by region_margin (um). A layout without its table fails regions.
 set spec_file     doc/specification.rst
 set region_share  0.85
 set region_margin 1.0
@@ -71,9 +121,22 @@ proc require_env {name} {
 source flow/settings.tcl
 source scripts/floorplan_units.tcl
 
-if {[catch {read_region_table $spec_file} regions]} {
-  puts "ERROR $regions"
+if {![dict exists $layout_targets $layout_name]} {
+  puts "ERROR no floorplan targets for layout $layout_name"
   exit 2
+}
+dict for {name value} [dict get $layout_targets $layout_name] {
+  set $name $value
+}
+puts "Layout $layout_name: placement [require_env PLACED_DEF], scan netlist [require_env SCAN_DEF]"
+
+set region_fault ""
+set regions {}
+if {![info exists region_heading]} {
+  set region_fault "the settings of layout $layout_name give no region_heading"
+} elseif {[catch {read_region_table $spec_file $region_heading} regions]} {
+  set region_fault $regions
+  set regions {}
 }
 
 foreach lef $lef_files {
@@ -136,6 +199,14 @@ lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 
 result settings [expr {abs($utilization - $target_utilization) < 1e-9 && abs($aspect_ratio - $target_aspect) < 1e-9}] \
   "utilization $utilization, aspect $aspect_ratio"
+if {[dict exists $target_core sites]} {
+  set grid_target "[dict get $target_core sites] sites by [dict get $target_core rows] rows"
+  if {[info exists core_sites] && [info exists core_rows]} {
+    result settings [expr {"$core_sites sites by $core_rows rows" eq $grid_target}] "core $core_sites sites by $core_rows rows, target $grid_target"
+  } else {
+    result settings 0 "no core_sites and core_rows in the settings, target $grid_target"
+  }
+}
 result settings [expr {abs($macro_halo - $target_halo) < 1e-9 && abs($pair_channel - $target_channel) < 1e-9}] \
   "halo $macro_halo um, pair channel $pair_channel um"
 result settings [expr {$scan_chains eq $target_chains}] "scan chains $scan_chains"
@@ -170,8 +241,17 @@ set die_aspect  [expr {($die_y1 - $die_y0) / ($die_x1 - $die_x0)}]
 set core_aspect [expr {($core_y1 - $core_y0) / ($core_x1 - $core_x0)}]
 result aspect [expr {abs($die_aspect - $target_aspect) <= $aspect_margin * $target_aspect}] \
   [format "die %.3f x %.3f um, height over width %.4f" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $die_aspect]
-result aspect [expr {abs($core_aspect - $target_aspect) <= $aspect_margin * $target_aspect}] \
-  [format "core %.3f x %.3f um, height over width %.4f" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_aspect]
+if {[dict exists $target_core aspect]} {
+  set core_target [dict get $target_core aspect]
+  result aspect [expr {abs($core_aspect - $core_target) <= $aspect_margin * $core_target}] \
+    [format "core %.3f x %.3f um, height over width %.4f" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_aspect]
+} else {
+  set core_w [expr {$core_x1 - $core_x0}]
+  set core_h [expr {$core_y1 - $core_y0}]
+  result aspect [expr {abs($core_w - [dict get $target_core width]) < 1e-3 && abs($core_h - [dict get $target_core height]) < 1e-3}] \
+    [format "core %.3f x %.3f um, height over width %.4f, target %.3f x %.3f um" \
+       $core_w $core_h $core_aspect [dict get $target_core width] [dict get $target_core height]]
+}
 
 # Counted as the plan counts it: cells after scan insertion and macros over
 # the core, at the floorplan, before taps, tree and repair
@@ -337,11 +417,42 @@ set table_margin [expr {$core_x1 - [lindex $table_east 0 2]}]
 result arrangement [expr {$table_margin >= $target_halo - 1e-6 && $table_margin < $target_halo + $site_w}] \
   [format "table %.3f um from the core's east edge" $table_margin]
 lassign $map_box map_x0 map_y0 map_x1 map_y1
-set map_low  [expr {$map_y0 - $target_halo - $core_y0}]
-set map_high [expr {$map_y1 + $target_halo - $core_y0}]
-result arrangement [expr {$map_x0 - $target_halo - $core_x0 < $site_w && $map_low >= [lindex $ingress_band 0] - 1e-6 &&
-                          $map_high <= [lindex $ingress_band 1] + 1e-6}] \
-  [format "member map at the west edge, y %.1f to %.1f um with its halo" $map_low $map_high]
+lassign $target_map map_edge map_band_low map_band_high
+if {$map_edge eq "west"} {
+  set map_low  [expr {$map_y0 - $target_halo - $core_y0}]
+  set map_high [expr {$map_y1 + $target_halo - $core_y0}]
+  result arrangement [expr {$map_x0 - $target_halo - $core_x0 < $site_w && $map_low >= $map_band_low - 1e-6 &&
+                            $map_high <= $map_band_high + 1e-6}] \
+    [format "member map at the west edge, y %.1f to %.1f um with its halo" $map_low $map_high]
+} else {
+  # Above the south edge with rows for the clock trunk below it, east of
+  # the ports on that edge and west of the bank column, which its pins face
+  set map_low [expr {$map_y0 - $target_halo - $core_y0}]
+  set south_x1 ""
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} {
+      continue
+    }
+    lassign [box_um [$bterm getBBox]] pin_x0 pin_y0 pin_x1
+    if {abs($pin_y0 - $die_y0) < 1e-6 && ($south_x1 eq "" || $pin_x1 > $south_x1)} {
+      set south_x1 $pin_x1
+    }
+  }
+  set column_x0 [lindex $tile_boxes 0 0 0]
+  result arrangement [expr {$map_low >= $map_band_low - 1e-6 && $map_low <= $map_band_high + 1e-6 &&
+                            $south_x1 ne "" && $map_x0 - $target_halo > $south_x1 &&
+                            $map_x1 + $target_halo <= $column_x0 + 1e-6}] \
+    [format "member map above the south edge: halo %.2f um above the core's edge (target %.1f to %.1f), x %.3f to %.3f with its halo, south ports to x %s, bank column from x %.3f" \
+       $map_low $map_band_low $map_band_high [expr {$map_x0 - $target_halo}] [expr {$map_x1 + $target_halo}] \
+       [expr {$south_x1 eq "" ? "none" : [format %.3f $south_x1]}] $column_x0]
+}
+if {$target_standing} {
+  foreach table [list $table_west $table_east] {
+    lassign [lindex $table 0] x0 y0 x1 y1
+    result arrangement [expr {$y1 - $y0 > $x1 - $x0}] \
+      [format "%s stands, %.3f um tall and %.3f um wide" [[lindex $table 1] getName] [expr {$y1 - $y0}] [expr {$x1 - $x0}]]
+  }
+}
 
 # ============================================================================
 # Soft blockages
@@ -379,6 +490,9 @@ foreach gap $gaps {
 # Unit regions
 # ============================================================================
 
+if {$region_fault ne ""} {
+  result regions 0 "no region table of layout $layout_name: $region_fault"
+}
 set unit_of [unit_cells $block $regions]
 foreach region $regions {
   lassign $region name prefixes box
@@ -438,6 +552,32 @@ foreach bterm [$block getBTerms] {
   }
 }
 result pins 1 "[llength [$block getBTerms]] ports checked against their edges"
+
+# Order along an edge: every port of the first pattern east of every port
+# of the second
+proc port_spans {pattern} {
+  set spans {}
+  foreach bterm [$::block getBTerms] {
+    if {[string match $pattern [$bterm getName]] && [llength [$bterm getBPins]]} {
+      lassign [box_um [$bterm getBBox]] x0 y0 x1 y1
+      lappend spans [list [$bterm getName] $x0 $x1]
+    }
+  }
+  return $spans
+}
+foreach {pattern reference} $target_east_of {
+  set ports      [lsort -real -index 1 [port_spans $pattern]]
+  set references [lsort -real -index 2 [port_spans $reference]]
+  if {![llength $ports] || ![llength $references]} {
+    result pins 0 "[llength $ports] ports $pattern and [llength $references] ports $reference to order"
+    continue
+  }
+  lassign [lindex $ports 0] west_name west_x0
+  lassign [lindex $references end] east_name - east_x1
+  result pins [expr {$west_x0 > $east_x1}] \
+    [format "%d ports %s east of the %d ports %s: westmost %s at x %.3f, eastmost %s ends at x %.3f" \
+       [llength $ports] $pattern [llength $references] $reference $west_name $west_x0 $east_name $east_x1]
+}
 
 # Only the supply nets have shapes above the top signal layer
 set high_shapes 0

@@ -6,22 +6,45 @@
 # Region table of the specification
 # ============================================================================
 
-# Rows of the list table under the Regions heading: region, instances,
-# x range, y range and the rest. Every instance cell holds one or more
-# ``prefix`` literals, and the ranges read "x0 to x1" in um from the core's
-# south-west corner.
-proc read_region_table {spec_file} {
+# Rows of the list table under a layout's region heading (Regions for
+# release 2.0): region, instances, x range, y range and the rest. The
+# heading is a section title of its own, underlined, and the table must
+# stand in that section, before the next title. Every instance cell holds
+# one or more ``prefix`` literals, and the ranges read "x0 to x1" in um
+# from the core's south-west corner.
+proc is_title_underline {lines index} {
+  set title [lindex $lines $index]
+  set under [lindex $lines [expr {$index + 1}]]
+  return [expr {[string trim $title] ne "" && ![regexp {^\s} $title] &&
+                [regexp {^([-=~^"'`#*+:.])\1*$} $under] &&
+                [string length $under] >= [string length $title]}]
+}
+
+proc read_region_table {spec_file heading} {
   set channel [open $spec_file]
   set lines [split [read $channel] "\n"]
   close $channel
 
-  set start [lsearch -exact $lines "Regions"]
-  if {$start < 0 || ![string match "---*" [lindex $lines [expr {$start + 1}]]]} {
-    error "no Regions heading in $spec_file"
+  set start -1
+  foreach index [lsearch -all -exact $lines $heading] {
+    if {[is_title_underline $lines $index]} {
+      set start $index
+      break
+    }
   }
-  set table [lsearch -start $start -glob $lines ".. list-table::*"]
+  if {$start < 0} {
+    error "no heading '$heading' in $spec_file"
+  }
+  set end [llength $lines]
+  for {set index [expr {$start + 2}]} {$index < [llength $lines] - 1} {incr index} {
+    if {[is_title_underline $lines $index]} {
+      set end $index
+      break
+    }
+  }
+  set table [lsearch -start $start -glob [lrange $lines 0 [expr {$end - 1}]] ".. list-table::*"]
   if {$table < 0} {
-    error "no list table under the Regions heading in $spec_file"
+    error "no list table under the heading '$heading' in $spec_file"
   }
 
   set rows {}
@@ -61,7 +84,7 @@ proc read_region_table {spec_file} {
     lappend regions [list $name $prefixes [list $x0 $y0 $x1 $y1]]
   }
   if {![llength $regions]} {
-    error "the region table in $spec_file has no rows"
+    error "the region table under the heading '$heading' in $spec_file has no rows"
   }
   return $regions
 }

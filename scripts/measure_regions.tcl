@@ -13,6 +13,8 @@ proc require_env {name} {
   return $::env($name)
 }
 
+# The layout's region table stands under the heading that its settings
+# give as region_heading
 set spec_file    doc/specification.rst
 set region_share [expr {[info exists ::env(REGION_SHARE)] ? $::env(REGION_SHARE) : 0.90}]
 
@@ -28,7 +30,7 @@ set def_file [require_env DEF]
 read_def $def_file
 
 set block   [ord::get_db_block]
-set regions [read_region_table $spec_file]
+set regions [read_region_table $spec_file $region_heading]
 set cells   [unit_cells $block $regions]
 
 # ============================================================================
