@@ -413,11 +413,14 @@ $(HANDOFF_FILES) &: $(STAMP_DIR)/handoff.md5
 	@ls -l $(HANDOFF_DIR)
 
 # Timing excerpts and the pin table of the integration notes, from the
-# hand-off files of one run of runs/runs.csv (make handoff-notes RUN=route-6)
+# hand-off files of one run of runs/runs.csv (make handoff-notes RUN=route-6).
+# Q's go to runs/timing_excerpts_q.rst and to its own pin table.
 handoff-notes: $(HANDOFF_FILES)
 	@test -n "$(RUN)" || { echo "handoff-notes: name the run of the database, as RUN=route-6"; exit 1; }
-	$(PYTHON) scripts/timing_excerpts.py --run $(RUN) --out runs/timing_excerpts.rst $(HANDOFF_REPORTS)
-	$(PYTHON) scripts/pin_table.py --run $(RUN) --doc doc/integration.rst $(HANDOFF_DIR)/lif.lef
+	$(PYTHON) scripts/timing_excerpts.py --run $(RUN) --layout $(LAYOUT) \
+	  --out runs/timing_excerpts$(if $(filter q,$(LAYOUT)),_q).rst $(HANDOFF_REPORTS)
+	$(PYTHON) scripts/pin_table.py --run $(RUN) --doc doc/integration.rst \
+	  $(if $(filter q,$(LAYOUT)),--marker "Pin positions of Q") $(HANDOFF_DIR)/lif.lef
 
 # Signal pins of a layout against its pin plan (1.3's pin map for lif, the
 # pin table's for q); the self-test moves one planned pin by 0.1 nm and

@@ -13,7 +13,8 @@ Findings
 ========
 
 The findings against the architecture, and the release 1.2, 1.3 and 2.0
-changes with the findings against them, are given in the next table.
+changes and derivative Q with the findings against them, are given in the
+next table.
 
 .. list-table::
    :header-rows: 1
@@ -399,6 +400,79 @@ changes with the findings against them, are given in the next table.
        is the 18.0 mW budget at the same energy per cycle, and the
        specification gives it beside the base grade's.
      - The cell-area and power goals of both configurations.
+   * - Q
+     - Derivative Q. The 2.0 netlist is laid out again for the square slot
+       of a four-pipeline chip (178.47 um die), with descriptors on the
+       south edge, results on the north and the register port on the west,
+       and signed off at 1.0 GHz beside the 2.0 layout.
+     - change
+     - One flow serves both layouts. ``LAYOUT`` selects the settings that
+       place the design in its outline (``flow/layout_lif.tcl``,
+       ``flow/layout_q.tcl``), each layout builds in its own folder, and
+       ``signoff/lif_q.toml`` judges Q with the locked limits of Q.
+     - The sign-off of ``signoff/lif_q.toml``, and the release run, in
+       which both 2.0 grades and Q are signed off.
+   * - 29
+     - Synthesis took the flow's period into its stamp, and 2.0's netlist
+       was made at 833 ps. A Q build at 1,000 ps would synthesize again
+       and rewrite the one netlist, so whichever layout was built last
+       would leave its netlist for every configuration, and one layout's
+       equivalence proof would run against the other's synthesis.
+     - high
+     - Synthesis runs once, at 833 ps (``SYNTH_PERIOD``), whatever period
+       a layout's stages repair toward, and Q's layout reads that netlist
+       and never writes it.
+     - The release run, in which 2.0's DEF and netlist rebuild byte-equal
+       to route-2.0-4 after the flow change, and Q's equivalence proof.
+   * - 30
+     - A square die of 2.0's die area (177.93 um) with 2.16 um margins on
+       every side gives a 173.61 um core and 54.87%, outside the floorplan
+       check's band of 54 ± 0.5%, and the die-area goal admitted no outline
+       at 54%.
+     - medium
+     - The die is 178.47 x 178.47 um. With 2.0's margins its core is
+       176.31 x 174.15 um (3,265 sites by 645 rows), which holds the 2.0
+       netlist at 54.0%. The locked goal is that die's area.
+     - The floorplan check on Q (53.98%) and the die-area goal of
+       ``signoff/lif_q.toml``.
+   * - 31
+     - The plan let Q be released SIGNOFF OPEN after three failed attempts
+       at a target, but the release bars admit no open item, so the
+       release run would end SIGNOFF FAIL on ``lif_q`` and ``make
+       signoff`` would exit 1, as 1.3's release run did.
+     - medium
+     - As for 1.3, a listed miss gives the OPEN verdict in the recorded
+       sign-off alone, the release run then passes ``lif`` and
+       ``lif_fast`` and fails ``lif_q`` only on the listed rows, and the
+       README quotes both verdicts.
+     - The release record and the README. No target of Q was missed, so
+       ``tb/pending`` lists no row and the case did not arise.
+   * - 32
+     - Q's placed netlist has its own scan stitching and spare clusters.
+       The Makefile proved one placed netlist in one folder, so Q's
+       netlist would go unproved or overwrite 2.0's proof, and CI left out
+       Q's scan shift and SLVT share.
+     - medium
+     - Q's placed netlist is proved in its own folder (``build/eq_q``), in
+       CI and in ``make signoff``, and CI runs Q's scan shift, SLVT share,
+       floorplan and pin checks with their self-tests and the early
+       sign-off beside 2.0's.
+     - CI's equivalence step on Q, and the CI rows of the runs table
+       before and after.
+   * - 33
+     - The clock-tree stage split the sinks by 2.0's geometry, the south
+       taps taking what lies below the table. In Q the table stands from
+       about 6 um to 172 um, so the south taps would get only the rows
+       below it and the two upper taps about 6,800 sinks each, which
+       takes insertion past 340 ps, and the east trunk would run under the
+       table's halo.
+     - medium
+     - Everything that encodes a layout's geometry is chosen per layout,
+       the clock-tree plan and the scan-port order included. Q splits its
+       registers into four quarters of equal load, and 2.0's own path
+       stays byte-equal.
+     - Q's clock report at both corners, and 2.0's rebuild byte-equal to
+       route-2.0-4.
 
 Further cases
 =============

@@ -9,16 +9,17 @@ cycle of ``clk``. This document gives what is seen at its ports and
 registers, in enough detail to build a model and a testbench from it. The
 internal structure is in the specification.
 
-This document holds for releases 1.3 and 2.0 and for both speed grades of
-2.0. They present the same ports, registers and cycle behaviour, and all
-read ``REVISION`` 0x13. The grades differ only in the frequency of
-``clk``.
+This document holds for releases 1.3 and 2.0, for both speed grades of
+2.0 and for derivative Q, the 2.0 netlist laid out in a square die at
+1.0 GHz. They present the same ports, registers and cycle behaviour, and
+all read ``REVISION`` 0x13. The grades differ only in the frequency of
+``clk``, and Q differs from 2.0 only in its outline and pin places.
 
 Ports
 =====
 
 The ports are listed in the next table. Every port is synchronous to the
-clock named, and the edge is the die edge on which its pin is placed.
+clock named. The edges of the pins are given in section `Pin edges`_.
 
 ============== ===== ===== ======= ==================================================
 Port           Dir   Width Clock   Use
@@ -44,6 +45,56 @@ Port           Dir   Width Clock   Use
 ``scan_in``    in    8             scan chain inputs
 ``scan_out``   out   8             scan chain outputs
 ============== ===== ===== ======= ==================================================
+
+
+Pin edges
+---------
+
+The die edge of each interface in the two layouts is given in the next
+table. ``clk`` and ``rst_n`` lie within 10 um of the south-west corner in
+both.
+
+=================================================== ========= =========
+Ports                                               2.0       Q
+=================================================== ========= =========
+``desc_valid``, ``desc_data``, ``desc_ready``       west      south
+``res_valid``, ``res_hit``, ``res_data``,           east      north
+``res_meta``
+``cfg_*``                                           north     west
+``clk``, ``rst_n``                                  south     south
+``scan_en``, ``scan_in``, ``scan_out``              south     south, east of
+                                                              the descriptor
+                                                              pins
+=================================================== ========= =========
+
+Pin map of Q
+------------
+
+Q places the pins of each interface in bit order along its edge, a fixed
+pitch apart, as the next table gives. Positions are the pin centres in um
+from the die's south-west corner, along the edge, on a die of 178.47 x
+178.47 um. Each pin is a 0.024 um wide and 0.084 um deep rectangle at the
+die edge, on the layer given. The 2.0 pin map is that of release 1.3 and
+is given in the integration notes.
+
+============== ====== ===== ================================================== ========== ========
+Group          Edge   Layer Order                                              First (um) Pitch
+============== ====== ===== ================================================== ========== ========
+Clock, reset   south  M5    ``clk``, ``rst_n``                                 2.988      2.016
+Descriptor     south  M5    ``desc_valid``, ``desc_data[0]`` to ``[63]``,      12.012     0.576
+                            ``desc_ready``
+Scan           south  M5    ``scan_en``, ``scan_in[0]`` to ``[7]``,            54.012     0.576
+                            ``scan_out[0]`` to ``[7]``
+Register port  west   M4    ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``,           60.012     0.576
+                            ``cfg_write``, ``cfg_addr[0]`` to ``[11]``,
+                            ``cfg_wdata[0]`` to ``[31]``, ``cfg_ack``,
+                            ``cfg_rdata[0]`` to ``[31]``
+Result         north  M5    ``res_valid``, ``res_hit``, ``res_data[0]`` to     55.020     0.384
+                            ``[95]``, ``res_meta[0]`` to ``[31]``
+============== ====== ===== ================================================== ========== ========
+
+The south and north pins run west to east and the west pins south to
+north. ``scan_in[n]`` and ``scan_out[n]`` belong to chain n.
 
 Descriptor link
 ===============

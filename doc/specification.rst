@@ -997,14 +997,16 @@ record 015). It places no new cell, so its cell area and hold buffers are
 those of release 1.2. Release 2.0 is laid out again and signed off
 against the budgets of both grades (section `Speed grades`_), in runs
 signoff-10 (fast grade) and signoff-9 (base grade) on route-2.0-4.
+Derivative Q is held to the base grade's budgets, in run signoff-11 on
+route-q-3.
 
-=========================================== ============ ============ ============= ============= ============= ============= ============= =============
-Item                                        Budget, fast Budget, base Release 1.0   Release 1.1   Release 1.2   Release 1.3   2.0 fast      2.0 base
-=========================================== ============ ============ ============= ============= ============= ============= ============= =============
-Clock, sequential and combinational power   21.6 mW      18.0 mW      20.1 mW       16.9 mW       17.0 mW       17.0 mW       20.6 mW       17.4 mW
-Hold buffers                                1,000        1,000        2,803         618           672           672           832           832
-Cell area                                   8,300 um2    8,300 um2    8,501.6 um2   7,939.4 um2   8,068.0 um2   8,068.0 um2   8,127.9 um2   8,127.9 um2
-=========================================== ============ ============ ============= ============= ============= ============= ============= =============
+=========================================== ============ ============ ============= ============= ============= ============= ============= ============= =============
+Item                                        Budget, fast Budget, base Release 1.0   Release 1.1   Release 1.2   Release 1.3   2.0 fast      2.0 base      Q
+=========================================== ============ ============ ============= ============= ============= ============= ============= ============= =============
+Clock, sequential and combinational power   21.6 mW      18.0 mW      20.1 mW       16.9 mW       17.0 mW       17.0 mW       20.6 mW       17.4 mW       17.3 mW
+Hold buffers                                1,000        1,000        2,803         618           672           672           832           832           972
+Cell area                                   8,300 um2    8,300 um2    8,501.6 um2   7,939.4 um2   8,068.0 um2   8,068.0 um2   8,127.9 um2   8,127.9 um2   8,099.5 um2
+=========================================== ============ ============ ============= ============= ============= ============= ============= ============= =============
 
 Timing
 ======
@@ -1129,6 +1131,375 @@ SLVT share of cells                             25% or less      25% or less
 Latency                                         9 cycles         9 cycles
 Lookup rate over the virus window               100%             100%
 =============================================== ================ ================
+
+Derivative Q
+============
+
+Derivative Q is the 2.0 netlist laid out a second time for the square slot
+of a four-pipeline chip, whose core runs at 1.0 GHz. The parser abuts the
+slot from the south, the forwarding stage from the north, and the register
+ring runs down its west side. Q shares the RTL, the testbench, the
+synthesized netlist and the function checks with 2.0. Synthesis runs once,
+at the fast grade's period of 833 ps, and Q's layout reads that netlist
+and never writes it. Q's layout flow repairs toward the base grade's
+period of 1,000 ps, its only grade. Everything physical is Q's own, and
+the layout of 2.0 stays as released.
+
+One flow serves both layouts. ``LAYOUT`` selects ``flow/layout_lif.tcl``
+or ``flow/layout_q.tcl``, which hold every setting that places the design
+in its outline: the outline, the macro slots and the fit of the macro
+plan, the pin plan, the bump array, the clock taps and trunk, the
+hand-off grade and the spare regions. Each layout builds in its own folder
+(``build/flow`` and ``build/flow_q``), and Q's placed netlist has its own
+equivalence proof (``build/eq_q``).
+
+Outline of Q
+------------
+
+The die is a square of 178.47 um. With the margins of 2.0 (1.08 um east
+and west, 2.16 um north and south) its core is 176.31 x 174.15 um, which
+is 3,265 sites by 645 rows. The 2.0 netlist has 7,320.4 um2 of cells
+after scan and 9,255.2 um2 of macros, so utilization is 16,575.6 /
+30,704.4 = 54.0%. A square die of 2.0's die area would have given a
+173.61 um core and 54.9%, outside the floorplan check's band of 54 ± 0.5%.
+
+Macro plan of Q
+---------------
+
+The data flow runs from the south edge to the north edge. Descriptors
+arrive in the south, the member map, key and hash follow, the four bank
+tiles are read and compared, the merge and the stash join, the table is
+read and the result leaves in the north. The engine and the register block
+sit toward the west edge, beside the register ring. The macro plan is
+given in the next table, in um from the core's south-west corner.
+
+==================== ============================================= ==================== =============
+Group                Place                                         x (um)               y (um)
+==================== ============================================= ==================== =============
+Subinterface table   pair at the east edge, standing, flush with   125.60 to 174.28     4.35 to 170.95
+                     the north edge, east macro MX, west R180
+Bank column          four tiles west of the table, 4 um from it,   96.88 to 121.60      21.60 to 171.84
+                     tile 0 at the north
+Member map           above the south edge, east of the descriptor  66.04 to 74.40       6.48 to 34.48
+                     and scan pins, MY so that its pins face east
+==================== ============================================= ==================== =============
+
+The table is 166.6 um tall (170.6 um with its halos), so it fits the
+174.15 um core only standing, along one edge, with 3.5 um to spare. It
+stands at the east edge because the west edge belongs to the register
+port and the engine, and the bank column stands beside it as in 2.0, so
+that the compare, the merge and the table address meet at the table's
+south end. West of the column the logic has a strip of 95 um over the
+full height (about 16,400 um2), and the 19.6 um below the column hold the
+merge and the bank tile 3 logic. The map stands 6.48 um above the core's
+south edge, because the rows below it carry the clock trunk along the
+south edge. Soft blockages cover the gaps between tiles and between the
+column and the table, as in 2.0.
+
+Table orientation of Q
+----------------------
+
+In MX each table macro has its address and clock pins at the south end
+and its read data at the north end, toward the result pins. In R0 they
+trade ends. The two were placed and given a clock tree with the same
+settings, and measured at SS with propagated clocks and placement
+parasitics (record 021). The next table gives the figures.
+
+=================================== ============ ============
+Figure                              MX           R0
+=================================== ============ ============
+Read data to the row register       +627.0 ps    +622.5 ps
+Result registers to ``res_*``       +282.9 ps    +206.0 ps
+Setup WNS after the tree            +115.5 ps    +92.4 ps
+Table clock pins, late arrival      296.3 ps     266.7 ps
+Latest register, late arrival       342.2 ps     295.8 ps
+=================================== ============ ============
+
+The read data to the north pins is 77 ps better in MX. The insertion
+delay was worse in MX because its placement put the stash in the
+north-west quarter, farthest from the clock pin, while the R0 placement
+put it in the south-west. Which quarter the stash takes is not set by the
+table, so the clock plan below was changed to serve any quarter, and with
+it the MX placement's latest register arrives at 284.8 ps. MX is therefore
+kept (``table_orient``), as in 2.0.
+
+Pins of Q
+---------
+
+Each interface holds one edge, in bit order, as the next table gives. The
+pin plan ``flow/pin_plan_q.tcl`` is generated from the pin table
+``flow/pin_table_q.txt`` by ``scripts/pin_plan.py``, and ``make
+pin-plan-table`` checks that they agree. Positions are in um along the
+edge from its west or south end, snapped to the pin layer's tracks. The
+interface document gives the pin map in full.
+
+============== ======== ====== ============================== ===========================
+Group          Edge     Layer  Order                          Span (um)
+============== ======== ====== ============================== ===========================
+Clock, reset   south    M5     ``clk``, ``rst_n``             3.0 and 5.0
+Descriptor     south    M5     ``desc_valid``, data 0 to 63,  12.0 to 49.4
+                               ``desc_ready``
+Scan           south    M5     ``scan_en``, in 0 to 7, out 0  54.0 to 63.2
+                               to 7
+Register port  west     M4     clock, reset, request, write,  60.0 to 106.1
+                               address, write data, ack,
+                               read data
+Result         north    M5     ``res_valid``, ``res_hit``,    55.0 to 104.5
+                               data 0 to 95, meta 0 to 31
+============== ======== ====== ============================== ===========================
+
+The clock and reset lie within 10 um of the south-west corner. The
+descriptor pins face the parser's outputs over 37.5 um at a pitch of
+0.576 um, and the scan pins follow east of them. The result pins stand
+over the west half of the column's top, where the result registers
+settle between the row registers at the table's north end and the pins.
+The register port's pins lie beside the register block at about a third
+of the west edge's height.
+
+Regions of Q
+------------
+
+The regions of Q are measured as those of 2.0 (section `Regions`_), on the
+placement and on the ECO database of run route-q-2, joined and rounded
+outward to whole um. The floorplan check reads them from the next table
+when it checks Q.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 8 8 10 16 18
+
+   * - Region
+     - Instances
+     - x (um)
+     - y (um)
+     - Area (um2)
+     - Centroid (um)
+     - Strongest pulls (nets)
+   * - Ingress
+     - ``u_lookup/u_ingress``
+     - 26 to 53
+     - 0 to 56
+     - 26.4 and 27.6
+     - (36.6, 7.5) and (36.6, 7.3)
+     - port desc_data 64, unit Stage control 40, unit Member map and key
+       35
+   * - Member map and key
+     - ``u_lookup/u_member_map``
+     - 29 to 80
+     - 3 to 81
+     - 123.7 and 127.0
+     - (67.7, 26.5) and (67.5, 26.3)
+     - macro u_member_map/u_map 205, unit Map queue 71, unit Read-back
+       capture 64
+   * - Stage control
+     - ``u_lookup/u_sideband``
+     - 39 to 86
+     - 39 to 169
+     - 157.4 and 164.5
+     - (60.5, 113.2) and (60.5, 113.7)
+     - unit Result stage 53, unit Ingress 40, unit Bank tile 3 21
+   * - Bank tile 0
+     - ``u_lookup/g_bank[0].u_tile``
+     - 86 to 111
+     - 90 to 163
+     - 183.7 and 187.6
+     - (97.6, 144.4) and (97.4, 144.3)
+     - macro g_bank[0].u_tile/g_macro[1].u_bank 192, macro
+       g_bank[0].u_tile/g_macro[0].u_bank 191, unit Tile 0 queues 112
+   * - Bank tile 1
+     - ``u_lookup/g_bank[1].u_tile``
+     - 86 to 111
+     - 89 to 126
+     - 182.3 and 186.3
+     - (98.9, 110.7) and (98.9, 110.7)
+     - macro g_bank[1].u_tile/g_macro[0].u_bank 192, macro
+       g_bank[1].u_tile/g_macro[1].u_bank 192, unit Tile 1 queues 113
+   * - Bank tile 2
+     - ``u_lookup/g_bank[2].u_tile``
+     - 84 to 111
+     - 52 to 87
+     - 182.6 and 186.2
+     - (98.2, 68.8) and (98.2, 68.7)
+     - macro g_bank[2].u_tile/g_macro[0].u_bank 192, macro
+       g_bank[2].u_tile/g_macro[1].u_bank 191, unit Tile 2 queues 112
+   * - Bank tile 3
+     - ``u_lookup/g_bank[3].u_tile``
+     - 91 to 116
+     - 14 to 84
+     - 184.3 and 188.7
+     - (104.3, 32.2) and (104.3, 32.1)
+     - macro g_bank[3].u_tile/g_macro[0].u_bank 192, macro
+       g_bank[3].u_tile/g_macro[1].u_bank 192, unit Tile 3 queues 112
+   * - Stash
+     - ``u_lookup/u_stash``
+     - 2 to 36
+     - 72 to 151
+     - 1513.3 and 1549.6
+     - (17.5, 113.1) and (17.5, 113.1)
+     - unit Stash queue 56, unit Read-back capture 52, unit Bank tile 1
+       46
+   * - Merge
+     - ``u_lookup/u_merge``
+     - 74 to 91
+     - 77 to 89
+     - 9.5 and 9.6
+     - (86.9, 85.5) and (87.4, 85.7)
+     - unit Stage control 15, unit Stash 14, unit Bank tile 1 13
+   * - Subinterface table
+     - ``u_lookup/u_subif_table``
+     - 85 to 150
+     - 107 to 174
+     - 28.9 and 30.8
+     - (109.7, 151.4) and (110.4, 152.2)
+     - unit Read-back capture 79, unit Result stage 68, macro
+       u_subif_table/u_table_high 39
+   * - Result stage
+     - ``u_lookup/u_result``
+     - 56 to 91
+     - 165 to 174
+     - 65.1 and 67.1
+     - (78.1, 170.3) and (78.2, 170.4)
+     - port res_data 96, unit Read-back capture 78, unit Subinterface
+       table 68
+   * - Read-back capture
+     - ``u_lookup/u_readback``
+     - 67 to 110
+     - 74 to 101
+     - 63.1 and 64.1
+     - (83.4, 86.7) and (83.5, 86.7)
+     - unit Register block 86, unit Subinterface table 79, unit Result
+       stage 78
+   * - Map queue
+     - ``u_control/u_engine/g_queue[0].u_queue``,
+       ``u_control/u_engine/u_map_walker``
+     - 42 to 61
+     - 1 to 35
+     - 309.9 and 307.4
+     - (51.8, 18.1) and (51.8, 17.7)
+     - unit Member map and key 71, unit Tile 3 queues 23, unit Tile 2
+       queues 21
+   * - Tile 0 queues
+     - ``u_control/u_engine/g_queue[1].u_queue``,
+       ``u_control/u_engine/g_queue[2].u_queue``,
+       ``u_control/u_engine/g_bank[0].u_bank_walker``,
+       ``u_control/u_engine/g_bank[1].u_bank_walker``
+     - 32 to 84
+     - 66 to 168
+     - 905.0 and 931.5
+     - (59.0, 133.9) and (59.2, 134.4)
+     - unit Bank tile 0 112, unit Register block 31, unit Stash queue 28
+   * - Tile 1 queues
+     - ``u_control/u_engine/g_queue[3].u_queue``,
+       ``u_control/u_engine/g_queue[4].u_queue``,
+       ``u_control/u_engine/g_bank[2].u_bank_walker``,
+       ``u_control/u_engine/g_bank[3].u_bank_walker``
+     - 49 to 86
+     - 77 to 133
+     - 905.1 and 940.8
+     - (67.6, 105.5) and (67.8, 105.8)
+     - unit Bank tile 1 113, unit Register block 40, unit Tile 2 queues
+       24
+   * - Tile 2 queues
+     - ``u_control/u_engine/g_queue[5].u_queue``,
+       ``u_control/u_engine/g_queue[6].u_queue``,
+       ``u_control/u_engine/g_bank[4].u_bank_walker``,
+       ``u_control/u_engine/g_bank[5].u_bank_walker``
+     - 21 to 88
+     - 36 to 72
+     - 915.0 and 944.2
+     - (57.6, 50.9) and (57.9, 51.0)
+     - unit Bank tile 2 112, unit Register block 54, unit Tile 3 queues
+       34
+   * - Tile 3 queues
+     - ``u_control/u_engine/g_queue[7].u_queue``,
+       ``u_control/u_engine/g_queue[8].u_queue``,
+       ``u_control/u_engine/g_bank[6].u_bank_walker``,
+       ``u_control/u_engine/g_bank[7].u_bank_walker``
+     - 20 to 126
+     - 0 to 36
+     - 911.2 and 933.4
+     - (69.7, 15.5) and (70.6, 15.2)
+     - unit Bank tile 3 112, unit Tile 2 queues 34, unit Tile 0 queues
+       25
+   * - Stash queue
+     - ``u_control/u_engine/g_queue[9].u_queue``,
+       ``u_control/u_engine/u_stash_walker``
+     - 34 to 51
+     - 77 to 153
+     - 439.3 and 450.4
+     - (41.8, 119.9) and (41.8, 120.2)
+     - unit Stash 56, unit Tile 0 queues 28, unit Register block 26
+   * - Engine control
+     - ``u_control/u_engine``
+     - 34 to 51
+     - 48 to 62
+     - 17.2 and 16.9
+     - (43.3, 55.7) and (43.3, 55.7)
+     - unit Tile 0 queues 27, unit Tile 3 queues 24, unit Tile 2 queues
+       23
+   * - Register block
+     - ``u_control/u_regs``, ``u_control/u_cfg_port``
+     - 17 to 66
+     - 46 to 78
+     - 253.1 and 256.4
+     - (47.2, 64.6) and (47.4, 64.5)
+     - unit Read-back capture 86, unit Tile 2 queues 54, unit Tile 1
+       queues 40
+   * - Core reset
+     - ``u_core_reset``
+     - 14 to 16
+     - 44 to 45
+     - 0.8 and 0.8
+     - (15.1, 44.3) and (15.1, 44.3)
+     - port rst_n 1
+   * - Register reset
+     - ``u_cfg_reset``
+     - 14 to 16
+     - 58 to 59
+     - 0.8 and 0.8
+     - (15.1, 58.8) and (15.1, 58.8)
+     - unit Register block 2, port cfg_clk 1, port cfg_rst_n 1
+
+Clock tree of Q
+---------------
+
+``clk`` enters at the south-west corner. In 2.0 the south taps take the
+sinks below the table, but in Q the table stands from 6.5 um to 173 um,
+so that split would leave the south taps almost empty. Q's sinks are
+split at the median y of the registers, and each half at its own median
+x, a clock gate counting as the registers that it drives, which gives
+four taps of about equal load. The east branch runs along the south edge
+on M6 to the two south taps. Each north tap has a spine of its own on M7,
+straight from the clock pin to its x and up. With one spine shared by both
+north taps, as in 2.0, the north-west tap had a junction and a repeater
+more ahead of it and arrived 60 ps after the south taps. The tree below
+the taps, the gate splits, the lifted gates and the macro clock lead are
+those of 2.0. ``cfg_clk`` enters on the west edge and its root buffer
+stands beside the pin. The insertion and skew budgets are those of 2.0.
+
+Power grid of Q
+---------------
+
+The grid is that of 2.0, drawn over Q's core. The bumps form a 4 x 4
+array at a 50 um pitch, centred on the die so that the outer bumps lie
+14.235 um from each edge, VDD and VSS alternating in a checkerboard. Every
+row and every column of the array then holds both rails, and each rail's
+eight bumps reach every part of the square. Each bump feeds the M9 straps
+under its 16 um pad, at feed points every 2 um along each strap
+(``scripts/power_sources.py``), which gives 192 points a rail. The IR
+budget is that of 2.0's base grade.
+
+Spares of Q
+-----------
+
+Spares are sown by the flow after detailed placement, as in 2.0, with the
+regions of the control and register-port units measured on route-q-1
+(``spare_region_boxes``), each of which holds that unit's box of the table
+above, so that every point of those regions lies within 15 um of a
+cluster, every point of the core outside the macros within 30 um, and
+every spare flop within 20 um of a scan register. Sown for every unit of
+the table, the plan finds no free room within 15 um of the bank-tile
+channels and stops, so the rule keeps to the units of 2.0.
 
 Size
 ====

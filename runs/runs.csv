@@ -98,3 +98,16 @@ signoff-9,2026-12-21,469ddba,signoff,254.5,0.0,10.1,0,0,8127.9,40165,"signoff ru
 signoff-10,2026-12-21,469ddba,signoff,87.5,0.0,10.1,0,0,8127.9,40165,"signoff run signoff/lif_fast.toml --record (fast grade, 1.2 GHz) on route-2.0-4 in the same make signoff: SIGNOFF PASS, 29 checks, 14 goals; cell power 20.6 mW, power 121.7 mW, IR 2.08% VDD and 1.87% VSS (record 019)"
 ci-2.0-2,2026-12-21,3fc1096,ci,,,,,,,,".ci/run on a fresh clone of the release commit with an empty HOME, while the release run shared the machine: every check passed in 12.9 min (record 020)"
 release-2.0,2026-12-21,3fc1096,signoff,87.5,0.0,10.1,0,0,8127.9,40165,"make signoff SIGNOFF_FLAGS=--release on the release commit in an empty build folder (64.6 min): every project step passed, SIGNOFF PASS on signoff/lif.toml and signoff/lif_fast.toml with 30 checks each, record compared; DEF and netlist byte-equal to route-2.0-4 (record 020)"
+place-q-1,2026-12-22,2aff4d8,place,81.9,0.0,-7.6,,,,,"first placement of Q (layout q, table MX, layout scripts of the working tree over 2aff4d8); 178.47 um square die, core 176.31 x 174.15 um at 54.0%; hold by ideal clocks (record 021)"
+place-q-2,2026-12-22,2aff4d8,place,79.8,0.0,-3.5,,,,,"as place-q-1 with the table R0, taken through the tree stage for the orientation trial: +92.4 ps after the tree against +115.5 in MX, result registers to res_* +206.0 against +282.9 ps, latest register 295.8 against 342.2 ps; MX kept (record 021)"
+cts-q-3,2026-12-22,2aff4d8,tree,104.6,0.0,10.0,,,,,"place-q-1 with the taps split at weighted medians (a clock gate counts as its registers); north-west tap still 298.4 ps mean and 332.6 ps last at round 0 (record 021)"
+cts-q-4,2026-12-22,2aff4d8,tree,95.4,0.0,10.0,,,,,"as cts-q-3 with a spine of its own for each north tap; taps 238 to 268 ps mean at round 0, latest register 284.8 ps (record 021)"
+route-q-1,2026-12-22,2aff4d8,ECO stage,117.2,0.0,10.1,,0,,,"cts-q-4 routed, spares with no region boxes (22 clusters); clock report SS 301.4/59.7 ps, FF 195.3/45.9 ps; 1,034 hold buffers, over the budget of 1,000 (records 021 and 022)"
+full-q-1,2026-12-22,2aff4d8,signoff,118.1,0.0,10.1,0,0,8069.3,,"signoff run signoff/lif_q.toml on route-q-1 (36 min): every check passed but record, which had no row for lif_q; power 102.23 mW, cell power 17.2 mW (record 021)"
+route-q-2,2026-12-22,2aff4d8,ECO stage,130.0,0.0,,8,0,,,"Q spare regions of the control and register-port units (42 clusters, farthest region point 14.54 um); clock report SS 310.5/61.5 ps, FF 200.4/46.6 ps; 1,054 hold buffers, over the budget; global route left 8 gcell edges over the adjusted capacity, all with free tracks (record 022)"
+trial-q-qe,2026-12-22,2aff4d8,global route,100.7,0.0,,,,,,"route-q-2 with the tree skew bound at 30 ps: the same 909 hold buffers through global route as route-q-2, stopped (record 022)"
+trial-q-qb,2026-12-22,2aff4d8,ECO stage,129.6,0.0,10.1,48,,,,"route-q-2 with trunk repeaters every 100 um: clock report SS 364.9/89.5 ps (fails), 1,225 hold buffers (record 022)"
+trial-q-qa,2026-12-22,2aff4d8,ECO stage,174.2,0.0,10.1,14,0,,,"route-q-2 with a start buffer for each trunk branch: clock report SS 309.1/57.6 ps, FF 195.1/42.0 ps, 972 hold buffers (record 022)"
+route-q-3,2026-12-22,0ed5814,ECO stage,174.2,0.0,10.1,14,0,,40442,"trial-q-qa rebuilt in build/flow_q from the committed scripts, DEF byte-equal to the trial; clock report SS 309.1/57.6 ps, FF 195.1/42.0 ps; 972 hold buffers; pins as planned, floorplan check, scan shift, four-state check, SLVT share (0.0%) and the equivalence proof of its placed netlist passed (record 022)"
+ci-2.0-3,2026-12-21,6fe530f,ci,,,,,,,,".ci/run on a fresh clone of the last 2.0 commit with an empty HOME: every check passed in 11.3 min, the CI time before derivative Q"
+signoff-11,2026-12-22,0ed5814,signoff,178.7,0.0,10.1,14,0,8099.5,40442,"signoff run signoff/lif_q.toml --record on route-q-3 (37 min): SIGNOFF PASS, 29 checks, 14 goals; shift setup +792.1 ps; cell power 17.3 mW, power 102.3 mW, IR 1.63% VDD and 1.58% VSS; Q's project steps passed on the same layout (record 023)"

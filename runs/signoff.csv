@@ -75,3 +75,22 @@ lif_fast,setup_slack_ns,0.087479
 lif_fast,synth_cells,34292
 lif_fast,timed_endpoints,59792
 lif_fast,wire_length_um,372491
+lif_q,bench_latency_cycles,9
+lif_q,bench_lookup_rate_pct,100
+lif_q,bench_power_from_ns,35412.5
+lif_q,bench_power_to_ns,35457.5
+lif_q,bench_virus_window_cycles,45
+lif_q,cell_area_um2,8099.47
+lif_q,cell_power_mw,17.3299
+lif_q,core_area_um2,30704.4
+lif_q,die_area_um2,31851.5
+lif_q,excepted_endpoints,336
+lif_q,exceptions,9
+lif_q,hold_slack_ns,0.010119
+lif_q,max_delays_ns,1
+lif_q,period_ns,1
+lif_q,power_mw,102.306
+lif_q,setup_slack_ns,0.178652
+lif_q,synth_cells,34292
+lif_q,timed_endpoints,59780
+lif_q,wire_length_um,361076
