@@ -1203,7 +1203,7 @@ In MX each table macro has its address and clock pins at the south end
 and its read data at the north end, toward the result pins. In R0 they
 trade ends. The two were placed and given a clock tree with the same
 settings, and measured at SS with propagated clocks and placement
-parasitics (record 021). The next table gives the figures.
+parasitics (run record 021). The next table gives the figures.
 
 =================================== ============ ============
 Figure                              MX           R0

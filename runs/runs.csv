@@ -111,3 +111,4 @@ trial-q-qa,2026-12-22,2aff4d8,ECO stage,174.2,0.0,10.1,14,0,,,"route-q-2 with a 
 route-q-3,2026-12-22,0ed5814,ECO stage,174.2,0.0,10.1,14,0,,40442,"trial-q-qa rebuilt in build/flow_q from the committed scripts, DEF byte-equal to the trial; clock report SS 309.1/57.6 ps, FF 195.1/42.0 ps; 972 hold buffers; pins as planned, floorplan check, scan shift, four-state check, SLVT share (0.0%) and the equivalence proof of its placed netlist passed (record 022)"
 ci-2.0-3,2026-12-21,6fe530f,ci,,,,,,,,".ci/run on a fresh clone of the last 2.0 commit with an empty HOME: every check passed in 11.3 min, the CI time before derivative Q"
 signoff-11,2026-12-22,0ed5814,signoff,178.7,0.0,10.1,14,0,8099.5,40442,"signoff run signoff/lif_q.toml --record on route-q-3 (37 min): SIGNOFF PASS, 29 checks, 14 goals; shift setup +792.1 ps; cell power 17.3 mW, power 102.3 mW, IR 1.63% VDD and 1.58% VSS; Q's project steps passed on the same layout (record 023)"
+ci-q-1,2026-12-22,529641f,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME: every check passed in 11.9 min (712 s), both layouts through placement side by side, each with its equivalence proof, floorplan and pin checks with their self-tests, Q's pin table check, scan shift, SLVT share and early sign-off; 11.3 min before Q (ci-2.0-3)"
