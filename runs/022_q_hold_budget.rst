@@ -80,7 +80,14 @@ Decision
 ========
 
 ``trunk_branch_buffers`` is 1 in Q's settings, and 0 in 2.0's, whose path
-is unchanged. route-q-3 is trial qa rebuilt in Q's own folder.
+is unchanged. route-q-3 is trial qa rebuilt in Q's own folder, with its
+DEF byte-equal to the trial's (a9d2f5ca).
+
+The 2.0 layout was rebuilt from the floorplan on in a scratch folder with
+the layout scripts of commit 0ed5814, which carry this change and the
+whole split into two layouts. Its ``8_eco.def`` and ``8_eco.v`` were
+byte-equal to those of route-2.0-4 (591a990a and cad0717f), as they were
+in an earlier rebuild made before the branch buffers.
 
 Not checked
 ===========

@@ -112,3 +112,5 @@ route-q-3,2026-12-22,0ed5814,ECO stage,174.2,0.0,10.1,14,0,,40442,"trial-q-qa re
 ci-2.0-3,2026-12-21,6fe530f,ci,,,,,,,,".ci/run on a fresh clone of the last 2.0 commit with an empty HOME: every check passed in 11.3 min, the CI time before derivative Q"
 signoff-11,2026-12-22,0ed5814,signoff,178.7,0.0,10.1,14,0,8099.5,40442,"signoff run signoff/lif_q.toml --record on route-q-3 (37 min): SIGNOFF PASS, 29 checks, 14 goals; shift setup +792.1 ps; cell power 17.3 mW, power 102.3 mW, IR 1.63% VDD and 1.58% VSS; Q's project steps passed on the same layout (record 023)"
 ci-q-1,2026-12-22,529641f,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME: every check passed in 11.9 min (712 s), both layouts through placement side by side, each with its equivalence proof, floorplan and pin checks with their self-tests, Q's pin table check, scan shift, SLVT share and early sign-off; 11.3 min before Q (ci-2.0-3)"
+ci-v2.1,2026-12-22,95e380e,ci,,,,,,,,".ci/run on a fresh clone of the release commit with an empty HOME, while the release run shared the machine: every check passed in 14.2 min (849 s) (record 024)"
+release-2.1,2026-12-22,95e380e,signoff,178.7,0.0,10.1,14,0,8099.5,40442,"make signoff SIGNOFF_FLAGS=--release on the release commit in an empty build folder (90.0 min): every project step of both layouts passed, SIGNOFF PASS on signoff/lif.toml, signoff/lif_fast.toml and signoff/lif_q.toml with 30 checks each; 2.0 DEF and netlist byte-equal to route-2.0-4, Q's to route-q-3; figures are Q's (record 024)"
