@@ -32,6 +32,13 @@ set command [list {*}[dict get $options synth] ref --top lif_top --remove-port s
 foreach lib $libs {
   lappend command --lib $lib
 }
+if {[dict exists $options defines]} {
+  foreach define [split [dict get $options defines] ,] {
+    if {$define ne ""} {
+      lappend command -D $define
+    }
+  }
+}
 lappend command -f [dict get $options files]
 if {[catch {exec {*}$command >& $run/ref.log}]} {
   fail "the reference was not written, see $run/ref.log"

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Command words, key=value
-set options [dict create package ""]
+set options [dict create package "" defines ""]
 foreach word $argv {
   set at [string first = $word]
   dict set options [string range $word 0 [expr {$at - 1}]] [string range $word [expr {$at + 1}] end]
@@ -57,7 +57,15 @@ foreach line [split [read $list] \n] {
 }
 close $list
 
-read_rtl -top lif_top {*}$includes $sources
+# A defines word (NAME=VALUE, comma-separated) selects a derivative
+set defines {}
+foreach define [split [dict get $options defines] ,] {
+  if {$define ne ""} {
+    lappend defines -define $define
+  }
+}
+
+read_rtl -top lif_top {*}$includes {*}$defines $sources
 set_reset_inputs {rst_n cfg_rst_n}
 
 # ============================================================================

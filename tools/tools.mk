@@ -54,13 +54,15 @@ endef
 # Synthesis
 # ============================================================================
 
-# Both layouts read the one netlist, synthesized at the fast grade's period
+# 2.0 and Q read the one netlist, synthesized at the fast grade's period.
+# A derivative with other sizes sets its own folder, period and defines.
 SYNTH_PERIOD  ?= 833
-SYNTH_DIR     := build/synth
+SYNTH_DIR     ?= build/synth
+SYNTH_DEFINES ?=
 SYNTH_NETLIST := $(SYNTH_DIR)/lif.v
 SYNTH_WORDS    = out=$(SYNTH_DIR) files=$(RTL_LIST) sdc=$(LIF_SDC) threads=$(SYNTH_THREADS) \
                  libs="$(SS_LIBS) $(MACRO_LIBS)" lefs="$(SYNTH_LEFS)" rc=$(ASAP7_DIR)/setRC.tcl \
-                 keep=u_bit_*
+                 keep=u_bit_* $(if $(SYNTH_DEFINES),defines=$(SYNTH_DEFINES))
 
 synth: $(SYNTH_NETLIST)
 
@@ -86,7 +88,7 @@ EQ_DIR        ?= build/eq
 EQ_NETLIST    ?= $(SYNTH_NETLIST)
 EQ_WORDS       = netlist=$(EQ_NETLIST) out=$(EQ_DIR) files=$(RTL_LIST) threads=$(EQ_THREADS) \
                  libs="$(SS_LIBS) $(MACRO_LIBS)" hints=$(SYNTH_DIR)/stages \
-                 synth="$(SYNTH)" eq="$(EQ)"
+                 synth="$(SYNTH)" eq="$(EQ)" $(if $(SYNTH_DEFINES),defines=$(SYNTH_DEFINES))
 
 eq: $(EQ_DIR)/equivalent
 
