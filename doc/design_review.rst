@@ -13,8 +13,8 @@ Findings
 ========
 
 The findings against the architecture, and the release 1.2, 1.3 and 2.0
-changes and derivative Q with the findings against them, are given in the
-next table.
+changes and derivatives Q and D with the findings against them, are given
+in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -473,6 +473,88 @@ next table.
        stays byte-equal.
      - Q's clock report at both corners, and 2.0's rebuild byte-equal to
        route-2.0-4.
+   * - D
+     - Derivative D. Every hash bank grows to four ``fakeregfile_128x64``
+       macros, 512 entries a bank and 19 macros in all, so that 2,048 keys
+       fit for the same 1,024 subinterfaces, with every port, the stash, the
+       member map and the subinterface table unchanged, at 1.0 GHz in an
+       outline of its own.
+     - change
+     - One RTL serves both configurations, and the define
+       ``LIF_DERIVATIVE_D`` selects D's sizes, masks and added logic. The
+       base configuration synthesizes byte-equal to release 2.1's netlist.
+       ``LAYOUT=d`` lays D out in its own folder, and
+       ``signoff/lif_d.toml`` judges it with D's design file and the locked
+       limits of D.
+     - The base netlist's md5 at every RTL change, the rebuild of 2.0 and
+       Q byte-equal to route-2.0-4 and route-q-3, the base bench before and
+       after, and D's sign-off.
+   * - 34
+     - ``cfg_addr`` stays 12 bits, and the ``BANK`` window at 0x800 to
+       0xFFF already takes 4 banks x 256 entries x 2 halves, 2,048 words. D's
+       banks would need 4 x 512 x 2 = 4,096 words, the whole address space,
+       while the other registers and windows take 245 words.
+     - high
+     - The window keeps its 2,048 words and its decode. ``BANK_PAGE`` at
+       0x008 supplies index bit 8 of a window read, and the interface
+       document gives its bits, reset value and effect.
+     - D's ``+test=lookup`` reads every page of every bank and reads the
+       window again after each page change.
+   * - 35
+     - With 2,048 random keys in 4 x 512 rows, about 37 rows receive no
+       key, so at least 37 keys go to the stash before any cuckoo loss, and
+       the four-way load threshold (0.977) bounds the need near 48. That
+       leaves 0 to 10 stash entries for a commit's new versions, and the
+       plan's doubled sets, at the base block's load, could pass while
+       2,048 keys could not be held.
+     - high
+     - Each doubled set runs alone and with a full commit's new entries
+       on top (64 bank items and 8 stash items), each must leave at most
+       48 keys for the stash, random sets of 2,048 keys are reported as a
+       figure, and ``STASH_DEPTH`` stays 48. The specification states D's
+       usable capacity as these runs show it.
+     - The mask search's placement of D's selection
+       (``tests/hash_masks.py``), and D's ``+test=placement``.
+   * - 36
+     - Sign-off adds 1.345 pJ at each edge of each macro clock pin to the
+       macro estimates. For D that is about 97 mW on top of 49.5 mW of
+       estimates, about 128 mW of it in the 16 bank macros, and scaled by
+       current from 2.0's drops the IR drop would come to about 2.8% and
+       2.5% against the locked 2.4%. 2.0's bump registration also leaves
+       the north 45 um of D's die without a bump.
+     - high
+     - The specification gives D's power by part as sign-off computes it
+       and an IR budget by part. In D a bank macro is clocked only in the
+       cycles that access it, the bump array is centred on the die (3 x 6
+       sites), and each arrangement trial is judged on the IR drop of its
+       placed design.
+     - The arrangement trials' IR figures, and sign-off's IR check on D's
+       first full pass.
+   * - 37
+     - The walkers sweep 128 rows through their own write port, so with
+       256 rows behind each bank queue and one write a cycle,
+       initialization would take 256 cycles. The virus write count expects
+       32 writes per bank macro per window, and a change list that writes
+       on every queue could leave 8 of the 16 bank macros unwritten.
+     - medium
+     - Initialization writes the same row of both macros behind a queue in
+       one cycle, 128 cycles in all. D's virus splits each bank queue's
+       items four and four by index bit 8, and its write count expects 16
+       writes per bank macro per window.
+     - D's four-state check and ``+test=core_reset`` (every row of all 16
+       bank macros reads zero after initialization), and D's virus write
+       count.
+   * - 38
+     - D's netlist is about 1.034 times 2.0's, which the plan applied to
+       cell power and area, but it raised the hold-buffer budget from 1,000
+       to 1,200, a factor of 1.2 with no derivation, where Q needed three
+       trials to bring the same netlist from 1,054 to 972.
+     - medium
+     - All three budgets scale by the ratio of D's freeze netlist to
+       2.0's, with no larger hold figure derived before the first routed
+       run.
+     - The hold budget step and the cell-power and cell-area goals of
+       ``signoff/lif_d.toml``.
 
 Further cases
 =============

@@ -10,10 +10,15 @@ registers, in enough detail to build a model and a testbench from it. The
 internal structure is in the specification.
 
 This document holds for releases 1.3 and 2.0, for both speed grades of
-2.0 and for derivative Q, the 2.0 netlist laid out in a square die at
-1.0 GHz. They present the same ports, registers and cycle behaviour, and
-all read ``REVISION`` 0x13. The grades differ only in the frequency of
-``clk``, and Q differs from 2.0 only in its outline and pin places.
+2.0, for derivative Q, the 2.0 netlist laid out in a square die at
+1.0 GHz, and for derivative D, which holds 2,048 keys in banks of four
+macros at 1.0 GHz. They present the same ports and cycle behaviour. The
+grades differ only in the frequency of ``clk``, and Q differs from 2.0
+only in its outline and pin places. Releases 1.3 and 2.0 and Q read
+``REVISION`` 0x13. D differs from them in its bank size, in the
+registers ``ID``, ``CONFIG`` and ``BANK_PAGE`` and in the ``BANK``
+window, as sections `Resolution`_, `Registers`_ and `Member changes`_
+give it.
 
 Ports
 =====
@@ -24,7 +29,7 @@ clock named. The edges of the pins are given in section `Pin edges`_.
 ============== ===== ===== ======= ==================================================
 Port           Dir   Width Clock   Use
 ============== ===== ===== ======= ==================================================
-``clk``        in    1             core clock, 1.2 GHz or 1.0 GHz by speed grade
+``clk``        in    1             core clock, 1.2 GHz or 1.0 GHz by speed grade, 1.0 GHz in D
 ``rst_n``      in    1             core reset, active low, asynchronous assertion
 ``desc_valid`` in    1     clk     descriptor offered
 ``desc_data``  in    64    clk     descriptor
@@ -183,6 +188,8 @@ The key is looked up in four hash banks and the stash. Bank ``b`` (0 to 3)
 holds 256 entries. Its index is ``h_b(key)``, eight bits, in which bit
 ``j`` is the XOR of the key bits set in mask ``HASH_MASK[b][j]`` of the
 next table. Index bit 7 selects the bank's macro and bits 6:0 its row.
+In D a bank holds 512 entries and its index is nine bits, with D's
+masks, given after the base block's.
 
 ====== ========= ========= ========= ========= ========= ========= ========= =========
 Bank   bit 0     bit 1     bit 2     bit 3     bit 4     bit 5     bit 6     bit 7
@@ -194,7 +201,18 @@ Bank   bit 0     bit 1     bit 2     bit 3     bit 4     bit 5     bit 6     bit
 ====== ========= ========= ========= ========= ========= ========= ========= =========
 
 The masks are given in hexadecimal, bit ``i`` of a mask standing for key
-bit ``i``.
+bit ``i``. In D, bank ``b`` holds 512 entries, and its index has nine
+bits from D's masks in the next table. Index bits 8:7 select one of the
+bank's four macros and bits 6:0 its row.
+
+====== ========= ========= ========= ========= ========= ========= ========= ========= =========
+Bank   bit 0     bit 1     bit 2     bit 3     bit 4     bit 5     bit 6     bit 7     bit 8
+====== ========= ========= ========= ========= ========= ========= ========= ========= =========
+0      180111a74 0da41024c 208280205 220a0a4a0 005002c09 000065860 02500481b 01203781c 05225030d
+1      151730440 0d8d02411 016a1a111 1168a9050 02c1000b9 01c770104 352010092 0c0ac5118 062831420
+2      012621008 308448c0b 0c2110509 029900024 240c40382 083105b50 00340e040 0972002b8 3004c1281
+3      04c306185 225280010 210104a40 2800c43a0 2071008d5 008170880 021c0e022 01a620878 112256001
+====== ========= ========= ========= ========= ========= ========= ========= ========= =========
 
 Bank ``b`` at index ``i`` and the stash hold entries of the format in the
 next table. A bank row is 64 bits wide, and bits 63:48 are written zero.
@@ -244,14 +262,19 @@ does not give reads 0 and ignores writes, and its access is acknowledged.
 =========== ================ ====== ====================================================
 Address     Name             Access Content
 =========== ================ ====== ====================================================
-0x000       ``ID``           R      0x4C49_4601
+0x000       ``ID``           R      0x4C49_4601, in D 0x4C49_4602
 0x001       ``CONTROL``      W      command bits, section `Commands`_; reads 0
 0x002       ``STATUS``       R      section `Status`_
 0x003       ``MULTI_HIT``    R      15:0 lookups with more than one match, saturating
 0x004       ``QUEUE_LEVEL0`` R      items in queues 0 to 7, 4 bits each, queue 0 in 3:0
 0x005       ``QUEUE_LEVEL1`` R      items in queues 8 and 9, queue 8 in 3:0
 0x006       ``CONFIG``       R      5:0 ``STASH_DEPTH``, 11:8 ``QUEUE_DEPTH`` (8),
-                                    31:24 ``REVISION`` (0x13)
+                                    15:12 bank index width (9 in D, 0 in the
+                                    base block), 31:24 ``REVISION`` (0x13, in
+                                    D 0x30)
+0x008       ``BANK_PAGE``    R/W    D only: bit 0 gives index bit 8 of a ``BANK``
+                                    read; in the base block the address is
+                                    not given
 0x007       ``MISS_COUNT``   R      15:0 table misses, 31:16 port misses, section
                                     `Counters`_
 0x010       ``ITEM_NEW0``    R/W    new entry bits 31:0
@@ -268,14 +291,26 @@ Address     Name             Access Content
 0x100-0x17F ``MAP``          R      member-map row ``(a-0x100)>>1``, bits 31:0 at an even
                                     address, 63:32 at an odd one
 0x200-0x25F ``STASH``        R      stash entry ``(a-0x200)>>1``, bits 31:0 or 63:32
-0x800-0xFFF ``BANK``         R      bank ``a[10:9]``, index ``a[8:1]``, half ``a[0]``
+0x800-0xFFF ``BANK``         R      bank ``a[10:9]``, index ``a[8:1]``, half ``a[0]``;
+                                    in D index ``{BANK_PAGE[0], a[8:1]}``
 =========== ================ ====== ====================================================
 
 Writes to the read-only windows and to ``ID``, ``STATUS`` and the other
 read-only registers are acknowledged and ignored. A stash address beyond
 ``STASH_DEPTH`` reads 0. The item registers, ``SUBIF_ROW`` and
 ``SUBIF_DATA*`` reset to 0 with the core. ``REVISION`` gives the function
-of the release, 0x13 for releases 1.3 and 2.0 (0x12 for release 1.2).
+of the release, 0x13 for releases 1.3 and 2.0 (0x12 for release 1.2) and
+0x30 for D.
+
+``BANK_PAGE`` exists in D alone. Its bit 0 resets to 0 with the core, as
+the item registers do, and bits 31:1 read 0. A write takes effect at the
+edge at which it is performed and takes no lookup slot. A ``BANK`` read
+in D returns the entry of bank ``a[10:9]`` at index ``{BANK_PAGE[0],
+a[8:1]}``, so page 0 reads the bank's macros 0 and 1 (index bit 8 = 0)
+and page 1 its macros 2 and 3. A read after a page write uses the new
+page. ``cfg_addr`` stays 12 bits, and D's banks would fill the whole
+address space as one window, so the window keeps its 2,048 words and its
+decode.
 
 Commands
 --------
@@ -366,8 +401,9 @@ holds ``QUEUE_DEPTH`` (8) items.
 Queue  Target                   Place
 ====== ======================== =============================================
 0      member map               6:0, row in 5:0, slot of the old entry in 6
-1-8    bank ``(q-1)>>1``, macro 6:0, row; the macro is index bit 7
-       ``(q-1)&1``
+1-8    bank ``(q-1)>>1``, macro 6:0, row; the macro is index bit 7; in
+       ``(q-1)&1``              D, 7 is index bit 8, which selects one of
+                                the two macros at that index bit 7
 9      stash                    5:0, entry
 ====== ======================== =============================================
 
@@ -376,6 +412,10 @@ present bit for each. Software writes the item registers and then ``PUSH``
 with the queue number. A bank or stash entry in an item is its key in bits
 44:11 and pointer in bits 10:0. A member-map entry is a slot's bits 28:0.
 The engine supplies the valid and epoch fields.
+
+In D the two macros behind a bank queue share its write port, one write
+a cycle, and a push compares all 8 bits of a bank place with the other
+places, where the base block compares bits 6:0.
 
 A push is refused, and sets ``STATUS.STAGE_ERROR``, when the queue is full,
 the queue number is over 9, a stash place is not below ``STASH_DEPTH``, or
@@ -491,13 +531,14 @@ While ``rst_n`` is low and its synchronizer's output is asserted,
 every macro enable is held low, so that no table is read or written. A core
 reset drops every lookup in flight, so that no result is given for a
 descriptor accepted before it. It clears the stash, the engine, the queues,
-``MULTI_HIT``, ``MISS_COUNT``, ``MISSES_FROZEN`` and the item and
-subinterface registers, and sets the epoch to 1, ``RESULT`` to aborted and
+``MULTI_HIT``, ``MISS_COUNT``, ``MISSES_FROZEN``, the item and
+subinterface registers and, in D, ``BANK_PAGE``, and sets the epoch to 1, ``RESULT`` to aborted and
 ``CORE_RESET`` to 1.
 
 After release, the engine writes all-zero rows into the member map and
 every bank in 128 cycles, with ``desc_ready`` low and register requests
-held, and ``PHASE`` reads init. Both ports then open. The subinterface
+held, and ``PHASE`` reads init. In D each bank queue's port writes the
+same row of both its macros in each of those cycles. Both ports then open. The subinterface
 table is not written and its content is undefined after a core reset, so
 software must write every row before an entry points at it.
 

@@ -1501,6 +1501,283 @@ every spare flop within 20 um of a scan register. Sown for every unit of
 the table, the plan finds no free room within 15 um of the bank-tile
 channels and stops, so the rule keeps to the units of 2.0.
 
+Derivative D
+============
+
+Derivative D serves a chip of the same family for aggregation routers,
+which maps up to two tag pairs to each subinterface and so needs 2,048
+keys for the same 1,024 subinterfaces. D doubles every hash bank to four
+``fakeregfile_128x64`` macros, so a bank holds 512 entries and D has 19
+macros: the member map, 16 bank macros and the subinterface table pair.
+The member map, the stash (``STASH_DEPTH`` 48), the subinterface table,
+the result, every port, the register protocol, the latency of 9 cycles
+and the lookup rate of one a cycle, member changes included, are those of
+the base block. D runs at 1.0 GHz, its only grade.
+
+D is a configuration of the same RTL. The define ``LIF_DERIVATIVE_D``
+selects D's sizes and hash masks in the package, and the logic that D
+adds stands in named generate blocks or conditional branches, so that
+the base configuration elaborates exactly as before and synthesizes to a
+netlist byte-equal to release 2.1's. D's design file (``design_d.json``)
+gives the define to sign-off, which passes it to the RTL, the testbench
+and the mutants, and D's netlist is synthesized in a folder of its own.
+The reference model and the testbench take D's sizes and masks from the
+same define, and with the define absent they run exactly as before.
+
+Banks of D
+----------
+
+A bank index is nine bits. Index bits 8:7 select one of the bank's four
+macros and bits 6:0 its row. A lookup still reads one entry in each bank,
+from the macro that its index selects, and compares tag and epoch in the
+same cycle as the bank read, so the four read buses, the compare, the
+merge and the stash are unchanged in count. The tile selects one of four
+read words where the base block selects one of two. Each macro keeps its
+own same-row compare, so an engine write and a lookup read of the same
+row of the same macro at one edge give the lookup the new word, as in
+the base block.
+
+A bank macro is clocked only in the cycles that access it. Its read clock
+runs when a lookup or a window read selects that macro, and its write
+clock when the engine writes it. Sign-off charges every edge at a macro
+clock pin, so this removes most of the views' clock energy. The base
+block keeps its clocks as released.
+
+Hash of D
+---------
+
+In derivative D every bank has 512 rows in four 128x64 macros, so a bank
+index has nine bits and each bank has a 34 x 9 matrix over GF(2). Index bit
+``j`` of bank ``b`` is the XOR of the key bits set in mask
+``HASH_MASK[b][j]``, index bits 8:7 select the bank's macro and bits 6:0
+its row. The 36 masks are given in the next table in hexadecimal, bit ``i``
+of a mask standing for key bit ``i``, and in the D branch of the RTL
+package.
+
+====== ========= ========= ========= ========= ========= ========= ========= ========= =========
+Bank   bit 0     bit 1     bit 2     bit 3     bit 4     bit 5     bit 6     bit 7     bit 8
+====== ========= ========= ========= ========= ========= ========= ========= ========= =========
+0      180111a74 0da41024c 208280205 220a0a4a0 005002c09 000065860 02500481b 01203781c 05225030d
+1      151730440 0d8d02411 016a1a111 1168a9050 02c1000b9 01c770104 352010092 0c0ac5118 062831420
+2      012621008 308448c0b 0c2110509 029900024 240c40382 083105b50 00340e040 0972002b8 3004c1281
+3      04c306185 225280010 210104a40 2800c43a0 2071008d5 008170880 021c0e022 01a620878 112256001
+====== ========= ========= ========= ========= ========= ========= ========= ========= =========
+
+Mask rules of D
+---------------
+
+The D masks meet the rules of the next table. The mask check verifies every
+rule on the D branch of the package when it is run with
+``--derivative d``.
+
+====== ================================== ===========================================
+Rule   Condition                          Effect
+====== ================================== ===========================================
+1      every mask has an odd number of    complementary keys give complementary
+       key bits (7, 9 or 11)              indices in every bank, so every index bit,
+                                          bit 8 included, toggles under the power
+                                          virus
+2      in every bank the outer VID bits   each VID alone reaches every row of every
+       and the inner VID bits each have   bank, and 256 bundles with equal VIDs fill
+       rank 9, and the bundle bits have   256 distinct rows
+       rank 8
+3      in every bank the low 9 bits of    512 VLANs of one bundle that differ only in
+       each VID have rank 9               the low nine bits of one VID (an aligned
+                                          block such as 512 to 1023) fill every row
+                                          of the bank once
+4      in every bank the low three        eight neighbouring bundles with VLANs in
+       bundle bits with the low 8 bits    one aligned block of 256 (2,048 keys)
+       of either VID have rank 9          reach every row of every bank
+5      any two banks stacked have rank    keys that share a row in one bank share a
+       18, any three rank 27 and all      row in another only as often as with
+       four rank 34                       independent hashes (1 in 512), and no two
+                                          keys share their rows in all four banks
+6      any two banks stacked have rank    keys of neighbouring bundles with VLANs in
+       12 on the low three bundle bits    one aligned block of 512 never collide in
+       and the low 9 bits of either VID   two banks at once
+====== ================================== ===========================================
+
+Rule 1 is the base rule unchanged, because the weight of a mask does not
+depend on the width of the index.
+
+Rules 2 and 3 take the base block's ranks from 8 to 9 where a field allows
+it. A VID has 12 bits, so it always holds nine independent columns, and its
+4,096 values form eight aligned blocks of 512, each the size of a bank.
+Rule 3 replaces the base rule on the low VID byte, which follows from it.
+The bundle field has only 8 bits and stays at rank 8, so bundles alone
+reach half the rows of a bank. As in the base block, a run of VLANs that
+crosses a multiple of 512 changes a higher VID bit and is covered only by
+the selection below.
+
+Rule 4 is new. In the base block the low-byte rule alone gave full index
+rank on the low three bundle bits and the low VID byte. In D the low byte
+gives eight of the nine index bits, and the bundle bits must supply the
+ninth. A search without this rule gave masks (seed 0) in which banks 1 and
+3 reach only rank 8 there, and they left 464 keys of eight bundles of 250
+outer VIDs from 1 for the stash. Those masks are kept as the check's bad
+case.
+
+Rule 5 is the stacked-rank rule at nine bits. Four banks have 36 rows over
+34 key bits, so rank 34 is the most they can reach. Full rank of the four
+then no longer implies full rank of every three, and three banks are
+checked on their own. At rank 34 the four indices determine the key, where
+the base rule allowed three other keys with the same four rows.
+
+Rule 6 widens the base pair rule from the low VID byte to the low nine VID
+bits (12 columns over 18 index bits). The base form on the low byte follows
+from it.
+
+Choice of masks of D
+--------------------
+
+The D masks come from the base block's seeded search with nine masks a
+bank (``tests/hash_masks.py --derivative d``). A candidate bank is kept
+only if it meets rules 1 to 4 alone and rules 5 and 6 stacked with the
+banks already kept. Each seed's four banks are then tried in the cuckoo
+placement (random-walk insertion, up to 5,000 moves for a key) of the key
+sets of the next table. Each set is placed alone and again with a full
+commit on top, and each of the 76 runs must leave no more than
+``STASH_DEPTH`` (48) keys for the stash, stash items included.
+
+============================ ==================================================
+Set                          Keys
+============================ ==================================================
+2,000 random                 34-bit keys drawn from seed 99
+4 x 500 outer                bundles 0 to 3, outer VIDs 100 to 599
+2 x 1000 outer               bundles 3 and 9, outer VIDs 1 to 1000
+8 x 250 inner                bundles 0 to 7, outer VID 10, inner VIDs 200 to 449
+1 x 2000 outer               bundle 5, outer VIDs 1 to 2000
+4 x 500 double-tagged        bundles 0 to 3, outer VIDs 300 to 799 with inner
+                             VIDs 2000 to 2499
+contiguous family (32 sets)  4 x 500, 2 x 1000, 8 x 250 and 1 x 2000 keys,
+                             bundles from 0 or from 1, VIDs from 1 or from 100,
+                             on the outer tag or on the inner tag under outer
+                             VID 10
+============================ ==================================================
+
+These are the base block's sets with every per-bundle run doubled in
+length. A commit on top adds a full commit's entries to the set as placed.
+Its 64 bank items are new versions of 64 keys of the set, drawn from seed
+7, eight for each bank queue, so that each bank receives 16 split eight
+and eight by index bit 7. Each new version goes to a bank other than the
+one that holds its old version. No two items share a place, and no new
+version goes where an old version of the commit stands, because neither
+version can move while the commit runs. An entry that a new version
+displaces is placed again by the random walk, which never moves an entry
+of the commit. The 8 stash items take 8 stash entries. With 2,000 keys in
+2,048 rows the 64 new versions leave at least 16 keys over, so a commit on
+top needs at least 24 stash entries.
+
+No mask set can hold the 2,000 random keys with a commit on top (section
+`Capacity of D`_), so that run is left out of the choice and reported as a
+miss. Seed 16 is the first seed that meets every other run, and its masks
+are the ones in the package. Seeds 0 to 15 each left more than 48 keys in
+at least one run, most often in 4 x 500 double-tagged (alone or with a
+commit) and in 8 x 250 inner. Of seeds 0 to 199, only 16, 138 and 175 meet
+the selection. A seed stops at its first run over the limit and took 1 to
+21 s, so the 200 seeds took 3.7 minutes in four processes.
+
+The stash need of seed 16's masks is given in the next table.
+
+============================ ============ ==================
+Set                          Alone        With commit
+============================ ============ ==================
+2,000 random                 1            70 (miss)
+4 x 500 outer                0            24
+2 x 1000 outer               0            24
+8 x 250 inner                0            24
+1 x 2000 outer               0            32
+4 x 500 double-tagged        0            24
+contiguous family            0            24 to 44
+============================ ============ ==================
+
+The worst run is 2 x 1000 inner VIDs from 1 on bundles 1 and 2 with a
+commit, at 44 of 48 entries. Over eight commit draws and three further
+walk seeds (407 runs with a commit, the selection's own included) no set
+other than 2,000 random needed more than 45. These sets were used to choose the masks, so they are not
+held out, and that they fit shows only that the chosen masks meet their
+own selection test.
+
+Capacity of D
+-------------
+
+Random sets at D's full size were placed with the chosen masks, 16 sets of
+each size drawn from seeds 1001 to 1016, alone and with a commit on top.
+The next table gives their stash need and the rows that no key of the set
+reaches, as minimum, mean and maximum over the 16 sets.
+
+======== ================== =================== ==================
+Keys     Alone              With commit         Rows unreached
+======== ================== =================== ==================
+2,048    32, 41.6, 49       104, 113.4, 121     26, 36.7, 43
+2,000    0, 1.6, 8          62, 70.5, 79        30, 40.5, 48
+1,970    0, 0, 0            36, 44.7, 53        33, 42.8, 50
+1,960    0, 0, 0            29, 36.1, 48        35, 43.7, 52
+1,950    0, 0, 0            19, 26.7, 39        35, 44.2, 52
+======== ================== =================== ==================
+
+A row that no key reaches stays empty, so every key beyond the other rows
+goes to the stash. At 2,048 keys the need follows the 37 unreached rows and
+rises toward the four-way load threshold (0.977), and one set of 16 needs
+49 entries. The selection's 2,000 random keys reach 2,007 of the 2,048
+rows, so with a commit on top no placement can leave fewer than 65 keys for
+the stash, and the walk leaves 70.
+
+``STASH_DEPTH`` stays 48, because a deeper stash is a change of
+architecture. D's usable capacity is therefore 1,950 random keys with a
+full commit in flight, at which 16 sets need 19 to 39 entries, and 2,000
+random keys at rest, at which they need up to 8. The margin closes fast
+above 1,950 keys, and at 1,960 one set already needs all 48 entries.
+Contiguous VLANs place better than random keys, since rules 3, 4 and 6
+spread them over distinct rows, and every structured set of the selection
+holds 2,000 keys with a commit in flight.
+
+Member changes of D
+-------------------
+
+The ten queues and their numbering stay. Queue ``q`` from 1 to 8 serves
+bank ``(q-1)>>1`` at index bit 7 = ``(q-1)&1``, and its write port reaches
+the two macros that index bit 8 then selects, one write a cycle. A bank
+place is 8 bits in the place fields of the item registers: place bit 7
+is index bit 8 and place bits 6:0 are index bits 6:0. A push into a bank
+queue is refused when one of its places equals another place of the same
+item or of an item already in that queue, all 8 bits compared.
+
+Initialization is the one exception to one write a cycle. It writes the
+same row of both macros behind each queue in the same cycle, so every
+row of the member map and of all 16 bank macros is written in 128 cycles,
+as in the base block.
+
+The register map of D differs from the base block's only in the
+registers of the next table. The interface document, section Registers,
+gives them in full.
+
+=========== ================ ===================================================
+Address     Register         D
+=========== ================ ===================================================
+0x000       ``ID``           0x4C49_4602 (base block 0x4C49_4601)
+0x006       ``CONFIG``       15:12 bank index width, 9 (0 in the base block);
+                             ``REVISION`` 0x30
+0x008       ``BANK_PAGE``    bit 0 gives index bit 8 of a ``BANK`` window read
+0x800-0xFFF ``BANK``         bank ``a[10:9]``, index ``{BANK_PAGE[0], a[8:1]}``,
+                             half ``a[0]``
+=========== ================ ===================================================
+
+``cfg_addr`` stays 12 bits. The ``BANK`` window already fills 2,048 of
+its 4,096 words, and D's banks would need 4 x 512 x 2 = 4,096 words, so
+the window keeps its size and decode and the page register supplies
+index bit 8.
+
+Power virus of D
+----------------
+
+D's virus follows the rules of section `Power virus`_. With every mask
+odd, index bit 8 toggles on every lookup with the other index bits. Each
+bank queue's eight items split four and four by index bit 8, so every one
+of the 16 bank macros is written in every window, 8 cycles in each of
+prepare and retire. The virus write count expects 16 writes per bank
+macro per window, where the base block's expects 32.
+
 Size
 ====
 
