@@ -7,71 +7,75 @@ module lif_bank_tile
 #(
   parameter int BANK = 0
 ) (
-  input  logic                     clk,
-  input  logic                     rst_sync_n,
-  input  logic                     scan_en,
+  input  logic                       clk,
+  input  logic                       rst_sync_n,
+  input  logic                       scan_en,
 
-  input  logic                     mms_search,
-  input  logic                     mms_slot,
-  input  logic [1:0]               mms_epoch,
-  input  logic [KEY_BITS-1:0]      mms_key,
+  input  logic                       mms_search,
+  input  logic                       mms_slot,
+  input  logic [1:0]                 mms_epoch,
+  input  logic [KEY_BITS-1:0]        mms_key,
 
-  input  slot_op_t                 slot_op,
-  input  logic [9:0]               slot_addr,
+  input  slot_op_t                   slot_op,
+  input  logic [BANK_INDEX_BITS+1:0] slot_addr,
 
-  input  logic [1:0]               write_request,
-  input  logic [1:0][6:0]          write_row,
-  input  logic [1:0][47:0]         write_word,
+  input  logic [BANK_MACROS-1:0]     write_request,
+  input  logic [1:0][6:0]            write_row,
+  input  logic [1:0][47:0]           write_word,
 
-  output logic                     cmp_hit,
-  output logic [POINTER_BITS-1:0]  cmp_pointer,
-  output logic [47:0]              bank_readback
+  output logic                       cmp_hit,
+  output logic [POINTER_BITS-1:0]    cmp_pointer,
+  output logic [47:0]                bank_readback
 );
 
-  logic [1:0]              write_q;
-  logic [1:0][6:0]         write_address_q;
-  logic [1:0][47:0]        write_data_q;
-  logic [1:0]              write_clk;
+  logic [BANK_MACROS-1:0]       write_q;
+  logic [1:0][6:0]              write_address_q;
+  logic [1:0][47:0]             write_data_q;
+  logic [1:0]                   write_clk;
 
-  logic                    slot_read;
-  logic [7:0]              index;
-  logic                    hsh_enable;
-  logic                    hsh_clk;
-  logic                    search1_q;
-  logic                    readback1_q;
-  logic [7:0]              index1_q;
-  logic [KEY_BITS-1:0]     key1_q;
-  logic [1:0]              epoch1_q;
+  logic                         slot_read;
+  logic [BANK_INDEX_BITS-1:0]   index;
+  logic                         hsh_enable;
+  logic                         hsh_clk;
+  logic                         search1_q;
+  logic                         readback1_q;
+  logic [BANK_INDEX_BITS-1:0]   index1_q;
+  logic [KEY_BITS-1:0]          key1_q;
+  logic [1:0]                   epoch1_q;
 
-  logic                    read;
-  logic [1:0]              read_enable;
-  logic [1:0]              collision;
-  logic                    brd_enable;
-  logic                    brd_clk;
-  logic [1:0]              write_hit;
-  logic                    forward_match;
-  logic                    forward_enable;
-  logic                    forward_clk;
-  logic                    search2_q;
-  logic                    readback2_q;
-  logic                    forward_q;
-  logic                    half_q;
-  logic [KEY_BITS-1:0]     key2_q;
-  logic [1:0]              epoch2_q;
-  logic [47:0]             forward_word_q;
-  logic                    forward_hit_q;
+  logic                         read;
+  logic [BANK_MACROS-1:0]       read_enable;
+  logic [BANK_MACROS-1:0]       collision;
+  logic                         brd_enable;
+  logic                         brd_clk;
+  logic [1:0]                   write_hit;
+  logic                         forward_match;
+  logic                         forward_enable;
+  logic                         forward_clk;
+  logic                         search2_q;
+  logic                         readback2_q;
+  logic                         forward_q;
+`ifdef LIF_DERIVATIVE_D
+  logic [BANK_MACROS-1:0]       select_q;
+`else
+  logic                         half_q;
+`endif
+  logic [KEY_BITS-1:0]          key2_q;
+  logic [1:0]                   epoch2_q;
+  logic [47:0]                  forward_word_q;
+  logic                         forward_hit_q;
 
   // Bits 63:48 of a bank row are written zero and never read
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [1:0][63:0]        read_data;
+  logic [BANK_MACROS-1:0][63:0] read_data;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0]              read_hit;
-  logic                    hit;
-  logic [47:0]             entry;
-  logic                    pointer_enable;
-  logic                    pointer_clk;
-  logic                    readback_enable;
-  logic                    readback_clk;
+  logic [BANK_MACROS-1:0]       read_hit;
+  logic                         hit;
+  logic [47:0]                  entry;
+  logic                         pointer_enable;
+  logic                         pointer_clk;
+  logic                         readback_enable;
+  logic                         readback_clk;
 
   // ==========================================================================
   // Write registers
@@ -79,7 +83,7 @@ module lif_bank_tile
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      write_q <= 2'b00;
+      write_q <= '0;
     end else begin
       write_q <= write_request;
     end
@@ -90,9 +94,14 @@ module lif_bank_tile
     logic [6:0]  address_q;
     logic [47:0] data_q;
 
+    // In D port m writes macros m and m + 2
     lif_clock_gate u_write_gate (
       .clk         (clk),
+`ifdef LIF_DERIVATIVE_D
+      .enable      (write_request[m] | write_request[m+2] | ~rst_sync_n),
+`else
       .enable      (write_request[m] | ~rst_sync_n),
+`endif
       .test_enable (scan_en),
       .gated_clk   (write_clk[m])
     );
@@ -114,7 +123,12 @@ module lif_bank_tile
   // ==========================================================================
 
   assign slot_read = mms_slot & (slot_op == SLOT_BANK_READ) & (slot_addr[9:8] == 2'(BANK));
+`ifdef LIF_DERIVATIVE_D
+  // BANK_PAGE comes in as slot address bit 10 and gives index bit 8
+  assign index     = slot_read ? {slot_addr[10], slot_addr[7:0]} : hash_index(BANK, mms_key);
+`else
   assign index     = slot_read ? slot_addr[7:0] : hash_index(BANK, mms_key);
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -145,24 +159,72 @@ module lif_bank_tile
   // BRD: macro read and collision
   // ==========================================================================
 
+  assign read = search1_q | readback1_q;
+
+`ifdef LIF_DERIVATIVE_D
+  // Index bits 8:7 pick the macro, and only that one is read. Macro m is
+  // written through port m % 2, the port of index bit 7.
+  for (genvar m = 0; m < BANK_MACROS; m++) begin : g_select
+    assign read_enable[m] = read & (index1_q[8:7] == 2'(m));
+    assign collision[m]   = write_q[m] & read_enable[m] & (write_address_q[m % 2] == index1_q[6:0]);
+  end
+`else
   // Index bit 7 picks the macro, and only that one is read
-  assign read           = search1_q | readback1_q;
   assign read_enable[0] = read & ~index1_q[7];
   assign read_enable[1] = read & index1_q[7];
   assign collision[0]   = write_q[0] & read_enable[0] & (write_address_q[0] == index1_q[6:0]);
   assign collision[1]   = write_q[1] & read_enable[1] & (write_address_q[1] == index1_q[6:0]);
+`endif
 
-  for (genvar m = 0; m < 2; m++) begin : g_macro
+  for (genvar m = 0; m < BANK_MACROS; m++) begin : g_macro
+
+`ifdef LIF_DERIVATIVE_D
+    logic read_clock_enable;
+    logic write_clock_enable;
+    logic macro_read_clk;
+    logic macro_write_clk;
+
+    // Each macro clock runs only in the cycles that read or write that
+    // macro, since every edge at a macro clock pin costs its full energy
+    assign read_clock_enable  = read_enable[m];
+    assign write_clock_enable = write_q[m];
+
+    lif_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_clock_enable),
+      .test_enable (scan_en),
+      .gated_clk   (macro_read_clk)
+    );
+
+    lif_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write_clock_enable),
+      .test_enable (scan_en),
+      .gated_clk   (macro_write_clk)
+    );
+
+    // An enable at the macro pins must find its clock gate open at that edge
+    assert property (@(posedge clk) read_enable[m] & rst_sync_n |-> read_clock_enable);
+    assert property (@(posedge clk) write_q[m] & rst_sync_n |-> write_clock_enable);
+`endif
+
     lif_rf128x64 u_bank (
-      .clk           (clk),
+`ifdef LIF_DERIVATIVE_D
+      .read_clk      (macro_read_clk),
+      .write_clk     (macro_write_clk),
+`else
+      .read_clk      (clk),
+      .write_clk     (clk),
+`endif
       .rst_sync_n    (rst_sync_n),
       .read_enable   (read_enable[m]),
       .read_address  (index1_q[6:0]),
       .read_data     (read_data[m]),
       .write_enable  (write_q[m]),
-      .write_address (write_address_q[m]),
-      .write_data    ({16'd0, write_data_q[m]})
+      .write_address (write_address_q[m % 2]),
+      .write_data    ({16'd0, write_data_q[m % 2]})
     );
+
   end
 
   always_ff @(posedge clk) begin
@@ -186,8 +248,14 @@ module lif_bank_tile
     .gated_clk   (brd_clk)
   );
 
+  // In D one select bit a macro is registered, low on a collision, so that
+  // CMP picks a word with one AND-OR level
   always_ff @(posedge brd_clk) begin
+`ifdef LIF_DERIVATIVE_D
+    select_q <= read_enable & ~collision;
+`else
     half_q   <= index1_q[7];
+`endif
     key2_q   <= key1_q;
     epoch2_q <= epoch1_q;
   end
@@ -226,9 +294,9 @@ module lif_bank_tile
   // CMP: tag and epoch compare
   // ==========================================================================
 
-  // Both macros' words are compared, and the registered selects pick a hit
+  // Every macro's word is compared, and the registered selects pick a hit
   // bit, so no select fans out ahead of the compare
-  for (genvar m = 0; m < 2; m++) begin : g_compare
+  for (genvar m = 0; m < BANK_MACROS; m++) begin : g_compare
 
     logic [1:0]          stored_epoch;
     logic                epoch_ok;
@@ -243,8 +311,20 @@ module lif_bank_tile
 
   end
 
+`ifdef LIF_DERIVATIVE_D
+  always_comb begin
+    hit   = forward_q & forward_hit_q;
+    entry = {48{forward_q}} & forward_word_q;
+    for (int m = 0; m < BANK_MACROS; m++) begin
+      hit   = hit | (select_q[m] & read_hit[m]);
+      entry = entry | ({48{select_q[m]}} & read_data[m][47:0]);
+    end
+    hit = hit & search2_q;
+  end
+`else
   assign hit   = search2_q & (forward_q ? forward_hit_q : (half_q ? read_hit[1] : read_hit[0]));
   assign entry = forward_q ? forward_word_q : (half_q ? read_data[1][47:0] : read_data[0][47:0]);
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin

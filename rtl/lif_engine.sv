@@ -28,7 +28,7 @@ module lif_engine
   output logic                                   map_wen,
   output logic [PORT_BITS-1:0]                   map_waddr,
   output logic [63:0]                            map_wdata,
-  output logic [7:0]                             bank_wen,
+  output logic [BANK_MACRO_COUNT-1:0]            bank_wen,
   output logic [7:0][6:0]                        bank_waddr,
   output logic [7:0][63:0]                       bank_wdata,
   output logic                                   stash_wen,
@@ -187,6 +187,11 @@ module lif_engine
   logic                                           retire;
   logic                                           sweep;
   stage_item_t [QUEUE_COUNT-1:0][QUEUE_DEPTH-1:0] queue_items;
+`ifdef LIF_DERIVATIVE_D
+  logic [7:0]                                     port_enable;
+  logic [7:0][BANK_INDEX_BITS-2:0]                port_row;
+  logic                                           sweep_q;
+`endif
 
   assign queue_clear = flush | retired;
   assign retire      = (phase == PHASE_RETIRE);
@@ -231,13 +236,14 @@ module lif_engine
     .write_word   (map_wdata)
   );
 
-  // Bank macros, write port t from queue t + 1
+  // Bank macros, write port t from queue t + 1. A port's row holds place
+  // bit 7 as well in D.
   for (genvar t = 0; t < 8; t++) begin : g_bank
     localparam int Q = QUEUE_BANK0 + t;
 
     lif_queue_walker #(
       .KIND      (KIND_BANK),
-      .ROW_BITS  (7),
+      .ROW_BITS  (BANK_INDEX_BITS - 1),
       .WORD_BITS (48),
       .SWEEP     (1'b1)
     ) u_bank_walker (
@@ -252,13 +258,36 @@ module lif_engine
       .level        (queue_level[Q]),
       .items        (queue_items[Q]),
       .busy         (walker_busy[Q]),
+`ifdef LIF_DERIVATIVE_D
+      .write_enable (port_enable[t]),
+      .write_row    (port_row[t]),
+`else
       .write_enable (bank_wen[t]),
       .write_row    (bank_waddr[t]),
+`endif
       .write_word   (bank_wdata[t][47:0])
     );
 
     assign bank_wdata[t][63:48] = '0;
   end
+
+`ifdef LIF_DERIVATIVE_D
+  // Port t reaches macros t % 2 and t % 2 + 2 of bank t / 2, and place
+  // bit 7 picks one. The sweep writes its row into both.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      sweep_q <= 1'b0;
+    end else begin
+      sweep_q <= sweep;
+    end
+  end
+
+  for (genvar t = 0; t < 8; t++) begin : g_port
+    assign bank_wen[4*(t/2) + t%2]     = port_enable[t] & (sweep_q | ~port_row[t][7]);
+    assign bank_wen[4*(t/2) + t%2 + 2] = port_enable[t] & (sweep_q | port_row[t][7]);
+    assign bank_waddr[t]               = port_row[t][6:0];
+  end
+`endif
 
   // Stash, cleared by the core reset itself, so it takes no sweep
   lif_queue_walker #(

@@ -5,45 +5,45 @@
 module lif_lookup
   import lif_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   rst_sync_n,
-  input  logic                   scan_en,
+  input  logic                        clk,
+  input  logic                        rst_sync_n,
+  input  logic                        scan_en,
 
-  input  logic                   desc_valid,
-  input  logic [63:0]            desc_data,
-  output logic                   desc_ready,
+  input  logic                        desc_valid,
+  input  logic [63:0]                 desc_data,
+  output logic                        desc_ready,
 
-  output logic                   res_valid,
-  output logic                   res_hit,
-  output logic [95:0]            res_data,
-  output logic [31:0]            res_meta,
+  output logic                        res_valid,
+  output logic                        res_hit,
+  output logic [95:0]                 res_data,
+  output logic [31:0]                 res_meta,
 
-  input  logic                   ports_open,
-  input  logic [1:0]             epoch,
-  output logic [3:0]             epoch_in_use,
-  output logic                   multi_hit,
-  output logic                   table_miss,
-  output logic                   port_miss,
+  input  logic                        ports_open,
+  input  logic [1:0]                  epoch,
+  output logic [3:0]                  epoch_in_use,
+  output logic                        multi_hit,
+  output logic                        table_miss,
+  output logic                        port_miss,
 
-  input  logic                   slot_start,
-  input  slot_op_t               slot_op,
-  input  logic [10:0]            slot_addr,
-  input  logic [ATTR_BITS-1:0]   slot_wdata,
-  output logic                   readback_valid,
-  output logic [ATTR_BITS-1:0]   readback_data,
+  input  logic                        slot_start,
+  input  slot_op_t                    slot_op,
+  input  logic [10:0]                 slot_addr,
+  input  logic [ATTR_BITS-1:0]        slot_wdata,
+  output logic                        readback_valid,
+  output logic [ATTR_BITS-1:0]        readback_data,
 
-  input  logic                   map_wen,
-  input  logic [PORT_BITS-1:0]   map_waddr,
-  input  logic [63:0]            map_wdata,
-  input  logic [7:0]             bank_wen,
-  input  logic [7:0][6:0]        bank_waddr,
+  input  logic                        map_wen,
+  input  logic [PORT_BITS-1:0]        map_waddr,
+  input  logic [63:0]                 map_wdata,
+  input  logic [BANK_MACRO_COUNT-1:0] bank_wen,
+  input  logic [7:0][6:0]             bank_waddr,
   // Bits 63:48 of a bank row are written zero, so they are not carried
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0][63:0]       bank_wdata,
+  input  logic [7:0][63:0]            bank_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic                   stash_wen,
-  input  logic [STASH_BITS-1:0]  stash_waddr,
-  input  logic [47:0]            stash_wdata
+  input  logic                        stash_wen,
+  input  logic [STASH_BITS-1:0]       stash_waddr,
+  input  logic [47:0]                 stash_wdata
 );
 
   logic                                     accept;
@@ -182,7 +182,8 @@ module lif_lookup
 
     logic [1:0][47:0] write_word;
 
-    // Write port 2b + m feeds macro m of bank b
+    // Write port 2b + m feeds macro m of bank b, and macro m + 2 too in D.
+    // Each macro has its own write enable.
     assign write_word[0] = bank_wdata[2*b][47:0];
     assign write_word[1] = bank_wdata[2*b+1][47:0];
 
@@ -197,8 +198,8 @@ module lif_lookup
       .mms_epoch     (mms_epoch),
       .mms_key       (mms_key),
       .slot_op       (slot_op),
-      .slot_addr     (slot_addr[9:0]),
-      .write_request (bank_wen[2*b+1:2*b]),
+      .slot_addr     (slot_addr[BANK_INDEX_BITS+1:0]),
+      .write_request (bank_wen[BANK_MACROS*b +: BANK_MACROS]),
       .write_row     (bank_waddr[2*b+1:2*b]),
       .write_word    (write_word),
       .cmp_hit       (bank_hit[b]),

@@ -30,8 +30,11 @@ module lif_queue_walker
   output logic [WORD_BITS-1:0]          write_word
 );
 
+  // A row wider than the sweep's carries a macro select, which the sweep
+  // leaves at zero
   localparam int         INDEX_BITS = $clog2(QUEUE_DEPTH);
-  localparam logic [7:0] SWEEP_ROWS = 8'(1 << ROW_BITS);
+  localparam int         SWEEP_BITS = (ROW_BITS < 7) ? ROW_BITS : 7;
+  localparam logic [7:0] SWEEP_ROWS = 8'(1 << SWEEP_BITS);
 
   // ==========================================================================
   // Item under the walker
@@ -134,7 +137,7 @@ module lif_queue_walker
   assign sweep_write = SWEEP & ({1'b0, sweep_row} < SWEEP_ROWS);
 
   assign write_next = sweep ? sweep_write : (busy & ~at_end & issue);
-  assign row_next   = sweep ? sweep_row[ROW_BITS-1:0] : row;
+  assign row_next   = sweep ? ROW_BITS'(sweep_row[SWEEP_BITS-1:0]) : row;
   assign word_next  = sweep ? '0 : word;
 
   always_ff @(posedge clk) begin

@@ -40,7 +40,11 @@ module lif_regs
   input  logic [ATTR_BITS-1:0]                   readback_data
 );
 
+`ifdef LIF_DERIVATIVE_D
+  localparam logic [31:0] ID_VALUE    = 32'h4C49_4602;
+`else
   localparam logic [31:0] ID_VALUE    = 32'h4C49_4601;
+`endif
   localparam logic [5:0]  STASH_LIMIT = 6'(STASH_DEPTH);
 
   // ==========================================================================
@@ -254,6 +258,18 @@ module lif_regs
     end
   end
 
+`ifdef LIF_DERIVATIVE_D
+  logic decode_page;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      decode_page <= 1'b0;
+    end else begin
+      decode_page <= (field_addr == 12'h008);
+    end
+  end
+`endif
+
   // ==========================================================================
   // Access plan
   // ==========================================================================
@@ -387,6 +403,22 @@ module lif_regs
     .value      (subif_data2)
   );
 
+`ifdef LIF_DERIVATIVE_D
+  // ==========================================================================
+  // Bank page
+  // ==========================================================================
+
+  logic bank_page;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      bank_page <= 1'b0;
+    end else if (write_now & decode_page) begin
+      bank_page <= field_wdata[0];
+    end
+  end
+`endif
+
   // Item to the staging queues
   assign item.new_present = item_new1[21];
   assign item.new_place   = item_new1[20:13];
@@ -509,7 +541,11 @@ module lif_regs
     if (slot_op_plan == SLOT_SUBIF_WRITE || slot_op_plan == SLOT_SUBIF_READ) begin
       slot_addr_next = subif_row;
     end else if (decode.bank) begin
+`ifdef LIF_DERIVATIVE_D
+      slot_addr_next = {bank_page, field_addr[10:1]};
+`else
       slot_addr_next = {1'b0, field_addr[10:1]};
+`endif
     end else begin
       slot_addr_next = {5'b0, field_addr[6:1]};
     end
@@ -551,7 +587,11 @@ module lif_regs
   logic [7:0]  revision;
 
   assign status_word = {22'b0, misses_frozen, stage_error, core_reset, result, phase, epoch};
+`ifdef LIF_DERIVATIVE_D
+  assign config_word = {revision, 8'b0, 4'(BANK_INDEX_BITS), 4'(QUEUE_DEPTH), 2'b0, 6'(STASH_DEPTH)};
+`else
   assign config_word = {revision, 12'b0, 4'(QUEUE_DEPTH), 2'b0, 6'(STASH_DEPTH)};
+`endif
 
   // One tie cell a bit, so that a metal-only change can alter the field
   lif_revision u_revision (
@@ -576,6 +616,9 @@ module lif_regs
                      ({32{decode.level1}}        & level1_word) |
                      ({32{decode.config_word}}   & config_word) |
                      ({32{decode_misses}}        & {port_misses, table_misses}) |
+`ifdef LIF_DERIVATIVE_D
+                     ({32{decode_page}}          & {31'b0, bank_page}) |
+`endif
                      ({32{decode.item[0]}}       & item_new0) |
                      ({32{decode.item[1]}}       & {item_new1[21], 7'b0, item_new1[20:13], 3'b0, item_new1[12:0]}) |
                      ({32{decode.item[2]}}       & item_old0) |

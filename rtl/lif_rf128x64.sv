@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 
 module lif_rf128x64 (
-  input  logic        clk,
+  input  logic        read_clk,
+  input  logic        write_clk,
   input  logic        rst_sync_n,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
@@ -15,8 +16,8 @@ module lif_rf128x64 (
 
   // Enables are held low while the core is in reset
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (read_enable & rst_sync_n),
     .raddr_in  (read_address),
     .rdata_out (read_data),

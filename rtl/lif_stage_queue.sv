@@ -26,13 +26,16 @@ module lif_stage_queue
   // ==========================================================================
 
   // A member-map item keeps one place, because both of its entries share
-  // the row. Place bits that the target does not use are not stored.
+  // the row. Place bits that the target does not use are not stored. A
+  // bank place leaves out index bit 7, which the queue itself gives.
+  localparam int BANK_PLACE  = BANK_INDEX_BITS - 1;
   localparam int ENTRY_WIDTH = (KIND == KIND_MAP)   ? MAP_ENTRY_BITS : ENTRY_BITS;
-  localparam int PLACE_WIDTH = (KIND == KIND_STASH) ? STASH_BITS     : 7;
+  localparam int PLACE_WIDTH = (KIND == KIND_STASH) ? STASH_BITS     :
+                               (KIND == KIND_BANK)  ? BANK_PLACE     : 7;
   localparam int PLACE_COUNT = (KIND == KIND_MAP)   ? 1              : 2;
   localparam int STORE_BITS  = 2 + PLACE_COUNT * PLACE_WIDTH + 2 * ENTRY_WIDTH;
 
-  localparam logic [PLACE_BITS-1:0] ROW_MASK = (KIND == KIND_BANK) ? 8'h7F : 8'h3F;
+  localparam logic [PLACE_BITS-1:0] ROW_MASK = (KIND == KIND_BANK) ? PLACE_BITS'(BANK_ROWS / 2 - 1) : 8'h3F;
 
   logic [STORE_BITS-1:0]  store_next;
   logic [STORE_BITS-1:0]  store [QUEUE_DEPTH];

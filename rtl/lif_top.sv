@@ -54,29 +54,29 @@ module lif_top
   // Lookup to control
   // ==========================================================================
 
-  logic                   ports_open;
-  logic [1:0]             epoch;
-  logic [3:0]             epoch_in_use;
-  logic                   multi_hit;
-  logic                   table_miss;
-  logic                   port_miss;
+  logic                        ports_open;
+  logic [1:0]                  epoch;
+  logic [3:0]                  epoch_in_use;
+  logic                        multi_hit;
+  logic                        table_miss;
+  logic                        port_miss;
 
-  logic                   slot_start;
-  slot_op_t               slot_op;
-  logic [10:0]            slot_addr;
-  logic [ATTR_BITS-1:0]   slot_wdata;
-  logic                   readback_valid;
-  logic [ATTR_BITS-1:0]   readback_data;
+  logic                        slot_start;
+  slot_op_t                    slot_op;
+  logic [10:0]                 slot_addr;
+  logic [ATTR_BITS-1:0]        slot_wdata;
+  logic                        readback_valid;
+  logic [ATTR_BITS-1:0]        readback_data;
 
-  logic                   map_wen;
-  logic [PORT_BITS-1:0]   map_waddr;
-  logic [63:0]            map_wdata;
-  logic [7:0]             bank_wen;
-  logic [7:0][6:0]        bank_waddr;
-  logic [7:0][63:0]       bank_wdata;
-  logic                   stash_wen;
-  logic [STASH_BITS-1:0]  stash_waddr;
-  logic [47:0]            stash_wdata;
+  logic                        map_wen;
+  logic [PORT_BITS-1:0]        map_waddr;
+  logic [63:0]                 map_wdata;
+  logic [BANK_MACRO_COUNT-1:0] bank_wen;
+  logic [7:0][6:0]             bank_waddr;
+  logic [7:0][63:0]            bank_wdata;
+  logic                        stash_wen;
+  logic [STASH_BITS-1:0]       stash_waddr;
+  logic [47:0]                 stash_wdata;
 
   // ==========================================================================
   // Lookup pipeline
