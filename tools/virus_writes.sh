@@ -3,8 +3,10 @@
 # virus_writes.sh    Table writes inside the power virus window
 # ----------------------------------------------------------------------------
 
-# Usage: tools/virus_writes.sh [THREADS] [OUT_DIR] [PERIOD_NS]
-# PERIOD_NS is the core period of the grade, 1.0 by default.
+# Usage: tools/virus_writes.sh [THREADS] [OUT_DIR] [PERIOD_NS] [DEFINE]
+# PERIOD_NS is the core period of the grade, 1.0 by default. DEFINE
+# (NAME=VALUE) selects a derivative's configuration of the RTL and the
+# bench, LIF_DERIVATIVE_D=1 for D.
 # Passes only when Poppy exits 0 and the log ends in BENCH PASS and
 # VIRUS WRITES PASS.
 set -uo pipefail
@@ -15,6 +17,10 @@ cd "$root" || exit 1
 threads=${1:-8}
 out=${2:-build/virus}
 period=${3:-1.0}
+defines=()
+if [ -n "${4:-}" ]; then
+  defines=(-D "$4")
+fi
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$out"
 
@@ -38,7 +44,7 @@ sed "s/_ASAP7_75t_R\b/_ASAP7_75t_L/g" "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" >
   echo tests/virus/lif_virus_writes.sv
 } > "$out/files.f"
 
-poppy sim --threads "$threads" --build-threads "$threads" -f "$out/files.f" \
+poppy sim --threads "$threads" --build-threads "$threads" -f "$out/files.f" "${defines[@]}" \
   --top lif_virus_writes +test=virus "+period_ns=$period" > "$out/virus.log" 2>&1
 status=$?
 grep -E '^(FIGURE|ERROR|BENCH|VIRUS)' "$out/virus.log"

@@ -3,8 +3,10 @@
 # xcheck.sh    Four-state reset check of the control outputs
 # ------------------------------------------------------------------
 
-# Usage: tools/xcheck.sh [--period NS] [NETLIST | -f RTL_FILE_LIST]
-# NS is the core period of the grade, 1.0 by default.
+# Usage: tools/xcheck.sh [--period NS] [--define NAME=VALUE] [--out DIR]
+#                        [NETLIST | -f RTL_FILE_LIST]
+# NS is the core period of the grade, 1.0 by default. A define selects a
+# derivative's configuration of the RTL; DIR defaults to build/xcheck.
 # Passes only when Poppy exits 0 and the bench prints XCHECK PASS.
 
 set -u
@@ -13,8 +15,7 @@ cd "$root" || exit 1
 
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 out=build/xcheck
-mkdir -p "$out"
-list="$out/files.f"
+defines=
 
 if ! command -v poppy >/dev/null 2>&1; then
   echo "xcheck: poppy not found"
@@ -25,10 +26,16 @@ fi
 rtl_list=rtl/files.f
 netlist=
 period=1.0
-if [ "${1:-}" = "--period" ]; then
-  period=$2
-  shift 2
-fi
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --period) period=$2; shift 2 ;;
+    --define) defines="$defines -D $2"; shift 2 ;;
+    --out)    out=$2; shift 2 ;;
+    *)        break ;;
+  esac
+done
+mkdir -p "$out"
+list="$out/files.f"
 case "${1:-}" in
   -f) rtl_list=$2 ;;
   "") ;;
@@ -66,7 +73,8 @@ else
 fi
 echo tests/xcheck/xcheck_tb.sv >> "$list"
 
-poppy sim -f "$list" --top xcheck_tb -nospecify "+period_ns=$period" > "$out/xcheck.log" 2>&1
+# shellcheck disable=SC2086
+poppy sim -f "$list" $defines --top xcheck_tb -nospecify "+period_ns=$period" > "$out/xcheck.log" 2>&1
 status=$?
 grep '^XCHECK' "$out/xcheck.log"
 if [ $status -ne 0 ] || ! grep -q '^XCHECK PASS' "$out/xcheck.log"; then
