@@ -45,16 +45,16 @@ figure = "clock_skew_ns"
 max    = 0.072
 
 # Power of the cells at virus load, spares included, and their area, with
-# 2.0's budgets scaled by the ratio of D's netlist after scan to 2.0's
-# (1.034 at the plan's estimate, until D's freeze netlist gives its own)
+# 2.0's budgets scaled by the ratio of D's freeze netlist's cell area after
+# scan to 2.0's (7,535.4 / 7,320.4 = 1.0294)
 [[goal]]
 figure = "cell_power_mw"
 value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
-max    = 18.6
+max    = 18.53
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 8580.0
+max    = 8544.0
 
 # Latency of nine cycles at every lookup
 [[goal]]
@@ -80,6 +80,36 @@ fails = "bench:run/test=misses"
 [[fault]]
 patch = "tests/faults/freeze_one_field.patch"
 fails = "bench:run/test=misses"
+
+# A window read must take index bit 8 from BANK_PAGE
+[[fault]]
+patch = "tests/faults/d_page_ignored.patch"
+fails = "bench:run/test=lookup"
+
+# A bank write must reach the macro that place bit 7 selects
+[[fault]]
+patch = "tests/faults/d_write_index8_dropped.patch"
+fails = "bench:run/test=lookup"
+
+# Initialization must clear both macros behind each port
+[[fault]]
+patch = "tests/faults/d_init_one_macro.patch"
+fails = "bench:run/test=core_reset"
+
+# Every macro keeps its same-row compare
+[[fault]]
+patch = "tests/faults/d_same_row_macro2.patch"
+fails = "bench:run/test=slots"
+
+# A bank place is compared on all 8 bits
+[[fault]]
+patch = "tests/faults/d_place_seven_bits.patch"
+fails = "bench:run/test=protocol"
+
+# BANK_PAGE resets with the core
+[[fault]]
+patch = "tests/faults/d_page_no_reset.patch"
+fails = "bench:run/test=core_reset"
 
 # ------------------------------------------------------------------
 # Modes
@@ -157,7 +187,8 @@ reason = "register-port reset, asserted asynchronously, released through its two
 # ------------------------------------------------------------------
 
 # One full commit's prepare and retire writes under a lookup every cycle.
-# Feed points follow D's bumps once its grid is laid out.
+# Feed points lie every 2 um along the M9 straps under each of D's 18
+# bumps (16 um pads), from scripts/power_sources.py on D's grid.
 [power]
 workload = "test=virus"
 from_ns  = "power_from_ns"

@@ -13,11 +13,26 @@ package lif_ref_model_pkg;
   localparam int        QUEUE_DEPTH = 8;
   localparam int        QUEUES      = 10;
   localparam int        MAP_ROWS    = 64;
-  localparam int        BANK_ROWS   = 256;
   localparam int        SUBIF_ROWS  = 2048;
+  localparam int        COUNT_MAX   = 65535;
+
+  // Derivative D has four macros a bank and index bit 8 in place bit 7
+`ifdef LIF_DERIVATIVE_D
+  localparam int        INDEX_BITS  = 9;
+  localparam bit [31:0] ID_VALUE    = 32'h4C49_4602;
+  localparam bit [7:0]  REVISION    = 8'h30;
+  localparam bit [3:0]  INDEX_FIELD = 4'd9;
+  localparam bit [7:0]  BANK_PLACE  = 8'hFF;
+`else
+  localparam int        INDEX_BITS  = 8;
   localparam bit [31:0] ID_VALUE    = 32'h4C49_4601;
   localparam bit [7:0]  REVISION    = 8'h13;
-  localparam int        COUNT_MAX   = 65535;
+  localparam bit [3:0]  INDEX_FIELD = 4'd0;
+  localparam bit [7:0]  BANK_PLACE  = 8'h7F;
+`endif
+  localparam int        BANK_ROWS   = 1 << INDEX_BITS;
+  localparam int        BANK_MACROS = BANK_ROWS / 128;
+  localparam int        MACROS      = 4 * BANK_MACROS;
 
   localparam bit [11:0] A_ID          = 12'h000;
   localparam bit [11:0] A_CONTROL     = 12'h001;
@@ -27,6 +42,7 @@ package lif_ref_model_pkg;
   localparam bit [11:0] A_LEVEL1      = 12'h005;
   localparam bit [11:0] A_CONFIG      = 12'h006;
   localparam bit [11:0] A_MISS_COUNT  = 12'h007;
+  localparam bit [11:0] A_BANK_PAGE   = 12'h008;
   localparam bit [11:0] A_ITEM_NEW0   = 12'h010;
   localparam bit [11:0] A_ITEM_NEW1   = 12'h011;
   localparam bit [11:0] A_ITEM_OLD0   = 12'h012;
@@ -57,7 +73,23 @@ package lif_ref_model_pkg;
 
   // Hash masks, typed in from the interface document, with bit i of a mask
   // standing for key bit i. The two spare bits must stay zero.
-  localparam bit [35:0] HASH_MASK [4][8] = '{
+`ifdef LIF_DERIVATIVE_D
+  localparam bit [35:0] HASH_MASK [4][INDEX_BITS] = '{
+    '{36'h180111a74, 36'h0da41024c, 36'h208280205, 36'h220a0a4a0,
+      36'h005002c09, 36'h000065860, 36'h02500481b, 36'h01203781c,
+      36'h05225030d},
+    '{36'h151730440, 36'h0d8d02411, 36'h016a1a111, 36'h1168a9050,
+      36'h02c1000b9, 36'h01c770104, 36'h352010092, 36'h0c0ac5118,
+      36'h062831420},
+    '{36'h012621008, 36'h308448c0b, 36'h0c2110509, 36'h029900024,
+      36'h240c40382, 36'h083105b50, 36'h00340e040, 36'h0972002b8,
+      36'h3004c1281},
+    '{36'h04c306185, 36'h225280010, 36'h210104a40, 36'h2800c43a0,
+      36'h2071008d5, 36'h008170880, 36'h021c0e022, 36'h01a620878,
+      36'h112256001}
+  };
+`else
+  localparam bit [35:0] HASH_MASK [4][INDEX_BITS] = '{
     '{36'h1263c1201, 36'h021819884, 36'h01847aa08, 36'h110160082,
       36'h184031c04, 36'h244520290, 36'h0c0c201c2, 36'h20d204962},
     '{36'h2100780c8, 36'h004d1b008, 36'h0440145ab, 36'h020250106,
@@ -67,6 +99,7 @@ package lif_ref_model_pkg;
     '{36'h050146460, 36'h140088c20, 36'h07e04060c, 36'h2208830b9,
       36'h1840a0185, 36'h0404c0206, 36'h08d749008, 36'h0924d0021}
   };
+`endif
 
   // ================================================================
   // Types
@@ -78,7 +111,8 @@ package lif_ref_model_pkg;
     bit [31:0] meta;
   } lif_result_t;
 
-  // Winner: bank b macro m as 2b+m, stash entry e as 8+e, -1 for none
+  // Winner: bank b macro m as BANK_MACROS*b+m, stash entry e as MACROS+e,
+  // -1 for none
   typedef struct {
     lif_result_t result;
     int          match_count;
@@ -106,11 +140,41 @@ package lif_ref_model_pkg;
     return (epoch == 2'd3) ? 2'd1 : epoch + 2'd1;
   endfunction
 
-  function automatic bit [7:0] bank_index(int bank, bit [33:0] key);
-    bit [7:0] index;
-    for (int j = 0; j < 8; j++)
+  function automatic bit [INDEX_BITS-1:0] bank_index(int bank, bit [33:0] key);
+    bit [INDEX_BITS-1:0] index;
+    for (int j = 0; j < INDEX_BITS; j++)
       index[j] = ^(key & HASH_MASK[bank][j][33:0]);
     return index;
+  endfunction
+
+  function automatic int macro_of(bit [INDEX_BITS-1:0] index);
+    return int'(index >> 7);
+  endfunction
+
+  // Index that a place in bank queue q gives, and the place of an index
+  function automatic bit [INDEX_BITS-1:0] place_index(int q, bit [7:0] place);
+`ifdef LIF_DERIVATIVE_D
+    return {place[7], 1'((q - 1) & 1), place[6:0]};
+`else
+    return {1'((q - 1) & 1), place[6:0]};
+`endif
+  endfunction
+
+  function automatic bit [7:0] index_place(bit [INDEX_BITS-1:0] index);
+`ifdef LIF_DERIVATIVE_D
+    return {index[8], index[6:0]};
+`else
+    return {1'b0, index[6:0]};
+`endif
+  endfunction
+
+  // BANK window address of a row, with index bit 8 above it as bit 12
+  function automatic bit [12:0] bank_address(int bank, bit [INDEX_BITS-1:0] index, bit half);
+    bit [12:0] address = {1'b0, A_BANK | {1'b0, 2'(bank), index[7:0], half}};
+`ifdef LIF_DERIVATIVE_D
+    address[12] = index[8];
+`endif
+    return address;
   endfunction
 
   function automatic bit [33:0] make_key(bit [7:0] bundle, bit outer, bit [11:0] outer_vid,
@@ -229,8 +293,8 @@ package lif_ref_model_pkg;
       return other;
     endfunction
 
-    // Word of a MAP, STASH or BANK register read
-    function bit [31:0] word(bit [11:0] addr);
+    // Word of a MAP, STASH or BANK register read, page giving index bit 8
+    function bit [31:0] word(bit [11:0] addr, bit page = 0);
       bit [63:0] row;
       int        entry;
       if (addr >= 12'h100 && addr <= 12'h17F) begin
@@ -239,7 +303,7 @@ package lif_ref_model_pkg;
         entry = (addr - 12'h200) >> 1;
         row   = (entry < depth) ? {16'h0, stash[entry]} : 64'h0;
       end else if (addr >= 12'h800) begin
-        row = bank_row[addr[10:9]][addr[8:1]];
+        row = bank_row[addr[10:9]][INDEX_BITS'({page, addr[8:1]})];
       end else begin
         row = '0;
       end
@@ -259,7 +323,7 @@ package lif_ref_model_pkg;
     lif_tables prepared;
     lif_tables retired;
     bit        commit_busy;
-    bit [11:0] touched [$];
+    bit [12:0] touched [$];
 
     bit [77:0] subif [SUBIF_ROWS];
 
@@ -268,6 +332,7 @@ package lif_ref_model_pkg;
     bit        core_reset_flag;
     bit        stage_error;
     bit        misses_frozen;
+    bit        bank_page;
     lif_item_t queue [QUEUES][QUEUE_DEPTH];
     int        count [QUEUES];
 
@@ -318,6 +383,7 @@ package lif_ref_model_pkg;
       core_reset_flag = 1;
       stage_error     = 0;
       misses_frozen   = 0;
+      bank_page       = 0;
       foreach (count[q])
         count[q] = 0;
       item_new0   = '0;
@@ -365,13 +431,13 @@ package lif_ref_model_pkg;
       answer.result.data[7:0] = slot[28:21];
 
       for (int b = 0; b < 4; b++) begin
-        bit [7:0]  index = bank_index(b, key);
-        bit [47:0] entry = tables.bank_row[b][index][47:0];
+        bit [INDEX_BITS-1:0] index = bank_index(b, key);
+        bit [47:0]           entry = tables.bank_row[b][index][47:0];
         if (entry_matches(entry, key, lookup_epoch)) begin
           answer.match_count++;
           if (!found) begin
             pointer       = entry[10:0];
-            answer.winner = 2 * b + index[7];
+            answer.winner = BANK_MACROS * b + macro_of(index);
           end
           found = 1;
         end
@@ -381,7 +447,7 @@ package lif_ref_model_pkg;
           answer.match_count++;
           if (!found) begin
             pointer       = tables.stash[i][10:0];
-            answer.winner = 8 + i;
+            answer.winner = MACROS + i;
           end
           found = 1;
         end
@@ -438,7 +504,8 @@ package lif_ref_model_pkg;
         A_STATUS:      return status_word(3'd0);
         A_LEVEL0:      return level_word(0);
         A_LEVEL1:      return level_word(1);
-        A_CONFIG:      return {REVISION, 12'h0, 4'(QUEUE_DEPTH), 2'b00, 6'(stash_depth)};
+        A_CONFIG:      return {REVISION, 8'h0, INDEX_FIELD, 4'(QUEUE_DEPTH), 2'b00, 6'(stash_depth)};
+        A_BANK_PAGE:   return {31'h0, bank_page};
         A_ITEM_NEW0:   return item_new0;
         A_ITEM_NEW1:   return item_new1;
         A_ITEM_OLD0:   return item_old0;
@@ -450,7 +517,7 @@ package lif_ref_model_pkg;
         A_SUBIF_READ0: return row[31:0];
         A_SUBIF_READ0 + 1: return row[63:32];
         A_SUBIF_READ0 + 2: return {18'h0, row[77:64]};
-        default:       return is_table(addr) ? current.word(addr) : 32'h0;
+        default:       return is_table(addr) ? current.word(addr, bank_page) : 32'h0;
       endcase
     endfunction
 
@@ -465,6 +532,9 @@ package lif_ref_model_pkg;
         A_SUBIF_DATA0: subif_data0 = data;
         A_SUBIF_DATA1: subif_data1 = data;
         A_SUBIF_DATA2: subif_data2 = data[13:0];
+`ifdef LIF_DERIVATIVE_D
+        A_BANK_PAGE:   bank_page   = data[0];
+`endif
         default: ;
       endcase
     endfunction
@@ -504,8 +574,8 @@ package lif_ref_model_pkg;
         if (item.old_present) places.push_back(item.old_place);
         if (item.new_present) places.push_back(item.new_place);
       end else begin
-        if (item.old_present) places.push_back({1'b0, item.old_place[6:0]});
-        if (item.new_present) places.push_back({1'b0, item.new_place[6:0]});
+        if (item.old_present) places.push_back(item.old_place & BANK_PLACE);
+        if (item.new_present) places.push_back(item.new_place & BANK_PLACE);
       end
     endfunction
 
@@ -580,9 +650,9 @@ package lif_ref_model_pkg;
       return {1'b0, R_RUNNING};
     endfunction
 
-    function void note_touched(bit [11:0] addr);
+    function void note_touched(bit [12:0] addr);
       touched.push_back(addr);
-      touched.push_back(addr | 12'h001);
+      touched.push_back(addr | 13'h001);
     endfunction
 
     function void start_commit();
@@ -607,25 +677,24 @@ package lif_ref_model_pkg;
           prepared.map_row[row] = {new_prepared, old_prepared};
           retired.map_row[row]  = {new_retired, 32'h0};
         end
-        note_touched(A_MAP + 12'(2 * row));
+        note_touched({1'b0, A_MAP + 12'(2 * row)});
       end
 
       for (int q = 1; q <= 8; q++) begin
-        int bank  = (q - 1) >> 1;
-        bit macro = (q - 1) & 1;
+        int bank = (q - 1) >> 1;
         for (int k = 0; k < count[q]; k++) begin
           lif_item_t item = queue[q][k];
           if (item.old_present) begin
-            bit [7:0] index = {macro, item.old_place[6:0]};
+            bit [INDEX_BITS-1:0] index = place_index(q, item.old_place);
             prepared.bank_row[bank][index] = {16'h0, 1'b1, old_epoch, item.old_entry};
             retired.bank_row[bank][index]  = '0;
-            note_touched(A_BANK | {1'b0, 2'(bank), index, 1'b0});
+            note_touched(bank_address(bank, index, 0));
           end
           if (item.new_present) begin
-            bit [7:0] index = {macro, item.new_place[6:0]};
+            bit [INDEX_BITS-1:0] index = place_index(q, item.new_place);
             prepared.bank_row[bank][index] = {16'h0, 1'b1, new_epoch, item.new_entry};
             retired.bank_row[bank][index]  = {16'h0, 1'b1, 2'd0, item.new_entry};
-            note_touched(A_BANK | {1'b0, 2'(bank), index, 1'b0});
+            note_touched(bank_address(bank, index, 0));
           end
         end
       end
@@ -635,12 +704,12 @@ package lif_ref_model_pkg;
         if (item.old_present) begin
           prepared.stash[item.old_place[5:0]] = {1'b1, old_epoch, item.old_entry};
           retired.stash[item.old_place[5:0]]  = '0;
-          note_touched(A_STASH + 12'(2 * item.old_place[5:0]));
+          note_touched({1'b0, A_STASH + 12'(2 * item.old_place[5:0])});
         end
         if (item.new_present) begin
           prepared.stash[item.new_place[5:0]] = {1'b1, new_epoch, item.new_entry};
           retired.stash[item.new_place[5:0]]  = {1'b1, 2'd0, item.new_entry};
-          note_touched(A_STASH + 12'(2 * item.new_place[5:0]));
+          note_touched({1'b0, A_STASH + 12'(2 * item.new_place[5:0])});
         end
       end
 
@@ -660,7 +729,12 @@ package lif_ref_model_pkg;
       touched.delete();
     endfunction
 
-    function bit is_touched(bit [11:0] addr);
+    // A table address with the page of a BANK read as bit 12
+    function bit [12:0] table_address(bit [11:0] addr);
+      return {addr >= A_BANK && bank_page, addr};
+    endfunction
+
+    function bit is_touched(bit [12:0] addr);
       foreach (touched[i])
         if (touched[i] == addr)
           return 1;
@@ -818,7 +892,7 @@ package lif_ref_model_pkg;
       bit [63:0] columns [$];
       for (int c = first; c < first + count; c++) begin
         bit [63:0] column = '0;
-        for (int j = 0; j < 8; j++)
+        for (int j = 0; j < INDEX_BITS; j++)
           column[j] = HASH_MASK[bank][j][c];
         columns.push_back(column);
       end
@@ -829,30 +903,107 @@ package lif_ref_model_pkg;
       bit [63:0] rows [$];
       for (int b = 0; b < 4; b++)
         if (banks[b])
-          for (int j = 0; j < 8; j++)
+          for (int j = 0; j < INDEX_BITS; j++)
             rows.push_back({28'h0, HASH_MASK[b][j]});
       return gf2_rank(rows);
     endfunction
 
-    // Two banks stacked, over bundle bits 2:0 and eight VID bits from vid
-    static function int pair_rank(int a, int b, int vid);
+    // Two banks stacked, over bundle bits 2:0 and width VID bits from vid
+    static function int pair_rank(int a, int b, int vid, int width = 8);
       bit [63:0] columns [$];
       int        bits [$];
       for (int c = 26; c < 29; c++)
         bits.push_back(c);
-      for (int c = vid; c < vid + 8; c++)
+      for (int c = vid; c < vid + width; c++)
         bits.push_back(c);
       foreach (bits[k]) begin
         bit [63:0] column = '0;
-        for (int j = 0; j < 8; j++) begin
-          column[j]     = HASH_MASK[a][j][bits[k]];
-          column[8 + j] = HASH_MASK[b][j][bits[k]];
+        for (int j = 0; j < INDEX_BITS; j++) begin
+          column[j]              = HASH_MASK[a][j][bits[k]];
+          column[INDEX_BITS + j] = HASH_MASK[b][j][bits[k]];
         end
         columns.push_back(column);
       end
       return gf2_rank(columns);
     endfunction
 
+`ifdef LIF_DERIVATIVE_D
+    // Stacked banks, over bundle bits 2:0 and width VID bits from vid
+    static function int group_rank(bit [3:0] banks, int vid, int width);
+      bit [63:0] columns [$];
+      int        bits [$];
+      for (int c = 26; c < 29; c++)
+        bits.push_back(c);
+      for (int c = vid; c < vid + width; c++)
+        bits.push_back(c);
+      foreach (bits[k]) begin
+        bit [63:0] column = '0;
+        int        row    = 0;
+        for (int b = 0; b < 4; b++)
+          if (banks[b])
+            for (int j = 0; j < INDEX_BITS; j++) begin
+              column[row] = HASH_MASK[b][j][bits[k]];
+              row++;
+            end
+        columns.push_back(column);
+      end
+      return gf2_rank(columns);
+    endfunction
+
+    // Rules for nine index bits. A 12-bit VID field and its low nine bits
+    // reach rank 9 and the bundle field stays at its 8 bits, so the low
+    // bundle bits must give the ninth index bit beside a VID's low byte.
+    // Four banks stacked stop at the 34 key bits, so three are checked too.
+    static function int check_rules();
+      int faults = 0;
+      for (int b = 0; b < 4; b++) begin
+        for (int j = 0; j < INDEX_BITS; j++) begin
+          if (HASH_MASK[b][j][35:34] != 0) begin
+            $display("ERROR hash: bank %0d bit %0d mask has bits above the key", b, j);
+            faults++;
+          end
+          if (!($countones(HASH_MASK[b][j]) inside {7, 9, 11})) begin
+            $display("ERROR hash: bank %0d bit %0d mask has %0d bits, expected 7, 9 or 11",
+                     b, j, $countones(HASH_MASK[b][j]));
+            faults++;
+          end
+        end
+        if (column_rank(b, 13, 12) != 9 || column_rank(b, 0, 12) != 9 || column_rank(b, 26, 8) != 8) begin
+          $display("ERROR hash: bank %0d field ranks outer %0d inner %0d bundle %0d, expected 9, 9 and 8",
+                   b, column_rank(b, 13, 12), column_rank(b, 0, 12), column_rank(b, 26, 8));
+          faults++;
+        end
+        if (column_rank(b, 13, 9) != 9 || column_rank(b, 0, 9) != 9) begin
+          $display("ERROR hash: bank %0d low nine VID bits give ranks outer %0d inner %0d, expected 9",
+                   b, column_rank(b, 13, 9), column_rank(b, 0, 9));
+          faults++;
+        end
+        for (int vid = 0; vid <= 13; vid += 13)
+          if (group_rank(4'(1 << b), vid, 8) != 9) begin
+            $display("ERROR hash: bank %0d gives rank %0d on the low bundle bits and the low %s VID byte, expected 9",
+                     b, group_rank(4'(1 << b), vid, 8), vid == 0 ? "inner" : "outer");
+            faults++;
+          end
+      end
+      for (int banks = 1; banks < 16; banks++) begin
+        int count = $countones(4'(banks));
+        int full  = (count * INDEX_BITS < 34) ? count * INDEX_BITS : 34;
+        if (count >= 2 && stacked_rank(4'(banks)) != full) begin
+          $display("ERROR hash: banks %04b stacked give rank %0d, expected %0d",
+                   4'(banks), stacked_rank(4'(banks)), full);
+          faults++;
+        end
+        if (count == 2)
+          for (int vid = 0; vid <= 13; vid += 13)
+            if (group_rank(4'(banks), vid, 9) != 12) begin
+              $display("ERROR hash: banks %04b give rank %0d on the low bundle bits and the low nine %s VID bits, expected 12",
+                       4'(banks), group_rank(4'(banks), vid, 9), vid == 0 ? "inner" : "outer");
+              faults++;
+            end
+      end
+      return faults;
+    endfunction
+`else
     // Returns the number of rule violations, printing each
     static function int check_rules();
       int faults = 0;
@@ -899,6 +1050,7 @@ package lif_ref_model_pkg;
       end
       return faults;
     endfunction
+`endif
 
     // Cuckoo insertion with a bounded random walk; returns the stash count
     function int place(bit [33:0] keys [$]);
@@ -911,7 +1063,7 @@ package lif_ref_model_pkg;
         bit        done   = 0;
         for (int step = 0; step < walk_limit && !done; step++) begin
           for (int b = 0; b < 4 && !done; b++) begin
-            bit [7:0] index = bank_index(b, moving);
+            bit [INDEX_BITS-1:0] index = bank_index(b, moving);
             if (!slot_used[b][index]) begin
               slot_used[b][index] = 1;
               slot_key[b][index]  = moving;
@@ -919,9 +1071,9 @@ package lif_ref_model_pkg;
             end
           end
           if (!done) begin
-            int        b;
-            bit [7:0]  index;
-            bit [33:0] evicted;
+            int                  b;
+            bit [INDEX_BITS-1:0] index;
+            bit [33:0]           evicted;
             do b = rng.below(4); while (b == last);
             index   = bank_index(b, moving);
             evicted = slot_key[b][index];
@@ -935,6 +1087,112 @@ package lif_ref_model_pkg;
       end
       return stashed;
     endfunction
+
+`ifdef LIF_DERIVATIVE_D
+    // Places held by either version of a change in flight, which no walk
+    // may move until the commit ends
+    bit slot_held [4][BANK_ROWS];
+
+    function int bank_holding(bit [33:0] key);
+      for (int b = 0; b < 4; b++)
+        if (slot_used[b][bank_index(b, key)] && slot_key[b][bank_index(b, key)] == key)
+          return b;
+      return -1;
+    endfunction
+
+    // Random walk that goes around held places; returns 0 for a key left over
+    function bit insert(bit [33:0] key);
+      bit [33:0] moving = key;
+      int        last   = -1;
+      for (int step = 0; step < walk_limit; step++) begin
+        int choices [$];
+        choices.delete();
+        for (int b = 0; b < 4; b++) begin
+          bit [INDEX_BITS-1:0] index = bank_index(b, moving);
+          if (!slot_used[b][index]) begin
+            slot_used[b][index] = 1;
+            slot_key[b][index]  = moving;
+            return 1;
+          end
+        end
+        for (int b = 0; b < 4; b++)
+          if (!slot_held[b][bank_index(b, moving)] && b != last)
+            choices.push_back(b);
+        if (choices.size() == 0)
+          return 0;
+        begin
+          int                  b     = choices[rng.below(choices.size())];
+          bit [INDEX_BITS-1:0] index = bank_index(b, moving);
+          bit [33:0]           evicted = slot_key[b][index];
+          slot_key[b][index] = moving;
+          moving = evicted;
+          last   = b;
+        end
+      end
+      return 0;
+    endfunction
+
+    // Stash need of a set with a full commit's new entries on top, which are
+    // new versions of per_queue keys of the set for every bank queue, each in
+    // a bank other than its old version's, and stash_items more. An entry
+    // that a new version displaces is placed again by the walk, and a queue
+    // that finds too few keys counts its shortfall as stash need too.
+    function int place_commit(bit [33:0] keys [$], int per_queue, int stash_items,
+                              output int displaced_count);
+      bit [33:0]           order [$] = keys;
+      bit [33:0]           displaced [$];
+      int                  filled [8];
+      int                  stashed = place(keys);
+      int                  missing = 0;
+
+      foreach (slot_held[b, i])
+        slot_held[b][i] = 0;
+      foreach (filled[q])
+        filled[q] = 0;
+      for (int i = order.size() - 1; i > 0; i--) begin
+        int        j    = rng.below(i + 1);
+        bit [33:0] swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+
+      foreach (order[k]) begin
+        int home = bank_holding(order[k]);
+        int choices [$];
+        choices.delete();
+        if (home < 0 || slot_held[home][bank_index(home, order[k])])
+          continue;
+        for (int b = 0; b < 4; b++) begin
+          bit [INDEX_BITS-1:0] index = bank_index(b, order[k]);
+          if (b != home && !slot_held[b][index] && filled[2 * b + index[7]] < per_queue)
+            choices.push_back(b);
+        end
+        if (choices.size() == 0)
+          continue;
+        begin
+          int                  b     = choices[rng.below(choices.size())];
+          bit [INDEX_BITS-1:0] index = bank_index(b, order[k]);
+          slot_held[home][bank_index(home, order[k])] = 1;
+          slot_held[b][index] = 1;
+          filled[2 * b + index[7]]++;
+          if (slot_used[b][index])
+            displaced.push_back(slot_key[b][index]);
+          slot_used[b][index] = 1;
+          slot_key[b][index]  = order[k];
+        end
+        if (filled.sum() == 8 * per_queue)
+          break;
+      end
+
+      foreach (filled[q])
+        missing += per_queue - filled[q];
+      displaced_count = displaced.size();
+      foreach (displaced[i])
+        if (!insert(displaced[i]))
+          stashed++;
+      return stashed + missing + stash_items;
+    endfunction
+`endif
   endclass
 
 endpackage

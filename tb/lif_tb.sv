@@ -109,7 +109,7 @@ module lif_tb;
   longint      accepted      = 0;
   longint      results       = 0;
   longint      hits          = 0;
-  longint      winner_hits [8];
+  longint      winner_hits [MACROS];
   longint      stash_hits  [STASH_MAX];
   longint      misses = 0;
 
@@ -407,10 +407,10 @@ module lif_tb;
       hits++;
     if (seen.winner < 0)
       misses++;
-    else if (seen.winner < 8)
+    else if (seen.winner < MACROS)
       winner_hits[seen.winner]++;
     else
-      stash_hits[seen.winner - 8]++;
+      stash_hits[seen.winner - MACROS]++;
     if (seen.match_count > 1)
       note_multi(item.accept_time, $realtime);
     note_miss(item, old_ok, new_ok);
@@ -904,12 +904,15 @@ module lif_tb;
         end
       end
       default: begin
-        if (lif_model::is_table(addr) && model.commit_busy && model.is_touched(addr & 12'hFFE)) begin
-          if (data !== model.current.word(addr) && data !== model.prepared.word(addr) &&
-              data !== model.retired.word(addr))
+        if (lif_model::is_table(addr) && model.commit_busy &&
+            model.is_touched(model.table_address(addr & 12'hFFE))) begin
+          if (data !== model.current.word(addr, model.bank_page) &&
+              data !== model.prepared.word(addr, model.bank_page) &&
+              data !== model.retired.word(addr, model.bank_page))
             fail($sformatf("read of %03h in a commit gave %08h, expected %08h, %08h or %08h",
-                           addr, data, model.current.word(addr), model.prepared.word(addr),
-                           model.retired.word(addr)));
+                           addr, data, model.current.word(addr, model.bank_page),
+                           model.prepared.word(addr, model.bank_page),
+                           model.retired.word(addr, model.bank_page)));
         end else begin
           value = model.register_value(addr);
           if (data !== value)
@@ -1119,8 +1122,8 @@ module lif_tb;
     expect_reg(A_STATUS, 32'h0000_00C1);
     expect_reg(A_ID, ID_VALUE);
     read_raw(A_CONFIG, data);
-    if (data[31:24] != REVISION || data[23:12] != 0 || data[11:8] != QUEUE_DEPTH || data[7:6] != 0 ||
-        data[5:0] < 16 || data[5:0] > STASH_MAX)
+    if (data[31:24] != REVISION || data[23:16] != 0 || data[15:12] != INDEX_FIELD ||
+        data[11:8] != QUEUE_DEPTH || data[7:6] != 0 || data[5:0] < 16 || data[5:0] > STASH_MAX)
       fail($sformatf("CONFIG read %08h", data));
     else if (data[5:0] != STASH_DEPTH)
       note($sformatf("CONFIG gives a stash depth of %0d, the interface plans %0d", data[5:0], STASH_DEPTH));
@@ -1258,40 +1261,40 @@ module lif_tb;
   endfunction
 
   function automatic int bank_queue(int bank, bit [33:0] key);
-    bit [7:0] index = bank_index(bank, key);
+    bit [INDEX_BITS-1:0] index = bank_index(bank, key);
     return 1 + 2 * bank + index[7];
   endfunction
 
   function automatic bit upper_macro(int bank, bit [33:0] key);
-    bit [7:0] index = bank_index(bank, key);
+    bit [INDEX_BITS-1:0] index = bank_index(bank, key);
     return index[7];
   endfunction
 
-  function automatic bit bank_free(int bank, bit [7:0] index);
+  function automatic bit bank_free(int bank, bit [INDEX_BITS-1:0] index);
     return !model.current.bank_row[bank][index][47] && !taken_bank[bank][index];
   endfunction
 
   function automatic bit stage_bank_add(int bank, bit [33:0] key, bit [10:0] pointer);
-    bit [7:0]  index = bank_index(bank, key);
-    int        q     = 1 + 2 * bank + index[7];
-    lif_item_t item  = empty_item();
+    bit [INDEX_BITS-1:0] index = bank_index(bank, key);
+    int                  q     = 1 + 2 * bank + index[7];
+    lif_item_t           item  = empty_item();
     if (!bank_free(bank, index) || queue_load(q) >= QUEUE_DEPTH)
       return 0;
     item.new_present = 1;
-    item.new_place   = {1'b0, index[6:0]};
+    item.new_place   = index_place(index);
     item.new_entry   = {key, pointer};
     stage(q, item);
     taken_bank[bank][index] = 1;
     return 1;
   endfunction
 
-  function automatic bit stage_bank_delete(int bank, bit [7:0] index);
+  function automatic bit stage_bank_delete(int bank, bit [INDEX_BITS-1:0] index);
     int        q    = 1 + 2 * bank + index[7];
     lif_item_t item = empty_item();
     if (taken_bank[bank][index] || queue_load(q) >= QUEUE_DEPTH)
       return 0;
     item.old_present = 1;
-    item.old_place   = {1'b0, index[6:0]};
+    item.old_place   = index_place(index);
     item.old_entry   = model.current.bank_row[bank][index][44:0];
     stage(q, item);
     taken_bank[bank][index] = 1;
@@ -1416,12 +1419,12 @@ module lif_tb;
     int placed = 0;
     int tries  = 0;
     while (placed < count && tries < 20 * count) begin
-      bit [33:0] key  = random_world_key();
-      int        bank = placed % 4;
-      bit [7:0]  index = bank_index(bank, key);
-      bit [10:0] pointer;
+      bit [33:0]           key   = random_world_key();
+      int                  bank  = placed % 4;
+      bit [INDEX_BITS-1:0] index = bank_index(bank, key);
+      bit [10:0]           pointer;
       tries++;
-      if (key_known(key) || index[7] != placed[2] || !bank_free(bank, index))
+      if (key_known(key) || macro_of(index) != (placed >> 2) % BANK_MACROS || !bank_free(bank, index))
         continue;
       if (queue_load(1 + 2 * bank + index[7]) >= QUEUE_DEPTH)
         apply_changes();
@@ -1462,6 +1465,21 @@ module lif_tb;
     run_cycles(4);
   endtask
 
+  // Table word whose bit 12 is index bit 8 of a BANK read, which
+  // BANK_PAGE is set to first
+  task automatic check_table_word(bit [12:0] address);
+`ifdef LIF_DERIVATIVE_D
+    if (address[11:0] >= A_BANK && address[12] != model.bank_page)
+      write_reg(A_BANK_PAGE, address[12]);
+`endif
+    check_model_reg(address[11:0]);
+  endtask
+
+  task automatic check_bank_row(int bank, int index);
+    check_table_word(bank_address(bank, INDEX_BITS'(index), 0));
+    check_table_word(bank_address(bank, INDEX_BITS'(index), 1));
+  endtask
+
   // Reads back every row that holds an entry, in every table
   task automatic read_all_tables();
     for (int port = 0; port < map_rows; port++)
@@ -1471,16 +1489,43 @@ module lif_tb;
       end
     for (int bank = 0; bank < bank_count; bank++)
       for (int index = 0; index < bank_rows; index++)
-        if (model.current.bank_row[bank][index] != 0 || index % 97 == 3) begin
-          check_model_reg(A_BANK | {1'b0, 2'(bank), 8'(index), 1'b0});
-          check_model_reg(A_BANK | {1'b0, 2'(bank), 8'(index), 1'b1});
-        end
+        if (model.current.bank_row[bank][index] != 0 || index % 97 == 3)
+          check_bank_row(bank, index);
     for (int entry = 0; entry < stash_depth + 16; entry++)
       if (entry >= stash_depth - 1 || model.current.stash[entry] != 0) begin
         check_model_reg(A_STASH + 12'(2 * entry));
         check_model_reg(A_STASH + 12'(2 * entry + 1));
       end
   endtask
+
+`ifdef LIF_DERIVATIVE_D
+  // One window address of every bank read after each page change, at an
+  // index whose two pages differ
+  task automatic read_pages();
+    for (int bank = 0; bank < bank_count; bank++)
+      for (int index = 0; index < bank_rows / 2; index++)
+        if (model.current.bank_row[bank][index] != model.current.bank_row[bank][index + bank_rows / 2]) begin
+          for (int change = 0; change < 4; change++) begin
+            write_reg(A_BANK_PAGE, change % 2 ? 32'h0000_0001 : 32'hFFFF_FFFE);
+            check_model_reg(A_BANK | {1'b0, 2'(bank), 8'(index), 1'b1});
+            check_model_reg(A_BANK | {1'b0, 2'(bank), 8'(index), 1'b0});
+          end
+          break;
+        end
+  endtask
+
+  // After a core reset every row of the member map and of all 16 bank
+  // macros must read zero, both pages of every bank
+  task automatic expect_tables_clear();
+    for (int word = 0; word < 2 * map_rows; word++)
+      expect_reg(A_MAP + 12'(word), 32'h0);
+    for (int page = 0; page < 2; page++) begin
+      write_reg(A_BANK_PAGE, page);
+      for (int word = 0; word < 2048; word++)
+        expect_reg(A_BANK + 12'(word), 32'h0);
+    end
+  endtask
+`endif
 
   task automatic check_idle_registers();
     check_model_reg(A_STATUS);
@@ -1582,6 +1627,9 @@ module lif_tb;
     traffic     = TRAFFIC_POOL;
     gap_percent = 30;
     read_all_tables();
+`ifdef LIF_DERIVATIVE_D
+    read_pages();
+`endif
     for (int row = 1; row < 8; row++)
       read_subif(2 * row);
     gap_percent = 0;
@@ -1589,9 +1637,9 @@ module lif_tb;
     drain();
     check_idle_registers();
 
-    for (int w = 0; w < 8; w++)
+    for (int w = 0; w < MACROS; w++)
       if (winner_hits[w] == 0)
-        fail($sformatf("no hit came from bank %0d macro %0d", w / 2, w % 2));
+        fail($sformatf("no hit came from bank %0d macro %0d", w / BANK_MACROS, w % BANK_MACROS));
     // An entry whose key a bank or a lower entry also holds never wins
     for (int e = 0; e < stash_depth; e++)
       if (stash_hits[e] == 0 && bank_of(model.current.stash[e][44:11]) < 0 &&
@@ -1599,10 +1647,19 @@ module lif_tb;
         fail($sformatf("no hit came from stash entry %0d", e));
     if (misses == 0)
       fail("no lookup missed");
+`ifdef LIF_DERIVATIVE_D
+    begin
+      string counts = "";
+      foreach (winner_hits[w])
+        counts = {counts, $sformatf(" %0d", winner_hits[w])};
+      note($sformatf("hits by bank macro%s, stash %0d, misses %0d", counts, stash_hits.sum(), misses));
+    end
+`else
     note($sformatf("hits by bank macro %0d %0d %0d %0d %0d %0d %0d %0d, stash %0d, misses %0d",
                    winner_hits[0], winner_hits[1], winner_hits[2], winner_hits[3],
                    winner_hits[4], winner_hits[5], winner_hits[6], winner_hits[7],
                    stash_hits.sum(), misses));
+`endif
   endtask
 
   // ----------------------------------------------------------------
@@ -1685,7 +1742,56 @@ module lif_tb;
     drain();
     if (hits < 1500)
       fail($sformatf("only %0d hits in the tag run", hits));
+`ifdef LIF_DERIVATIVE_D
+    near_misses();
+`endif
   endtask
+
+`ifdef LIF_DERIVATIVE_D
+  // For every key bit and macro number, a key is looked up while its row in
+  // every bank holds an entry one key bit away from it, so every compare
+  // bit of all 16 bank macros must reject a near miss. The items carry no
+  // old entry, so ITEM_OLD1 is written once and each push takes three writes.
+  task automatic near_misses();
+    bit [33:0] keys [$];
+    bit [10:0] pointer;
+
+    new_pointer(pointer);
+    write_reg(A_ITEM_OLD1, 32'h0);
+    for (int flip = 0; flip < 34; flip++)
+      for (int macro = 0; macro < BANK_MACROS; macro++) begin
+        bit [33:0] key;
+        bit        free;
+        do begin
+          key  = random_world_key();
+          free = !key_known(key);
+          for (int b = 0; b < bank_count; b++)
+            if (macro_of(bank_index(b, key)) != macro || !bank_free(b, bank_index(b, key)))
+              free = 0;
+        end while (!free);
+        for (int b = 0; b < bank_count; b++) begin
+          bit [INDEX_BITS-1:0] index = bank_index(b, key);
+          bit [44:0]           entry = {key ^ (34'd1 << flip), pointer};
+          int                  q     = 1 + 2 * b + index[7];
+          if (model.count[q] >= QUEUE_DEPTH)
+            commit_and_wait();
+          write_reg(A_ITEM_NEW0, entry[31:0]);
+          write_reg(A_ITEM_NEW1, {1'b1, 7'h0, index_place(index), 3'h0, entry[44:32]});
+          write_reg(A_PUSH, q);
+          taken_bank[b][index] = 1;
+        end
+        keys.push_back(key);
+      end
+    commit_and_wait();
+    clear_taken();
+
+    traffic = TRAFFIC_IDLE;
+    for (int pass = 0; pass < 2; pass++)
+      foreach (keys[k])
+        script.push_back(key_descriptor(keys[k]));
+    drain();
+  endtask
+`endif
 
   // ----------------------------------------------------------------
   // Member changes under traffic
@@ -1701,8 +1807,8 @@ module lif_tb;
   // Moves an installed bank key to another bank, or to the stash when
   // to_bank is 4, with a new pointer
   task automatic stage_move(bit [33:0] key, int from, int to_bank, output bit ok);
-    bit [10:0] pointer;
-    bit [7:0]  index = bank_index(from, key);
+    bit [10:0]           pointer;
+    bit [INDEX_BITS-1:0] index = bank_index(from, key);
     ok = 0;
     if (model.current.bank_row[from][index][44:11] != key)
       return;
@@ -1741,7 +1847,7 @@ module lif_tb;
     if (reads_in_window)
       foreach (model.touched[i])
         if (!model.touched[i][0] && model.commit_busy)
-          check_model_reg(model.touched[i]);
+          check_table_word(model.touched[i]);
     changes.delete();
     clear_taken();
     wait_commit();
@@ -1965,6 +2071,9 @@ module lif_tb;
     bit [31:0] data;
 
     bring_up();
+`ifdef LIF_DERIVATIVE_D
+    expect_reg(A_BANK_PAGE, 32'h0);
+`endif
     traffic      = TRAFFIC_POOL;
     miss_percent = 10;
     setup_ports(16);
@@ -2020,8 +2129,13 @@ module lif_tb;
     write_subif(pointer, random_attributes());
 
     // Addresses that the register map does not give read 0
+`ifdef LIF_DERIVATIVE_D
+    unmapped = '{12'h009, 12'h00F, 12'h015, 12'h01F, 12'h028, 12'h0FF, 12'h180,
+                 12'h1FF, 12'h260, 12'h3FF, 12'h7FF};
+`else
     unmapped = '{12'h008, 12'h00F, 12'h015, 12'h01F, 12'h028, 12'h0FF, 12'h180,
                  12'h1FF, 12'h260, 12'h3FF, 12'h7FF};
+`endif
     foreach (unmapped[i]) begin
       write_reg(unmapped[i], 32'hFFFF_FFFF);
       expect_reg(unmapped[i], 32'h0);
@@ -2031,10 +2145,64 @@ module lif_tb;
     for (entry = stash_depth; entry < STASH_MAX; entry += 5)
       expect_reg(A_STASH + 12'(2 * entry), 32'h0);
 
+`ifdef LIF_DERIVATIVE_D
+    // BANK_PAGE keeps bit 0 alone and takes no slot
+    write_reg(A_BANK_PAGE, 32'hFFFF_FFFF);
+    expect_reg(A_BANK_PAGE, 32'h1);
+    check_model_reg(A_BANK | 12'h1FF);
+    write_reg(A_BANK_PAGE, 32'hFFFF_FFFE);
+    expect_reg(A_BANK_PAGE, 32'h0);
+    check_model_reg(A_BANK | 12'h1FF);
+    same_row_writes();
+`endif
+
     run_cycles(200);
     drain();
     check_idle_registers();
   endtask
+
+`ifdef LIF_DERIVATIVE_D
+  // A key leaves its row in a prepare write and reaches its new row in a
+  // retire write while it is looked up in every cycle, so each write meets
+  // a lookup of that row at one edge. A lookup given the macro's read data
+  // instead of the word being written misses. One macro a commit.
+  task automatic same_row_writes();
+    bit [33:0] keys [MACROS];
+    bit [10:0] pointer;
+    bit        ok;
+
+    for (int w = 0; w < MACROS; w++) begin
+      int bank = w / BANK_MACROS;
+      do find_key(4'(1 << bank) | 4'(1 << ((bank + 1) % 4)), keys[w]);
+      while (macro_of(bank_index(bank, keys[w])) != w % BANK_MACROS);
+      new_pointer(pointer);
+      if (!stage_bank_add(bank, keys[w], pointer))
+        fail("bench error: a same-row key found no room");
+      pool_keys.push_back(keys[w]);
+    end
+    apply_changes();
+
+    gap_percent   = 0;
+    focus_percent = 100;
+    for (int w = 0; w < MACROS; w++) begin
+      int bank = w / BANK_MACROS;
+      ok = 0;
+      for (int step = 1; step < 4 && !ok; step++)
+        stage_move(keys[w], bank, (bank + step) % 4, ok);
+      if (!ok)
+        fail($sformatf("bench error: the same-row key of bank %0d macro %0d cannot move", bank, w % BANK_MACROS));
+      focus_on_keys('{keys[w]});
+      run_cycles(20);
+      push_changes();
+      changes.delete();
+      clear_taken();
+      write_reg(A_CONTROL, C_COMMIT);
+      wait_commit();
+      run_cycles(20);
+    end
+    focus_percent = 0;
+  endtask
+`endif
 
   // ----------------------------------------------------------------
   // Register protocol, pushes and commands
@@ -2149,6 +2317,20 @@ module lif_tb;
     expect_stage_error(1, "a bank place already in the queue");
     check_model_reg(A_LEVEL0);
     flush();
+`ifdef LIF_DERIVATIVE_D
+    push_item(2, bank_item(1, 33, 1, 33 + 128));
+    push_item(6, bank_item(1, 70, 1, 71));
+    push_item(6, bank_item(1, 72, 1, 70 + 128));
+    push_item(6, bank_item(1, 71 + 128, 0, 0));
+    expect_stage_error(0, "bank places that differ in place bit 7 alone");
+    check_model_reg(A_LEVEL0);
+    push_item(6, bank_item(0, 0, 1, 72 + 128));
+    expect_stage_error(0, "a bank place that differs in place bit 7 alone");
+    push_item(6, bank_item(1, 70 + 128, 0, 0));
+    expect_stage_error(1, "a bank place equal in all eight bits to one in the queue");
+    check_model_reg(A_LEVEL0);
+    flush();
+`endif
     push_item(9, bank_item(1, 12, 0, 0));
     push_item(9, bank_item(0, 0, 1, 12));
     expect_stage_error(1, "a stash place already in the queue");
@@ -2276,8 +2458,15 @@ module lif_tb;
     // Mid-traffic, with desc_valid high at the asserting edge and stash entries loaded
     if (stash_hits.sum() == 0)
       fail("no stash hit before the reset");
+`ifdef LIF_DERIVATIVE_D
+    write_reg(A_BANK_PAGE, 32'h1);
+`endif
     pulse_core_reset(20);
     check_after_core_reset();
+`ifdef LIF_DERIVATIVE_D
+    expect_reg(A_BANK_PAGE, 32'h0);
+    expect_tables_clear();
+`endif
     for (int e = 0; e < stash_depth; e++)
       check_model_reg(A_STASH + 12'(2 * e));
     for (int port = 0; port < 16; port += 5)
@@ -2350,7 +2539,7 @@ module lif_tb;
       note($sformatf("core reset %0.1f ns into a commit, the new list was %s seen", delay,
                      first_new_time < reset_at ? "already" : "not yet"));
       check_after_core_reset();
-      check_model_reg(A_BANK | {1'b0, 2'd2, bank_index(2, keys[0]), 1'b0});
+      check_table_word(bank_address(2, bank_index(2, keys[0]), 0));
       check_model_reg(A_STASH);
       check_model_reg(A_MAP + 12'd16);
       focus_percent = 0;
@@ -2653,6 +2842,116 @@ module lif_tb;
       fail($sformatf("placement %s leaves %0d keys for a %0d-entry stash", name, stashed, STASH_DEPTH));
   endtask
 
+`ifdef LIF_DERIVATIVE_D
+  // Each set alone and again with a full commit's new entries on top, eight
+  // new versions for every bank queue and eight stash items
+  task automatic place_doubled(string name, bit [33:0] keys [$], bit judge_commit = 1);
+    lif_placement placement = new(64'd11);
+    int           alone     = placement.place(keys);
+    int           loaded;
+    int           displaced;
+    placement = new(64'd11);
+    loaded    = placement.place_commit(keys, QUEUE_DEPTH, QUEUE_DEPTH, displaced);
+    note($sformatf("placement %s: %0d keys, %0d left for the stash alone, %0d with a commit on top (%0d entries displaced)",
+                   name, keys.size(), alone, loaded, displaced));
+    if (alone > STASH_MAX)
+      fail($sformatf("placement %s leaves %0d keys for a %0d-entry stash", name, alone, STASH_MAX));
+    if (!judge_commit)
+      $display("FIGURE placement_commit_stash %0d", loaded);
+    else if (loaded > STASH_MAX)
+      fail($sformatf("placement %s with a commit on top leaves %0d keys for a %0d-entry stash",
+                     name, loaded, STASH_MAX));
+  endtask
+
+  function automatic void random_keys(lif_random draw, int count, ref bit [33:0] keys [$]);
+    bit seen [bit [33:0]];
+    keys.delete();
+    while (keys.size() < count) begin
+      bit [31:0] a   = draw.next();
+      bit [31:0] b   = draw.next();
+      bit [33:0] key = make_key(a[7:0], a[8], a[20:9], a[21], b[11:0]);
+      if (!seen.exists(key)) begin
+        seen[key] = 1;
+        keys.push_back(key);
+      end
+    end
+  endfunction
+
+  task automatic test_placement();
+    bit [33:0] keys [$];
+    lif_random draw = new(64'd3);
+    int        faults;
+    int        most = 0;
+
+    faults = lif_placement::check_rules();
+    errors += faults;
+    if (faults == 0)
+      note("hash masks meet every rank and parity rule");
+
+    // No placement holds 2,000 random keys with a commit on top in 48
+    // entries, so D's capacity is 1,950 keys with a commit in flight. The
+    // larger set's figure is printed and its miss is listed.
+    random_keys(draw, 2000, keys);
+    place_doubled("random", keys, 0);
+    keys = keys[0:1949];
+    place_doubled("random, first 1,950", keys);
+
+    keys.delete();
+    for (int bundle = 1; bundle <= 4; bundle++)
+      for (int v = 0; v < 500; v++)
+        keys.push_back(make_key(8'(bundle), 1, 12'(100 + v), 0, 0));
+    place_doubled("4 bundles x 500 outer VIDs from 100", keys);
+
+    keys.delete();
+    for (int bundle = 1; bundle <= 2; bundle++)
+      for (int v = 0; v < 1000; v++)
+        keys.push_back(make_key(8'(bundle), 1, 12'(1 + v), 0, 0));
+    place_doubled("2 bundles x 1000 outer VIDs from 1", keys);
+
+    keys.delete();
+    for (int bundle = 1; bundle <= 8; bundle++)
+      for (int v = 0; v < 250; v++)
+        keys.push_back(make_key(8'(bundle), 1, 12'd10, 1, 12'(1 + v)));
+    place_doubled("8 bundles x 250 inner VIDs from 1", keys);
+
+    keys.delete();
+    for (int bundle = 16; bundle < 32; bundle++)
+      for (int v = 0; v < 124; v++)
+        keys.push_back(make_key(8'(bundle), 1, 12'd10, 1, 12'(1 + v)));
+    place_doubled("16 bundles x 124 inner VIDs from 1", keys);
+
+    keys.delete();
+    for (int bundle = 32; bundle < 42; bundle++)
+      for (int v = 0; v < 200; v++)
+        keys.push_back(make_key(8'(bundle), 1, 12'(200 + v), 0, 0));
+    place_doubled("10 bundles x 200 outer VIDs from 200", keys);
+
+    keys.delete();
+    for (int bundle = 1; bundle <= 4; bundle++)
+      for (int v = 0; v < 500; v++)
+        keys.push_back(make_key(8'(bundle), 1, 12'(300 + v), 1, 12'(2000 + v)));
+    place_doubled("4 bundles x 500 double-tagged", keys);
+
+    // Random sets of 2,048 keys at full size, reported and not judged
+    for (int seed = 1; seed <= 8; seed++) begin
+      lif_placement placement = new(64'd11);
+      lif_random    keys_draw = new(64'(seed) + 64'd1000);
+      int           stashed;
+      random_keys(keys_draw, BANK_ROWS * 4, keys);
+      stashed = placement.place(keys);
+      if (stashed > most)
+        most = stashed;
+      $display("FIGURE placement_2048_stash_seed%0d %0d", seed, stashed);
+    end
+    $display("FIGURE placement_2048_stash_max %0d", most);
+
+    // A short stream, so that the latency is measured here too
+    bring_up();
+    traffic      = TRAFFIC_POOL;
+    miss_percent = 100;
+    run_cycles(200);
+  endtask
+`else
   task automatic test_placement();
     bit [33:0] keys [$];
     bit [33:0] key;
@@ -2710,6 +3009,7 @@ module lif_tb;
     miss_percent = 100;
     run_cycles(200);
   endtask
+`endif
 
   // ----------------------------------------------------------------
   // Sustained workload and power virus
@@ -2732,8 +3032,8 @@ module lif_tb;
     end
     for (int q = 1; q <= 2 * bank_count; q++)
       for (int i = 0; i < queue_depth; i++) begin
-        int       bank  = (q - 1) >> 1;
-        bit [7:0] index = {1'((q - 1) & 1), rows_from[q - 1][i][6:0]};
+        int                  bank  = (q - 1) >> 1;
+        bit [INDEX_BITS-1:0] index = place_index(q, rows_from[q - 1][i]);
         item = empty_item();
         item.old_present = 1;
         item.old_place   = rows_from[q - 1][i];
@@ -2795,6 +3095,26 @@ module lif_tb;
     void'(stage_stash_add(1, key_zero, ~pointer));
     apply_changes();
 
+`ifdef LIF_DERIVATIVE_D
+    // Two sets of eight places for every queue, clear of the virus rows,
+    // four in each macro that index bit 8 selects behind it
+    for (int q = 0; q < 8; q++) begin
+      int bank = q >> 1;
+      for (int upper = 0; upper < 2; upper++) begin
+        used = 0;
+        for (int row = 0; row < 128 && used < 8; row++) begin
+          bit [7:0] place = {1'(upper), 7'(row)};
+          if (model.current.bank_row[bank][place_index(q + 1, place)][47])
+            continue;
+          if (used < 4)
+            rows_a[q][4 * upper + used] = place;
+          else
+            rows_b[q][4 * upper + used - 4] = place;
+          used++;
+        end
+      end
+    end
+`else
     // Two sets of eight rows in every macro, clear of the virus rows
     for (int q = 0; q < 8; q++) begin
       int bank = q >> 1;
@@ -2810,6 +3130,7 @@ module lif_tb;
         used++;
       end
     end
+`endif
 
     // Install set A
     for (int i = 0; i < queue_depth; i++) begin
@@ -2930,7 +3251,11 @@ module lif_tb;
     int        vid;
 
     bring_up();
+`ifdef LIF_DERIVATIVE_D
+    expect_reg(A_CONFIG, {8'h30, 8'h0, 4'd9, 4'd8, 2'b00, 6'(stash_depth)});
+`else
     expect_reg(A_CONFIG, {8'h13, 12'h0, 4'd8, 2'b00, 6'(stash_depth)});
+`endif
 
     // Port 8 on bundle 0, with one key for outer VID 77
     setup_ports(8);

@@ -7,6 +7,7 @@
 // Runs the testbench unchanged and watches the write pins of every table
 // from outside it, because the bench itself keeps to the block's ports.
 module lif_virus_writes;
+  import lif_ref_model_pkg::*;
 
   lif_tb bench ();
 
@@ -14,21 +15,31 @@ module lif_virus_writes;
   // Write strobes
   // ================================================================
 
-  localparam int PORTS      = 12;
+  localparam int PORTS      = MACROS + 4;
   localparam int MAP        = 0;
-  localparam int STASH      = 9;
-  localparam int SUBIF_LOW  = 10;
-  localparam int SUBIF_HIGH = 11;
+  localparam int STASH      = MACROS + 1;
+  localparam int SUBIF_LOW  = MACROS + 2;
+  localparam int SUBIF_HIGH = MACROS + 3;
 
   // Writes of one commit with eight items in every queue. The member map
   // takes one row per item, the banks and the stash an old and a new
-  // entry. Only register slots write the subinterface table.
+  // entry. Only register slots write the subinterface table. In D each
+  // bank queue's items split four and four over the two macros behind it.
   localparam int ITEMS = 8;
 
+`ifdef LIF_DERIVATIVE_D
+  string names [PORTS] = '{"map",
+                           "bank0_macro0", "bank0_macro1", "bank0_macro2", "bank0_macro3",
+                           "bank1_macro0", "bank1_macro1", "bank1_macro2", "bank1_macro3",
+                           "bank2_macro0", "bank2_macro1", "bank2_macro2", "bank2_macro3",
+                           "bank3_macro0", "bank3_macro1", "bank3_macro2", "bank3_macro3",
+                           "stash", "subif_low", "subif_high"};
+`else
   string names [PORTS] = '{"map",
                            "bank0_macro0", "bank0_macro1", "bank1_macro0", "bank1_macro1",
                            "bank2_macro0", "bank2_macro1", "bank3_macro0", "bank3_macro1",
                            "stash", "subif_low", "subif_high"};
+`endif
   int    expected [PORTS];
 
   logic [PORTS-1:0] strobe;
@@ -36,8 +47,8 @@ module lif_virus_writes;
   assign strobe[MAP] = bench.dut.u_lookup.u_member_map.u_map.u_macro.wen_in;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    for (genvar m = 0; m < 2; m++) begin : g_macro
-      assign strobe[1 + 2 * b + m] = bench.dut.u_lookup.g_bank[b].u_tile.g_macro[m].u_bank.u_macro.wen_in;
+    for (genvar m = 0; m < BANK_MACROS; m++) begin : g_macro
+      assign strobe[1 + BANK_MACROS * b + m] = bench.dut.u_lookup.g_bank[b].u_tile.g_macro[m].u_bank.u_macro.wen_in;
     end
   end
 
@@ -91,8 +102,9 @@ module lif_virus_writes;
     last_held  = 0;
 
     expected[MAP] = ITEMS * 2;
-    for (int p = 1; p <= STASH; p++)
-      expected[p] = ITEMS * 4;
+    for (int p = 1; p < STASH; p++)
+      expected[p] = ITEMS * 8 / BANK_MACROS;
+    expected[STASH] = ITEMS * 4;
     expected[SUBIF_LOW]  = 0;
     expected[SUBIF_HIGH] = 0;
 
