@@ -7,18 +7,30 @@
 # square derivative, closed and signed off at 1.0 GHz. Synthesis runs once,
 # at the fast grade's period, for both. The constraints read the period
 # from LIF_CORE_PERIOD (ps).
+#
+# d, derivative D, is a configuration of the same RTL with four macros a
+# bank. It has a netlist of its own, synthesized at the fast grade's
+# period like 2.0's so that the two compare unit by unit, and it is closed
+# and signed off at 1.0 GHz.
 LAYOUT       ?= lif
 
 ifeq ($(LAYOUT),q)
 FLOW_DIR     ?= build/flow_q
 FLOW_PERIOD  ?= 1000
 EQ_DIR       ?= build/eq_q
+else ifeq ($(LAYOUT),d)
+FLOW_DIR     ?= build/flow_d
+FLOW_PERIOD  ?= 1000
+EQ_DIR       ?= build/eq_d
+SYNTH_DIR    ?= build/synth_d
+SYNTH_DEFINES ?= LIF_DERIVATIVE_D=1
+SYNTH_PERIOD ?= 833
 else ifeq ($(LAYOUT),lif)
 FLOW_DIR     ?= build/flow
 FLOW_PERIOD  ?= 833
 EQ_DIR       ?= build/eq
 else
-$(error LAYOUT is lif or q)
+$(error LAYOUT is lif, q or d)
 endif
 export LIF_CORE_PERIOD := $(FLOW_PERIOD)
 export LAYOUT
@@ -45,7 +57,16 @@ export PLATFORM_DIR
 
 LAYOUT_ENV    = NETLIST=$(SYNTH_NETLIST) SDC=$(LIF_SDC) TABLE_ORIENT=$(TABLE_ORIENT) FLOW_DIR=$(FLOW_DIR) LAYOUT=$(LAYOUT)
 FLOW_COMMON  := flow/settings.tcl flow/common.tcl flow/layout_$(LAYOUT).tcl
-PIN_PLAN     := $(if $(filter q,$(LAYOUT)),flow/pin_plan_q.tcl,flow/pin_plan.tcl)
+PIN_PLAN     := $(if $(filter lif,$(LAYOUT)),flow/pin_plan.tcl,flow/pin_plan_$(LAYOUT).tcl)
+LAYOUT_TITLE := $(if $(filter lif,$(LAYOUT)),2.0,$(subst q,Q,$(subst d,D,$(LAYOUT))))
+
+# A trial of D may name another arrangement of its bank tiles
+# (flow/layout_d.tcl)
+ifeq ($(LAYOUT),d)
+BANK_ARRANGEMENT ?= split
+LAYOUT_ENV   += BANK_ARRANGEMENT=$(BANK_ARRANGEMENT)
+LAYOUT_WORDS := BANK_ARRANGEMENT=$(BANK_ARRANGEMENT)
+endif
 
 .PHONY: floorplan scan place picture power-sources check-floorplan \
         check-floorplan-selftest clean-flow flow-stamps cts route finish eco gds \
@@ -90,7 +111,7 @@ flow-stamps:
 # ============================================================================
 
 $(STAMP_DIR)/1_floorplan.md5: flow-stamps $(SYNTH_NETLIST)
-	$(call flow_stamp,$(SYNTH_NETLIST) $(LIF_SDC) $(FLOW_COMMON) flow/1_floorplan.tcl flow/grid.tcl $(PIN_PLAN),TABLE_ORIENT=$(TABLE_ORIENT) PNR=$(PNR) PERIOD=$(FLOW_PERIOD) LAYOUT=$(LAYOUT))
+	$(call flow_stamp,$(SYNTH_NETLIST) $(LIF_SDC) $(FLOW_COMMON) flow/1_floorplan.tcl flow/grid.tcl $(PIN_PLAN),TABLE_ORIENT=$(TABLE_ORIENT) PNR=$(PNR) PERIOD=$(FLOW_PERIOD) LAYOUT=$(LAYOUT)$(if $(LAYOUT_WORDS), $(LAYOUT_WORDS)))
 
 $(FLOW_DIR)/1_floorplan.odb: $(STAMP_DIR)/1_floorplan.md5
 	$(call run_stage,1_floorplan)
@@ -197,7 +218,7 @@ power-breakdown: $(FLOW_DIR)/8_eco.def
 # Each case spoils one target; the check must fail on it, naming that target
 check-floorplan-selftest: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/2_scan.def
 	@mkdir -p $(LOG_DIR)
-	@cases="$(if $(filter q,$(LAYOUT)),$(sort $(wildcard tests/cases/floorplan_q_*.tcl)),$(filter-out tests/cases/floorplan_q_%,$(sort $(wildcard tests/cases/floorplan_*.tcl))))"; \
+	@cases="$(if $(filter lif,$(LAYOUT)),$(filter-out tests/cases/floorplan_q_% tests/cases/floorplan_d_%,$(sort $(wildcard tests/cases/floorplan_*.tcl))),$(sort $(wildcard tests/cases/floorplan_$(LAYOUT)_*.tcl)))"; \
 	[ -n "$$cases" ] || { echo "selftest: no floorplan cases for layout $(LAYOUT)"; exit 1; }; \
 	for case in $$cases; do \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
@@ -358,10 +379,10 @@ clock-report-selftest: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 # timing views are of func alone, each mode gets its SDC at each grade, and
 # both modes are reported at both corners at both grades. The sessions run
 # one at a time on HANDOFF_THREADS.
-# Q is handed off at the base grade alone, from its own sessions.
+# Q and D are handed off at the base grade alone, from their own sessions.
 HANDOFF_DIR     := $(FLOW_DIR)/handoff
 HANDOFF_THREADS ?= 4
-ifeq ($(LAYOUT),q)
+ifneq ($(filter q d,$(LAYOUT)),)
 HANDOFF_GRADES  := base:1000
 HANDOFF_VIEWS   := base:func:slow base:func:fast base:shift:slow
 else
@@ -414,29 +435,33 @@ $(HANDOFF_FILES) &: $(STAMP_DIR)/handoff.md5
 
 # Timing excerpts and the pin table of the integration notes, from the
 # hand-off files of one run of runs/runs.csv (make handoff-notes RUN=route-6).
-# Q's go to runs/timing_excerpts_q.rst and to its own pin table.
+# A derivative's go to runs/timing_excerpts_q.rst or _d.rst and to its own
+# pin table.
 handoff-notes: $(HANDOFF_FILES)
 	@test -n "$(RUN)" || { echo "handoff-notes: name the run of the database, as RUN=route-6"; exit 1; }
 	$(PYTHON) scripts/timing_excerpts.py --run $(RUN) --layout $(LAYOUT) \
-	  --out runs/timing_excerpts$(if $(filter q,$(LAYOUT)),_q).rst $(HANDOFF_REPORTS)
+	  --out runs/timing_excerpts$(if $(filter-out lif,$(LAYOUT)),_$(LAYOUT)).rst $(HANDOFF_REPORTS)
 	$(PYTHON) scripts/pin_table.py --run $(RUN) --doc doc/integration.rst \
-	  $(if $(filter q,$(LAYOUT)),--marker "Pin positions of Q") $(HANDOFF_DIR)/lif.lef
+	  $(if $(filter-out lif,$(LAYOUT)),--marker "Pin positions of $(LAYOUT_TITLE)") $(HANDOFF_DIR)/lif.lef
 
 # Signal pins of a layout against its pin plan (1.3's pin map for lif, the
-# pin table's for q); the self-test moves one planned pin by 0.1 nm and
-# must see the check fail
+# pin table's for q and d); the self-test moves one planned pin by 0.1 nm
+# and must see the check fail
 PIN_DEF ?= $(FLOW_DIR)/8_eco.def
 
 .PHONY: pin-plan pin-plan-selftest pin-plan-table
 pin-plan: $(PIN_DEF)
 	$(PYTHON) scripts/pin_plan.py $(PIN_DEF) --check $(PIN_PLAN)
 
-# Q's plan must be the one that its pin table gives
+# A derivative's plan must be the one that its pin table gives
+PIN_TABLE := flow/pin_table_$(LAYOUT).txt
+
 pin-plan-table:
+	@test -f $(PIN_TABLE) || { echo "layout $(LAYOUT) has no pin table"; exit 1; }
 	@mkdir -p build
-	$(PYTHON) scripts/pin_plan.py --table flow/pin_table_q.txt --write build/pin_plan_q.tcl > /dev/null
-	@cmp -s build/pin_plan_q.tcl flow/pin_plan_q.tcl || { echo "flow/pin_plan_q.tcl is not the plan of flow/pin_table_q.txt"; exit 1; }
-	@echo "pin plan of Q equals its pin table"
+	$(PYTHON) scripts/pin_plan.py --table $(PIN_TABLE) --write build/$(notdir $(PIN_PLAN)) > /dev/null
+	@cmp -s build/$(notdir $(PIN_PLAN)) $(PIN_PLAN) || { echo "$(PIN_PLAN) is not the plan of $(PIN_TABLE)"; exit 1; }
+	@echo "pin plan of $(LAYOUT_TITLE) equals its pin table"
 
 pin-plan-selftest: $(PIN_DEF)
 	@mkdir -p $(REPORT_DIR)
@@ -445,8 +470,10 @@ pin-plan-selftest: $(PIN_DEF)
 	  echo "pin plan check accepted a moved pin"; exit 1; fi
 	@echo "pin plan check refuses a moved pin"
 
-# Hold buffers of the routed layout against the specification's budget
-HOLD_BUDGET := 1000
+# Hold buffers of the routed layout against the specification's budget,
+# scaled for D by the ratio of its freeze netlist's cell area after scan
+# to 2.0's (7,535.4 / 7,320.4)
+HOLD_BUDGET := $(if $(filter d,$(LAYOUT)),1029,1000)
 
 .PHONY: hold-budget
 hold-budget: $(FLOW_DIR)/8_eco.def

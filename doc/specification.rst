@@ -1778,6 +1778,506 @@ of the 16 bank macros is written in every window, 8 cycles in each of
 prepare and retire. The virus write count expects 16 writes per bank
 macro per window, where the base block's expects 32.
 
+Netlist of D
+------------
+
+D's netlist is synthesized from D's configuration in its own folder
+(``build/synth_d``) at 833 ps, the period of 2.0's netlist, so that the
+two compare unit by unit and D keeps 2.0's margin at 1.0 GHz for the
+deeper read select. D's layout repairs toward 1,000 ps, its only grade.
+The first synthesis of D is compared with 2.0's netlist in the next
+table (run record "026 D: first synthesis").
+
+============================== ============ ============ ============
+Figure                         2.0          D            Change
+============================== ============ ============ ============
+Cells, macros included         34,303       35,466       +1,163
+Registers                      14,068       14,231       +163
+Clock gates                    203          235          +32
+Standard-cell area             6,295.6 um2  6,498.7 um2  +203.1 um2
+Cell area after scan           7,320.4 um2  7,535.4 um2  +215.0 um2
+============================== ============ ============ ============
+
+The bank tiles add 785 cells (four compares, the one-hot select, index
+bit 8 and the macro clock gates), the register and engine control 247
+(the 8-bit place compares, the write-enable decode and ``BANK_PAGE``)
+and the engine's registers 137 (place bit 7 of 128 staged items, the
+walkers' row bits and the initialization of both macros). The ratio of
+D's cell area after scan to 2.0's is 1.029, which scales the budgets of
+section `Targets of D`_.
+
+Outline of D
+------------
+
+The die is twice as tall as it is wide at 54% utilization, counted as for
+2.0 (section `RTL freeze`_), with 2.0's margins of 1.08 um east and west
+and 2.16 um north and south. The next table derives it from D's netlist.
+
+================================== ================= ===============================
+Figure                             Value             Derivation
+================================== ================= ===============================
+Cell area after scan               7,535.4 um2       floorplan stage, 14,221 scan
+                                                     flops, freeze netlist
+Macro area                         11,502.4 um2      2 x 20.33 x 166.6, 16 x 8.36
+                                                     x 33.6, 8.36 x 28.0
+Core area at 54%                   35,255 um2        (7,535.4 + 11,502.4) / 0.54
+Core side W                        132.84 um         sqrt(35,255 / 2) = 132.77, on
+                                                     the site and track grid
+Core                               132.84 x 265.68   H = 2 W, 2,460 sites by 984
+                                                     rows, 35,292.9 um2
+Die                                135.00 x 270.00   core with 2.0's margins
+Die area                           36,450 um2
+Utilization                        53.94%            (7,535.4 + 11,502.4) /
+                                                     35,292.9
+================================== ================= ===============================
+
+The plan's estimate of 7,570 um2 gave a core of about 132.9 x 265.8 um.
+The flow sizes the core from the frozen cell area (``frozen_cell_area``
+in ``flow/layout_d.tcl``), so that the die, the grid and the bump feed
+points stay fixed through repair and ECOs.
+
+Macro plan of D
+---------------
+
+The data flow runs as in 2.0 from the west pins to the east pins.
+Descriptors enter on the west edge below the member map, the key and
+hash are formed beside it, the four banks are read and compared in the
+channel between the bank columns, the merge and the stash join below the
+columns beside the table's south end, and the result stage stands below
+the table at the east pins. A tile is two bank macros face to face, as in
+2.0. Tile 2b holds bank b's macros 0 and 1 (index bit 8 = 0), and tile
+2b + 1 its macros 2 and 3. The next table gives the plan in um from the
+core's south-west corner.
+
+==================== ============================================== =================== ================
+Group                Place                                          x (um)              y (um)
+==================== ============================================== =================== ================
+Subinterface table   pair at the east edge, standing, north-        82.13 to 130.81     95.07 to 261.67
+                     justified, east macro MX, west R180
+East bank column     tiles 0, 2, 4 and 6 (index bit 8 = 0), 4 um    53.41 to 78.13      112.32 to 262.56
+                     west of the table, bank 0 at the north
+West bank column     tiles 1, 3, 5 and 7 (index bit 8 = 1), at the  2.05 to 26.77       112.32 to 262.56
+                     west edge, bank 0 at the north
+Logic channel        between the columns, 26.6 um from macro to     26.77 to 53.41      full height
+                     macro, 22.6 um between the halos
+Member map           west edge, top of the ingress band, MY so      2.05 to 10.41       79.92 to 107.92
+                     that its pins face east
+==================== ============================================== =================== ================
+
+The table pair with its halos (52.7 x 170.6 um) and eight tiles (28.7 x
+37.6 um each) do not fit as one column, since eight tiles stacked are
+300.8 um tall against a 265.7 um core. Each bank queue writes the two
+macros that index bit 8 selects, one in each column, and each bank's 4:1
+read select gathers the read buses of both its tiles in the channel
+between the columns. Soft blockages cover the gaps between the tiles of
+each column and between the east column and the table, and the logic
+channel carries none.
+
+Arrangement of D
+----------------
+
+Two arrangements of the tiles were placed and routed with the same flow
+on D's netlist, each in a folder of its own (run record "027 D:
+arrangement trial"): paired, both columns side by side beside the table
+with a 23.8 um strip west of them, and split, the west column at the
+west edge with the logic channel between the columns. Sign-off's IR
+check does not run on a placed design (extraction finds no routed net),
+so each trial's IR drop was judged by sign-off on its routed design. The
+next table gives the figures (SS, 1.0 GHz).
+
+================================================ ============== ==============
+Figure                                           Paired         Split
+================================================ ============== ==============
+Setup WNS at placement                           -3.6 ps        +53.3 ps
+Bank read data to compare, after the tree        +102.4 ps      +236.1 ps
+Table read data to row register, after the tree  +613.0 ps      +625.9 ps
+Result registers to ``res_*``, after the tree    +219.9 ps      +268.4 ps
+Edges over adjusted capacity, global route       14             36
+Edges short of tracks                            0              0
+Clock insertion and skew, routed                 408.2, 109.4   341.6, 70.1
+Hold buffers, routed                             1,064          779
+Power at virus load                              110.09 mW      109.01 mW
+IR drop, VDD and VSS                             1.715%, 1.613% 1.350%, 1.655%
+================================================ ============== ==============
+
+The split arrangement is D's. The paired block of eight tiles and the
+table is 110 um wide with free rows only in the tile channels, so the
+north taps' trees had to reach registers 30 to 60 um inside it, its
+skew broke the 80 ps limit and its hold buffers the budget. In the split
+arrangement the compare of each bank stands between its two tiles, which
+doubles the read path's slack, and the worst drop on either rail is
+lower. Its 36 global-route edges over the adjusted capacity lie in one
+gcell row over the MY macro of bank 0's east tile, all with free tracks.
+
+Pins of D
+---------
+
+Each interface keeps 2.0's edge, in bit order, as the next table gives.
+``flow/pin_plan_d.tcl`` is written from ``flow/pin_table_d.txt`` by
+``scripts/pin_plan.py``. Spans are in um along the edge from its west or
+south end.
+
+============== ======== ====== ============================== ================
+Group          Edge     Layer  Order                          Span (um)
+============== ======== ====== ============================== ================
+Clock, reset   south    M5     ``clk``, ``rst_n``             3.0 and 5.0
+Scan           south    M5     ``scan_en``, in 0 to 7, out 0  12.0 to 21.2
+                               to 7
+Descriptor     west     M4     ``desc_valid``, data 0 to 63,  48.0 to 79.2
+                               ``desc_ready``
+Register port  north    M5     clock, reset, request, write,  31.0 to 46.6
+                               address, write data, ack,
+                               read data
+Result         east     M4     ``res_valid``, ``res_hit``,    55.0 to 92.2
+                               data 0 to 95, meta 0 to 31
+============== ======== ====== ============================== ================
+
+The descriptor pins stand south of the member map, and the result pins
+below the table. The register port lies over the west end of the logic
+channel, clear of the west column's halo.
+
+Clock tree of D
+---------------
+
+``clk`` enters at the south-west corner. The registers are split at the
+weighted median y, a clock gate counting as the registers that it drives,
+the north half again into three bands at its weighted tertiles, and each
+of the four bands at its own weighted median x, which gives eight taps of
+about equal load. The east branch runs along the south edge on M6 to the
+two south taps. Every other tap has a spine of its own on M7, at the
+nearest x clear of the macros' halos and channels, and every branch
+starts at a buffer of its own beside the root, as in Q. The tree below
+the taps, the gate splits, the lifted gates and the macro clock lead are
+those of 2.0, and each bank macro's clock gates hang on their tap's chain
+so that the macro pins arrive ahead of the registers that launch into
+them. ``cfg_clk`` enters on the north edge, and its root buffer stands
+two rows below its pin.
+
+Q's four taps did not serve D's taller die. The north-east tap took the
+whole east column, the merge and the table channel, and the tree stage's
+estimate put registers at up to 487 ps. The plan was found in three
+steps on the split arrangement, as the next table gives (routed, SS).
+
+================================ ============ =========== ============
+Tap plan                         Insertion    Skew        Hold buffers
+================================ ============ =========== ============
+Four taps, as Q                  487 ps       --          --
+                                 (estimate)
+Six taps, two north bands        349.9 ps     65.4 ps     1,003
+Eight taps, three north bands    341.6 ps     70.1 ps     779
+Eight taps, macro gates hung     342.0 ps     70.7 ps     713
+================================ ============ =========== ============
+
+Power grid of D
+---------------
+
+The grid is 2.0's, drawn over D's core, with M8 and M9 for power alone.
+The bumps form a 3 x 6 array at a 50 um pitch, centred on the die, 17.5
+um from the west and east edges and 10.0 um from the south and north
+edges to the nearest bump centre, VDD at the south-west and the rails
+alternating in a checkerboard. 2.0's registration would leave the north
+45 um without a bump. Each bump feeds the M9 straps under its 16 um pad
+at points every 2 um along each strap (``scripts/power_sources.py``),
+207 points a rail.
+
+Power and IR of D
+-----------------
+
+Sign-off's power holds the cells' clock, sequential and combinational
+power and the macros. A macro's power is its Liberty view's own, 1.345 pJ
+at each edge of each clock pin with its read and write energy, plus the
+estimate that the configuration adds to each instance (2.5 mW a bank
+macro, 4.0 mW a table macro, 1.5 mW the map). D clocks a bank macro only
+in the cycles that access it, so the views give 1.75 mW a bank macro at
+virus load, against about 5.4 mW for a register file clocked every
+cycle. The next table gives D's power by part as sign-off computed it on
+the split arrangement's routed design, and the IR budget that each part's
+share of the power takes of the locked 2.4%.
+
+============================ =========== ======= ================ =============
+Part                         Power (mW)  Share   IR budget (mV)   IR budget (%)
+============================ =========== ======= ================ =============
+Bank macros, views           28.01       25.7%   4.32             0.62
+Bank macros, estimate        40.00       36.7%   6.16             0.88
+Table macros, views          6.02        5.5%    0.93             0.13
+Table macros, estimate       8.00        7.3%    1.23             0.18
+Member map, view             5.52        5.1%    0.85             0.12
+Member map, estimate         1.50        1.4%    0.23             0.03
+Clock (cells)                5.51        5.1%    0.85             0.12
+Sequential                   6.50        6.0%    1.00             0.14
+Combinational                7.96        7.3%    1.23             0.18
+Total                        109.01      100%    16.80            2.40
+============================ =========== ======= ================ =============
+
+With every bank macro clocked in every cycle the views alone would add
+about 58 mW, which the review's estimate of 165 mW in all and a drop near
+2.8% rested on. The bank macros carry 62% of the power, spread over the
+two columns, and the member map, clocked every cycle in one 8.36 x 28 um
+macro at the west edge, is the worst spot on VSS in both arrangements.
+The figures rest on the macros' typical-only views and the estimates, so
+they are estimates.
+
+Spares of D
+-----------
+
+Spares are sown by the flow after detailed placement, as in 2.0 and Q,
+for the control and register-port units of D's region table
+(``spare_region_boxes``), so that every point of those regions lies
+within 15 um of a cluster, every point of the core outside the macros
+within 30 um, and every spare flop within 20 um of a scan register. The
+first full pass sowed 34 clusters of 496 cells (58.3 um2). The farthest
+point of the core lies 29.15 um from a cluster, the farthest point of a
+region 13.0 um, and the farthest spare flop 14.49 um from a scan
+register.
+
+Regions of D
+------------
+
+The regions of D are measured as those of 2.0 (section `Regions`_), on the
+placement and on the ECO database of the first full pass of D, joined and
+rounded outward to whole um. The floorplan check reads them from the next
+table when it checks D.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 8 8 10 16 18
+
+   * - Region
+     - Instances
+     - x (um)
+     - y (um)
+     - Area (um2)
+     - Centroid (um)
+     - Strongest pulls (nets)
+   * - Ingress
+     - ``u_lookup/u_ingress``
+     - 0 to 62
+     - 50 to 80
+     - 26.4 and 27.6
+     - (17.7, 64.3) and (17.6, 64.3)
+     - port desc_data 64, unit Stage control 41, unit Member map and key
+       34
+   * - Member map and key
+     - ``u_lookup/u_member_map``
+     - 2 to 83
+     - 55 to 90
+     - 123.3 and 127.6
+     - (27.4, 78.4) and (27.3, 78.3)
+     - macro u_member_map/u_map 205, unit Map queue 71, unit Read-back
+       capture 66
+   * - Stage control
+     - ``u_lookup/u_sideband``
+     - 64 to 116
+     - 75 to 90
+     - 158.2 and 161.5
+     - (95.5, 82.7) and (95.6, 82.7)
+     - unit Result stage 53, unit Ingress 41, unit Stash 21
+   * - Bank tile 0
+     - ``u_lookup/g_bank[0].u_tile``
+     - 16 to 71
+     - 104 to 256
+     - 218.8 and 223.5
+     - (49.0, 220.6) and (49.1, 220.1)
+     - macro g_bank[0].u_tile/g_macro[0].u_bank 194, macro
+       g_bank[0].u_tile/g_macro[1].u_bank 194, macro
+       g_bank[0].u_tile/g_macro[2].u_bank 194
+   * - Bank tile 1
+     - ``u_lookup/g_bank[1].u_tile``
+     - 16 to 70
+     - 109 to 217
+     - 219.8 and 224.3
+     - (46.2, 189.1) and (46.2, 188.8)
+     - macro g_bank[1].u_tile/g_macro[0].u_bank 194, macro
+       g_bank[1].u_tile/g_macro[1].u_bank 194, macro
+       g_bank[1].u_tile/g_macro[2].u_bank 194
+   * - Bank tile 2
+     - ``u_lookup/g_bank[2].u_tile``
+     - 16 to 71
+     - 107 to 179
+     - 219.2 and 224.0
+     - (43.9, 151.9) and (43.9, 151.7)
+     - macro g_bank[2].u_tile/g_macro[0].u_bank 194, macro
+       g_bank[2].u_tile/g_macro[1].u_bank 194, macro
+       g_bank[2].u_tile/g_macro[2].u_bank 194
+   * - Bank tile 3
+     - ``u_lookup/g_bank[3].u_tile``
+     - 12 to 74
+     - 77 to 140
+     - 219.9 and 225.0
+     - (41.0, 109.4) and (40.8, 109.2)
+     - macro g_bank[3].u_tile/g_macro[0].u_bank 194, macro
+       g_bank[3].u_tile/g_macro[2].u_bank 194, macro
+       g_bank[3].u_tile/g_macro[3].u_bank 194
+   * - Stash
+     - ``u_lookup/u_stash``
+     - 83 to 128
+     - 19 to 79
+     - 1514.8 and 1560.1
+     - (104.9, 47.8) and (104.9, 47.9)
+     - unit Stash queue 55, unit Read-back capture 51, unit Bank tile 3
+       44
+   * - Merge
+     - ``u_lookup/u_merge``
+     - 71 to 80
+     - 90 to 106
+     - 9.7 and 9.7
+     - (77.6, 103.2) and (77.5, 102.8)
+     - unit Stage control 14, unit Stash 13, unit Bank tile 0 12
+   * - Subinterface table
+     - ``u_lookup/u_subif_table``
+     - 102 to 111
+     - 86 to 103
+     - 29.1 and 30.2
+     - (106.8, 92.8) and (106.9, 92.8)
+     - unit Read-back capture 78, unit Result stage 71, macro
+       u_subif_table/u_table_high 39
+   * - Result stage
+     - ``u_lookup/u_result``
+     - 112 to 131
+     - 65 to 88
+     - 64.9 and 67.2
+     - (123.6, 78.0) and (123.7, 77.9)
+     - port res_data 96, unit Read-back capture 78, unit Subinterface
+       table 71
+   * - Read-back capture
+     - ``u_lookup/u_readback``
+     - 48 to 91
+     - 82 to 135
+     - 63.7 and 64.8
+     - (69.4, 98.6) and (69.2, 98.7)
+     - unit Register block 83, unit Result stage 78, unit Subinterface
+       table 78
+   * - Map queue
+     - ``u_control/u_engine/g_queue[0].u_queue``,
+       ``u_control/u_engine/u_map_walker``
+     - 15 to 51
+     - 57 to 76
+     - 298.1 and 307.5
+     - (33.7, 66.9) and (33.6, 66.9)
+     - unit Member map and key 71, unit Tile 0 queues 27, unit Tile 1
+       queues 24
+   * - Tile 0 queues
+     - ``u_control/u_engine/g_queue[1].u_queue``,
+       ``u_control/u_engine/g_queue[2].u_queue``,
+       ``u_control/u_engine/g_bank[0].u_bank_walker``,
+       ``u_control/u_engine/g_bank[1].u_bank_walker``
+     - 30 to 62
+     - 22 to 264
+     - 930.3 and 972.3
+     - (45.4, 163.1) and (45.3, 164.1)
+     - unit Bank tile 0 114, unit Tile 1 queues 37, unit Tile 2 queues
+       33
+   * - Tile 1 queues
+     - ``u_control/u_engine/g_queue[3].u_queue``,
+       ``u_control/u_engine/g_queue[4].u_queue``,
+       ``u_control/u_engine/g_bank[2].u_bank_walker``,
+       ``u_control/u_engine/g_bank[3].u_bank_walker``
+     - 29 to 69
+     - 18 to 220
+     - 930.0 and 967.0
+     - (50.6, 131.4) and (50.6, 132.0)
+     - unit Bank tile 1 114, unit Register block 39, unit Tile 0 queues
+       37
+   * - Tile 2 queues
+     - ``u_control/u_engine/g_queue[5].u_queue``,
+       ``u_control/u_engine/g_queue[6].u_queue``,
+       ``u_control/u_engine/g_bank[4].u_bank_walker``,
+       ``u_control/u_engine/g_bank[5].u_bank_walker``
+     - 19 to 56
+     - 40 to 140
+     - 930.7 and 956.7
+     - (37.6, 88.4) and (37.5, 88.7)
+     - unit Bank tile 2 114, unit Register block 53, unit Tile 0 queues
+       33
+   * - Tile 3 queues
+     - ``u_control/u_engine/g_queue[7].u_queue``,
+       ``u_control/u_engine/g_queue[8].u_queue``,
+       ``u_control/u_engine/g_bank[6].u_bank_walker``,
+       ``u_control/u_engine/g_bank[7].u_bank_walker``
+     - 2 to 42
+     - 15 to 71
+     - 928.5 and 965.5
+     - (20.4, 40.1) and (20.2, 40.2)
+     - unit Bank tile 3 114, unit Tile 1 queues 31, unit Register block
+       27
+   * - Stash queue
+     - ``u_control/u_engine/g_queue[9].u_queue``,
+       ``u_control/u_engine/u_stash_walker``
+     - 64 to 85
+     - 20 to 75
+     - 440.5 and 458.7
+     - (74.9, 47.5) and (74.9, 47.7)
+     - unit Stash 55, unit Tile 0 queues 26, unit Tile 1 queues 25
+   * - Engine control
+     - ``u_control/u_engine``
+     - 55 to 74
+     - 66 to 79
+     - 17.1 and 17.3
+     - (65.2, 73.5) and (65.2, 73.5)
+     - unit Tile 0 queues 26, unit Tile 2 queues 21, unit Tile 1 queues
+       20
+   * - Register block
+     - ``u_control/u_regs``, ``u_control/u_cfg_port``
+     - 45 to 84
+     - 76 to 104
+     - 252.6 and 256.5
+     - (66.7, 93.0) and (66.7, 93.0)
+     - unit Read-back capture 83, unit Tile 2 queues 53, macro
+       u_subif_table/u_table_high 39
+   * - Core reset
+     - ``u_core_reset``
+     - 8 to 10
+     - 69 to 71
+     - 0.8 and 0.8
+     - (9.3, 69.9) and (9.3, 69.9)
+     - port rst_n 1
+   * - Register reset
+     - ``u_cfg_reset``
+     - 29 to 31
+     - 261 to 263
+     - 0.8 and 0.8
+     - (30.5, 262.3) and (30.6, 262.3)
+     - unit Register block 2, port cfg_clk 1, port cfg_rst_n 1
+
+Targets of D
+------------
+
+D is held to the targets of 2.0's base grade (section `Speed grades`_).
+The cell-power, cell-area and hold-buffer budgets are 2.0's scaled by the
+ratio of D's freeze netlist's cell area after scan to 2.0's, 7,535.4 /
+7,320.4 = 1.029, as the next table gives. No larger hold figure was
+derived by endpoint class before D's first routed run, so the hold
+budget follows the same ratio.
+
+=============================================== ==================
+Item                                            D at 1.0 GHz
+=============================================== ==================
+Setup slack at SS, ``func`` and ``shift``       +50 ps or more
+Hold slack at FF, ``func`` and ``shift``        +9 ps or more
+Clock insertion delay at SS (limit 350 ps)      340 ps or less
+Clock skew at SS (limit 80 ps)                  72 ps or less
+Static IR drop per rail at the virus power      2.4% or less
+Cell power at virus load, spares included       18.53 mW
+Cell area, spares included                      8,544 um2
+Hold buffers                                    1,029
+SLVT share of cells                             25% or less
+Latency                                         9 cycles
+Lookup rate over the virus window               100%
+=============================================== ==================
+
+RTL freeze of D
+---------------
+
+D's RTL is frozen at the commit that declares it in the run records and
+the README, with D's masks of seed 16, ``STASH_DEPTH`` at 48 and every
+bank macro clocked only in the cycles that access it. From then on an
+RTL change of D needs a reason from a report, a review or a failing
+test, written in its commit. The freeze netlist has 35,466 cells, 14,231
+registers and 7,535.4 um2 of cells after scan (14,221 scan flops), and
+the outline of section `Outline of D`_ follows from it: die 135.00 x
+270.00 um (36,450 um2), core 132.84 x 265.68 um, 2,460 sites by 984 rows,
+53.94% utilization.
+
 Size
 ====
 

@@ -156,15 +156,16 @@ puts [format "Die %.3f x %.3f um, core %.3f x %.3f um" $die_w $die_h $core_w $co
 set table_macros [macros_of $table_master]
 set bank_macros  [macros_of $bank_master]
 set map_macros   [macros_of $map_master]
-if {[llength $table_macros] != 2 || [llength $bank_macros] != 8 || [llength $map_macros] != 1} {
-  error "expected 2 $table_master, 8 $bank_master and 1 $map_master"
+if {[llength $table_macros] != 2 || [llength $bank_macros] != 2 * $bank_tiles || [llength $map_macros] != 1} {
+  error "expected 2 $table_master, [expr {2 * $bank_tiles}] $bank_master and 1 $map_master"
 }
 
+# Bank macros pair up in name order, so a tile holds two macros of one bank
 set slot_insts [dict create \
   table_west [lindex $table_macros 0] \
   table_east [lindex $table_macros 1] \
   map        [lindex $map_macros 0]]
-for {set bank 0} {$bank < 4} {incr bank} {
+for {set bank 0} {$bank < $bank_tiles} {incr bank} {
   dict set slot_insts bank${bank}_west [lindex $bank_macros [expr {2 * $bank}]]
   dict set slot_insts bank${bank}_east [lindex $bank_macros [expr {2 * $bank + 1}]]
 }
@@ -184,8 +185,9 @@ dict for {slot inst} $slot_insts {
 # Soft blockages
 # ============================================================================
 
-# Only the gaps between tiles and between the bank column and the table are
-# covered; the tile channels and the table channel hold logic
+# Only the gaps between tiles and between a bank column and the macros
+# just east of it are covered; the tile channels, the table channel and a
+# logic channel between columns hold logic
 proc soft_blockage {x0 y0 x1 y1} {
   set blockage [odb::dbBlockage_create [ord::get_db_block] \
                   [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
@@ -193,15 +195,32 @@ proc soft_blockage {x0 y0 x1 y1} {
   puts [format "  soft blockage (%8.3f, %8.3f) - (%8.3f, %8.3f)" $x0 $y0 $x1 $y1]
 }
 
-for {set tile 0} {$tile < 3} {incr tile} {
-  lassign [inst_box_um [dict get $slot_insts bank${tile}_west]] upper_x0 upper_y0
-  lassign [inst_box_um [dict get $slot_insts bank[expr {$tile + 1}]_east]] - - lower_x1 lower_y1
-  soft_blockage $upper_x0 $lower_y1 $lower_x1 $upper_y0
+# Columns of tiles, each from north to south, by the west macro's x
+set columns {}
+for {set tile 0} {$tile < $bank_tiles} {incr tile} {
+  dict lappend columns [format %.3f [lindex [inst_box_um [dict get $slot_insts bank${tile}_west]] 0]] $tile
 }
-lassign [inst_box_um [dict get $slot_insts bank3_east]] - column_y0 column_x1
-lassign [inst_box_um [dict get $slot_insts bank0_east]] - - - column_y1
-lassign [inst_box_um [dict get $slot_insts table_west]] table_x0
-soft_blockage $column_x1 $column_y0 $table_x0 $column_y1
+dict for {x tiles} $columns {
+  foreach upper [lrange $tiles 0 end-1] lower [lrange $tiles 1 end] {
+    lassign [inst_box_um [dict get $slot_insts bank${upper}_west]] upper_x0 upper_y0
+    lassign [inst_box_um [dict get $slot_insts bank${lower}_east]] - - lower_x1 lower_y1
+    soft_blockage $upper_x0 $lower_y1 $lower_x1 $upper_y0
+  }
+}
+dict for {x tiles} $columns {
+  lassign [inst_box_um [dict get $slot_insts bank[lindex $tiles end]_east]] - column_y0 column_x1
+  lassign [inst_box_um [dict get $slot_insts bank[lindex $tiles 0]_east]] - - - column_y1
+  set east_x0 ""
+  dict for {slot inst} $slot_insts {
+    lassign [inst_box_um $inst] x0 y0 x1 y1
+    if {$x0 >= $column_x1 - 1e-6 && $y1 > $column_y0 && $y0 < $column_y1 && ($east_x0 eq "" || $x0 < $east_x0)} {
+      set east_x0 $x0
+    }
+  }
+  if {$east_x0 ne "" && $east_x0 - $column_x1 < 2 * $column_gap} {
+    soft_blockage $column_x1 $column_y0 $east_x0 $column_y1
+  }
+}
 
 # ============================================================================
 # Taps

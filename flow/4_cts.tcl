@@ -317,9 +317,14 @@ dict for {region sinks} $region_sinks {
     set sum_y [expr {$sum_y + $y}]
   }
   set count [llength $sinks]
-  dict set tap_point $region [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  puts [format "  tap %-10s %4d sinks at (%6.1f, %6.1f)" $region $count \
-          [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set point [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+
+  # A layout may move a tap clear of its macros and their channels
+  if {[info procs tap_clear_point] ne ""} {
+    set point [tap_clear_point {*}$point]
+  }
+  dict set tap_point $region $point
+  puts [format "  tap %-10s %4d sinks at (%6.1f, %6.1f)" $region $count {*}$point]
 }
 
 # ============================================================================
@@ -354,6 +359,11 @@ foreach {branch layer regions} $trunk_branches {
       set line_x [expr {$line_x + [lindex $point 1] / [llength $points]}]
     }
     set points [lsort -real -index 2 $points]
+
+    # A layout may move the spine clear of its macros
+    if {[info procs trunk_line_x] ne ""} {
+      set line_x [trunk_line_x $line_x $core_y0 [lindex $points end 2]]
+    }
   }
 
   # A junction buffer on the line feeds each tap's drop and the rest of the
@@ -860,6 +870,75 @@ foreach inst $macro_buffers {
                      [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
 }
 close $hang_file
+
+# ============================================================================
+# Gated macro clocks ahead of their launch
+# ============================================================================
+
+# A macro that is clocked through a clock gate of its own has that gate
+# hung on the chain of nets from its tap, as a macro buffer is, so that
+# its pins arrive macro_clock_lead ahead of the registers that launch into
+# the inputs of that clock (r* inputs for rclk, w* for wclk). In D's
+# first trial 540 chains of hold buffers ended on the bank macros' write
+# data, and hanging their gates took the routed count from 779 to 713.
+set macro_gates {}
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst] || [[$inst findITerm GCLK] getNet] eq "NULL"} {
+    continue
+  }
+  set sinks [clock_sinks_below [output_of [get_cells [$inst getName]]]]
+  set masters [lsort -unique [lmap pin $sinks {get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]}]]
+  if {[llength $sinks] && ![llength [lsearch -all -inline -not -regexp $masters "^([join $macro_masters |])\$"]]} {
+    lappend macro_gates $inst
+  }
+}
+if {[llength $macro_gates]} {
+  set gate_file [open $report_dir/4_cts_macro_gates.rpt w]
+  puts $gate_file [format "%-64s %9s %9s %9s" gate before after target]
+  foreach inst $macro_gates {
+    set name   [$inst getName]
+    set input  [$inst findITerm CLK]
+    if {[catch {feed_chain [$input getNet]} chain]} {
+      continue
+    }
+    set macro_pins [clock_sinks_below [output_of [get_cells $name]]]
+    set before [tcl::mathfunc::max {*}[lmap pin $macro_pins {late_arrival $pin}]]
+    set delay  [expr {$before - [late_arrival [get_pins [get_full_name [get_cells $name]]/CLK]]}]
+
+    set launch_pins {}
+    foreach pin $macro_pins {
+      set side [string index [get_property $pin name] 0]
+      set inputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input && name =~ ${side}*_in*"]
+      foreach start [get_fanin -to $inputs -startpoints_only] {
+        if {![get_property $start is_port] && [get_property $start is_register_clock]} {
+          lappend launch_pins $start
+        }
+      }
+    }
+    if {![llength $launch_pins]} {
+      continue
+    }
+    set target [expr {[mean_late_arrival $launch_pins] - $macro_clock_lead}]
+
+    set best [$input getNet]
+    set best_error 1e9
+    foreach net $chain {
+      set driver [[[net_driver $net] getInst] getName]
+      set error [expr {abs([late_arrival [output_of [get_cells $driver]]] + $delay - $target)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    $input connect $best
+    estimate_parasitics -placement
+    set macro_pins [clock_sinks_below [output_of [get_cells $name]]]
+    set after [tcl::mathfunc::max {*}[lmap pin $macro_pins {late_arrival $pin}]]
+    puts $gate_file [format "%-64s %9.1f %9.1f %9.1f" [plain_name $name] $before $after $target]
+  }
+  close $gate_file
+  puts "Hung [llength $macro_gates] macro clock gates ahead of their launch"
+}
 
 # The tree is legalized once and then held: repairs may neither move nor
 # resize its cells

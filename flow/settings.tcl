@@ -10,7 +10,7 @@ set top_module      lif_top
 set platform_dir    $::env(PLATFORM_DIR)
 set flow_dir        [file dirname [file normalize [info script]]]
 set build_dir       [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
-set thread_count    8
+set thread_count    [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 set site_name       asap7sc7p5t
 set tap_master      TAPCELL_ASAP7_75t_R
@@ -53,6 +53,9 @@ set core_margin_y    2.16
 set table_master     fakeram7_2048x39
 set bank_master      fakeregfile_128x64
 set map_master       fakeregfile_64x64
+
+# Bank tiles, each two bank macros face to face
+set bank_tiles       4
 
 # Macro spacing (um)
 set macro_halo       2.0
@@ -279,9 +282,9 @@ set fill_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_
 
 # Everything that places the design in its outline: the outline itself,
 # macro slots, pins, bumps, clock taps and spare regions. Release 2.0 is
-# the layout lif, derivative Q the layout q.
+# the layout lif, derivative Q the layout q and derivative D the layout d.
 set layout_name      [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "lif"}]
-if {$layout_name ni {lif q}} {
-  error "layout $layout_name is neither lif nor q"
+if {$layout_name ni {lif q d}} {
+  error "layout $layout_name is not lif, q or d"
 }
 source [file join $flow_dir layout_$layout_name.tcl]

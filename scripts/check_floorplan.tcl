@@ -37,14 +37,18 @@ set lowest_signal_layer  M1
 #                     edge, its halo's south edge Y0 to Y1 above it, east of
 #                     the ports of that edge and west of the bank column
 #   target_standing   1 when the table must stand, taller than wide
+#   target_tiles      bank tiles, each two bank macros face to face
+#   target_columns    columns of tiles, each north-justified, the east one
+#                     beside the table
 #
 # Release 2.0 (lif): a 2:1 die and core, the descriptors on the west edge
 # and the member map in the ingress band beside them. Q: a square die over
 # a core of whole sites and rows that is not square, the descriptors and
 # scan ports on the south edge with the scan ports east of them, and the
 # member map above the south edge, east of those ports, with rows below it
-# for the clock trunk. The table pair stands at the core's east edge and
-# the bank column stands west of it in both.
+# for the clock trunk. D: 2.0's die shape and edges over a larger core,
+# with eight tiles in two columns. The table pair stands at the core's
+# east edge and a bank column stands west of it in every layout.
 set layout_targets {
   lif {
     target_aspect    2.0
@@ -60,6 +64,8 @@ set layout_targets {
     target_east_of   {}
     target_map       {west 30.0 110.0}
     target_standing  0
+    target_tiles     4
+    target_columns   1
   }
   q {
     target_aspect    1.0
@@ -75,6 +81,25 @@ set layout_targets {
     target_east_of   {scan_* desc_*}
     target_map       {south 3.0 10.0}
     target_standing  1
+    target_tiles     4
+    target_columns   1
+  }
+  d {
+    target_aspect    2.0
+    target_core      {aspect 2.0}
+    target_sides {
+      desc_*   west
+      res_*    east
+      cfg_*    north
+      clk      south
+      rst_n    south
+      scan_*   south
+    }
+    target_east_of   {}
+    target_map       {west 30.0 110.0}
+    target_standing  1
+    target_tiles     8
+    target_columns   2
   }
 }
 
@@ -86,7 +111,8 @@ set map_master    fakeregfile_64x64
 # under the heading that the layout's settings give (region_heading); a
 # unit keeps at least region_share of its cell area within its region
 # grown by region_margin (um). A layout without its table fails regions.
-set spec_file     doc/specification.rst
+# REGION_SPEC names another document for a table still in draft.
+set spec_file     [expr {[info exists ::env(REGION_SPEC)] ? $::env(REGION_SPEC) : "doc/specification.rst"}]
 set region_share  0.85
 set region_margin 1.0
 
@@ -289,7 +315,7 @@ proc macros_of {master_name} {
 set tables [lsort -real -index {0 0} [macros_of $table_master]]
 set banks  [macros_of $bank_master]
 set maps   [macros_of $map_master]
-result macros [expr {[llength $tables] == 2 && [llength $banks] == 8 && [llength $maps] == 1}] \
+result macros [expr {[llength $tables] == 2 && [llength $banks] == 2 * $target_tiles && [llength $maps] == 1}] \
   "[llength $tables] $table_master, [llength $banks] $bank_master, [llength $maps] $map_master"
 
 # Orientation: every pair faces its channel
@@ -299,18 +325,25 @@ set orients [list [[lindex $table_west 1] getOrient] [[lindex $table_east 1] get
 result orientation [expr {$orients eq [dict get $table_pairs $table_orient]}] \
   "table west and east $orients, $table_orient trial"
 
+# A tile is two macros of one row, taken west to east in pairs
 set tiles {}
 foreach bank $banks {
   dict lappend tiles [format %.3f [lindex $bank 0 1]] $bank
 }
 set tile_boxes {}
 foreach y [lsort -real -decreasing [dict keys $tiles]] {
-  set pair [lsort -real -index {0 0} [dict get $tiles $y]]
-  set orients [lmap item $pair {[lindex $item 1] getOrient}]
-  result orientation [expr {$orients eq {MY R0}}] "tile at y $y, west and east $orients"
-  lappend tile_boxes [list [lindex $pair 0 0] [lindex $pair 1 0]]
+  set row [lsort -real -index {0 0} [dict get $tiles $y]]
+  foreach {west east} $row {
+    set pair [lsearch -all -inline -not -exact [list $west $east] ""]
+    set orients [lmap item $pair {[lindex $item 1] getOrient}]
+    result orientation [expr {$orients eq {MY R0}}] \
+      [format "tile at x %.3f, y %s, west and east %s" [lindex $pair 0 0 0] $y $orients]
+    if {[llength $pair] == 2} {
+      lappend tile_boxes [list [lindex $pair 0 0] [lindex $pair 1 0]]
+    }
+  }
 }
-result orientation [expr {[llength $tile_boxes] == 4}] "[llength $tile_boxes] bank tiles"
+result orientation [expr {[llength $tile_boxes] == $target_tiles}] "[llength $tile_boxes] bank tiles"
 lassign [lindex $maps 0] map_box map_inst
 result orientation [expr {[$map_inst getOrient] eq "MY"}] "member map [$map_inst getOrient], pins to the east"
 
@@ -391,24 +424,60 @@ foreach macro $all_macros {
        $on_sites $on_rows $off_track]
 }
 
-# Arrangement: the table and the bank column north-justified, the column
-# beside the table, the member map at the west edge in the ingress band
-set column_top [lindex [lindex $tile_boxes 0 0] 3]
-set table_top  [lindex $table_east 0 3]
-set gaps {}
-for {set tile 0} {$tile < 3} {incr tile} {
-  set upper [lindex $tile_boxes $tile]
-  set lower [lindex $tile_boxes [expr {$tile + 1}]]
-  lappend gaps [list [lindex $upper 0 0] [lindex $lower 0 3] [lindex $upper 1 2] [lindex $upper 0 1]]
+# Arrangement: the table and every bank column north-justified, the east
+# column beside the table, a column beside another only across a gap, the
+# member map at its edge in its band. Columns are the tiles that share a
+# west edge, from north to south.
+set columns {}
+foreach pair $tile_boxes {
+  dict lappend columns [format %.3f [lindex $pair 0 0]] $pair
 }
-set column_x1 [lindex [lindex $tile_boxes 0 1] 2]
-set column_y0 [lindex [lindex $tile_boxes end 0] 1]
-lappend gaps [list $column_x1 $column_y0 [lindex $table_west 0 0] $column_top]
+result arrangement [expr {[dict size $columns] == $target_columns}] \
+  "bank columns [dict size $columns], target $target_columns, tiles [join [lmap {x column} $columns {llength $column}] { and }]"
+set table_top [lindex $table_east 0 3]
+set gaps {}
+set tops [list "table" $table_top]
+set column_edges {}
+dict for {x column} $columns {
+  foreach upper [lrange $column 0 end-1] lower [lrange $column 1 end] {
+    lappend gaps [list [lindex $upper 0 0] [lindex $lower 0 3] [lindex $upper 1 2] [lindex $upper 0 1]]
+  }
+  set column_x1 [lindex $column 0 1 2]
+  set column_y0 [lindex $column end 0 1]
+  set column_top [lindex $column 0 0 3]
+  lappend tops [format "bank column at x %.3f" $x] $column_top
+  lappend column_edges [list $column_x1 $column_y0 $column_top]
+}
+
+# Strip from each column to the nearest macro east of it: a gap when it
+# is narrow, a logic channel otherwise
+foreach edge $column_edges {
+  lassign $edge column_x1 column_y0 column_top
+  set east_x0 ""
+  foreach macro [concat $tables $banks] {
+    lassign [lindex $macro 0] x0 y0 x1 y1
+    if {$x0 >= $column_x1 - 1e-6 && $y1 > $column_y0 && $y0 < $column_top && ($east_x0 eq "" || $x0 < $east_x0)} {
+      set east_x0 $x0
+    }
+  }
+  if {$east_x0 eq ""} {
+    result arrangement 0 [format "nothing stands east of the bank column ending at x %.3f" $column_x1]
+  } elseif {$east_x0 - $column_x1 < 2 * $target_gap} {
+    lappend gaps [list $column_x1 $column_y0 $east_x0 $column_top]
+  } else {
+    result arrangement 1 [format "logic channel %.3f um wide east of the bank column ending at x %.3f" \
+                            [expr {$east_x0 - $column_x1}] $column_x1]
+  }
+}
+set east_column_x1 [tcl::mathfunc::max {*}[lmap edge $column_edges {lindex $edge 0}]]
+set table_gap [expr {[lindex $table_west 0 0] - $east_column_x1}]
+result arrangement [expr {$table_gap >= $target_gap - 1e-6 && $table_gap < 2 * $target_gap}] \
+  [format "east bank column %.3f um from the table" $table_gap]
 foreach gap $gaps {
   set size [expr {min([lindex $gap 2] - [lindex $gap 0], [lindex $gap 3] - [lindex $gap 1])}]
   result arrangement [expr {$size >= $target_gap - 1e-6}] [format "gap at (%.3f, %.3f) is %.3f um" {*}[lrange $gap 0 1] $size]
 }
-foreach {name top} [list "table" $table_top "bank column" $column_top] {
+foreach {name top} $tops {
   set margin [expr {$core_y1 - $top}]
   result arrangement [expr {$margin >= $target_halo - 1e-6 && $margin < $target_halo + 2.5}] \
     [format "%s top %.3f um below the core's north edge" $name $margin]

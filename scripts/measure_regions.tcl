@@ -14,8 +14,9 @@ proc require_env {name} {
 }
 
 # The layout's region table stands under the heading that its settings
-# give as region_heading
-set spec_file    doc/specification.rst
+# give as region_heading; REGION_SPEC names another document for a table
+# still in draft
+set spec_file    [expr {[info exists ::env(REGION_SPEC)] ? $::env(REGION_SPEC) : "doc/specification.rst"}]
 set region_share [expr {[info exists ::env(REGION_SHARE)] ? $::env(REGION_SHARE) : 0.90}]
 
 # Nets with more pins than this are broadcasts (clock, reset, scan enable,
