@@ -55,22 +55,22 @@ Port           Dir   Width Clock   Use
 Pin edges
 ---------
 
-The die edge of each interface in the two layouts is given in the next
+The die edge of each interface in the three layouts is given in the next
 table. ``clk`` and ``rst_n`` lie within 10 um of the south-west corner in
-both.
+all three.
 
-=================================================== ========= =========
-Ports                                               2.0       Q
-=================================================== ========= =========
-``desc_valid``, ``desc_data``, ``desc_ready``       west      south
-``res_valid``, ``res_hit``, ``res_data``,           east      north
+=================================================== ========= ================ =========
+Ports                                               2.0       Q                D
+=================================================== ========= ================ =========
+``desc_valid``, ``desc_data``, ``desc_ready``       west      south            west
+``res_valid``, ``res_hit``, ``res_data``,           east      north            east
 ``res_meta``
-``cfg_*``                                           north     west
-``clk``, ``rst_n``                                  south     south
-``scan_en``, ``scan_in``, ``scan_out``              south     south, east of
+``cfg_*``                                           north     west             north
+``clk``, ``rst_n``                                  south     south            south
+``scan_en``, ``scan_in``, ``scan_out``              south     south, east of   south
                                                               the descriptor
                                                               pins
-=================================================== ========= =========
+=================================================== ========= ================ =========
 
 Pin map of Q
 ------------
@@ -100,6 +100,33 @@ Result         north  M5    ``res_valid``, ``res_hit``, ``res_data[0]`` to     5
 
 The south and north pins run west to east and the west pins south to
 north. ``scan_in[n]`` and ``scan_out[n]`` belong to chain n.
+
+Pin map of D
+------------
+
+D places the pins of each interface in bit order along its edge, as the
+next table gives, in the same terms as Q's map, on a die of 135.00 x
+270.00 um.
+
+============== ====== ===== ================================================== ========== ========
+Group          Edge   Layer Order                                              First (um) Pitch
+============== ====== ===== ================================================== ========== ========
+Clock, reset   south  M5    ``clk``, ``rst_n``                                 3.000      2.016
+Scan           south  M5    ``scan_en``, ``scan_in[0]`` to ``[7]``,            12.000     0.576
+                            ``scan_out[0]`` to ``[7]``
+Descriptor     west   M4    ``desc_valid``, ``desc_data[0]`` to ``[63]``,      48.000     0.480
+                            ``desc_ready``
+Register port  north  M5    ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``,           31.000     0.192
+                            ``cfg_write``, ``cfg_addr[0]`` to ``[11]``,
+                            ``cfg_wdata[0]`` to ``[31]``, ``cfg_ack``,
+                            ``cfg_rdata[0]`` to ``[31]``
+Result         east   M4    ``res_valid``, ``res_hit``, ``res_data[0]`` to     55.000     0.288
+                            ``[95]``, ``res_meta[0]`` to ``[31]``
+============== ====== ===== ================================================== ========== ========
+
+The south and north pins run west to east and the west and east pins
+south to north. The first position and pitch are those of the pin table,
+and the generated plan snaps each position to its layer's tracks.
 
 Descriptor link
 ===============

@@ -114,3 +114,11 @@ signoff-11,2026-12-22,0ed5814,signoff,178.7,0.0,10.1,14,0,8099.5,40442,"signoff 
 ci-q-1,2026-12-22,529641f,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME: every check passed in 11.9 min (712 s), both layouts through placement side by side, each with its equivalence proof, floorplan and pin checks with their self-tests, Q's pin table check, scan shift, SLVT share and early sign-off; 11.3 min before Q (ci-2.0-3)"
 ci-v2.1,2026-12-22,95e380e,ci,,,,,,,,".ci/run on a fresh clone of the release commit with an empty HOME, while the release run shared the machine: every check passed in 14.2 min (849 s) (record 024)"
 release-2.1,2026-12-22,95e380e,signoff,178.7,0.0,10.1,14,0,8099.5,40442,"make signoff SIGNOFF_FLAGS=--release on the release commit in an empty build folder (90.0 min): every project step of both layouts passed, SIGNOFF PASS on signoff/lif.toml, signoff/lif_fast.toml and signoff/lif_q.toml with 30 checks each; 2.0 DEF and netlist byte-equal to route-2.0-4, Q's to route-q-3; figures are Q's (record 024)"
+function-base-before,2026-12-22,9e9d2e5,function,,,,,,,,"signoff run signoff/lif.toml --only lock,design,bench,coverage,mutants on the release commit before D: bench 16 of 16, lines 553/555, branches 246/248, mutants 30/30 and 20/20 (record 026)"
+masks-d-1,2026-12-22,4b5fc7b,mask search,,,,,,,,"tests/hash_masks.py --derivative d: seed 16 the first of seeds 0 to 16 to meet every run of D's selection but one; 2,000 random keys under a commit need 70 stash entries for every mask set, listed (record 025)"
+synth-d-1,2026-12-22,36d2659,synthesis,-47.3,,,,,6498.7,35466,"D's first synthesis at 833 ps (netlist fdc0ccfe): +1,163 cells and +203.1 um2 of standard cells on 2.0's; cell area after scan 7,535.4 um2; base netlist still e41b10da (record 026)"
+function-base-after,2026-12-22,d76af32,function,,,,,,,,"the base bench after D's changes: logs of the 12 runs equal, lines and branches as before, the same 54 mutants drawn, 30/30 and 19/20 (control mutant 110 left a survivor where the run before set it aside by rule) (record 026)"
+function-d-1,2026-12-22,d76af32,function,,,,,,,,"signoff run signoff/lif_d.toml --only lock,design,bench,coverage,mutants,faults: bench 16 of 16, coverage and mutants pass, 26 s of bench time"
+trial-d-a,2026-12-22,36d2659,ECO stage,108.7,0.0,,14,0,,,"D paired arrangement, 4 threads: placement -3.6 ps; routed clock SS 408.2/109.4 ps (skew over the limit), 1,064 hold buffers; IR 1.715% VDD, 1.613% VSS (record 027)"
+trial-d-b,2026-12-22,36d2659,ECO stage,127.4,0.0,,36,0,,,"D split arrangement, 4 threads: placement +53.3 ps; routed clock SS 341.6/70.1 ps, 779 hold buffers; IR 1.350% VDD, 1.655% VSS; chosen (record 027)"
+route-d-1,2026-12-22,17d65c6,ECO stage,96.6,0.0,10.0,20,0,8435.1,43044,"D's first full pass at the freeze outline (135 x 270 um), 8 threads, 6 min, DEF 9686bd96 and netlist 8a7104b0; clock report SS 343.5/60.6 ps, FF 219.6/47.2 ps; 904 hold buffers (budget 1,029); 20 global-route edges over adjusted capacity, none short of tracks (record 028)"

@@ -108,8 +108,8 @@ def regions(core, macros, halo):
     x0, y0, x1, y1 = core
     tables = sorted(box for master, box in macros if master == "fakeram7_2048x39")
     banks = sorted(box for master, box in macros if master == "fakeregfile_128x64")
-    if len(tables) != 2 or len(banks) != 8:
-        sys.exit("picture.py: expected 2 table macros and 8 bank macros")
+    if len(tables) != 2 or len(banks) not in (8, 16):
+        sys.exit("picture.py: expected 2 table macros and 8 or 16 bank macros")
     table_x0 = tables[0][0] - halo
     table_y0 = min(box[1] for box in tables) - halo
     column_x0 = min(box[0] for box in banks) - halo
@@ -121,10 +121,17 @@ def regions(core, macros, halo):
         "register port": [x0, y1 - 60.0, column_x0, y1],
         "table channel": [tables[0][2], tables[0][1], tables[1][0], tables[0][3]],
     }
-    middle = (banks[0][0] + banks[-1][2]) / 2
-    west = sorted((box for box in banks if box[2] < middle), key=lambda box: -box[1])
-    east = sorted((box for box in banks if box[0] > middle), key=lambda box: -box[1])
-    for tile, (west_box, east_box) in enumerate(zip(west, east)):
+    if len(banks) == 8:
+        middle = (banks[0][0] + banks[-1][2]) / 2
+        west = sorted((box for box in banks if box[2] < middle), key=lambda box: -box[1])
+        east = sorted((box for box in banks if box[0] > middle), key=lambda box: -box[1])
+        pairs = list(zip(west, east))
+    else:
+        # Two columns of tiles: the macros of a tile share their rows and
+        # face each other across the tile channel
+        rows = sorted(banks, key=lambda box: (-box[1], box[0]))
+        pairs = [(rows[i], rows[i + 1]) for i in range(0, len(rows), 2)]
+    for tile, (west_box, east_box) in enumerate(pairs):
         found[f"tile {tile} channel"] = [west_box[2], west_box[1], east_box[0], west_box[3]]
     found["whole core"] = list(core)
     return found
