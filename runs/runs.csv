@@ -122,3 +122,10 @@ function-d-1,2026-12-22,d76af32,function,,,,,,,,"signoff run signoff/lif_d.toml 
 trial-d-a,2026-12-22,36d2659,ECO stage,108.7,0.0,,14,0,,,"D paired arrangement, 4 threads: placement -3.6 ps; routed clock SS 408.2/109.4 ps (skew over the limit), 1,064 hold buffers; IR 1.715% VDD, 1.613% VSS (record 027)"
 trial-d-b,2026-12-22,36d2659,ECO stage,127.4,0.0,,36,0,,,"D split arrangement, 4 threads: placement +53.3 ps; routed clock SS 341.6/70.1 ps, 779 hold buffers; IR 1.350% VDD, 1.655% VSS; chosen (record 027)"
 route-d-1,2026-12-22,17d65c6,ECO stage,96.6,0.0,10.0,20,0,8435.1,43044,"D's first full pass at the freeze outline (135 x 270 um), 8 threads, 6 min, DEF 9686bd96 and netlist 8a7104b0; clock report SS 343.5/60.6 ps, FF 219.6/47.2 ps; 904 hold buffers (budget 1,029); 20 global-route edges over adjusted capacity, none short of tracks (record 028)"
+signoff-12,2026-12-22,bc47d7e,signoff,97.0,0.0,10.0,20,0,8435.1,43044,"signoff run signoff/lif_d.toml --record on route-d-1, working tree over bc47d7e (35 min): SIGNOFF FAIL, 28 passed, goals failed on cell power (19.92 against 18.53 mW) and on a pending row of clock insertion that named a goal sign-off meets (286.9 ps); 29 figures written (record 028)"
+rebuild-3a,2026-12-22,bc47d7e,ECO stage,,,,,,,,"make gds LAYOUT=lif, LAYOUT=q and LAYOUT=d in a fresh worktree of bc47d7e: base netlist e41b10da, 2.0 DEF 591a990a and netlist cad0717f, Q a9d2f5ca and d1daa210, D 9686bd96 and 8a7104b0, each equal to its run (record 029)"
+ci-3a,2026-12-22,6f2e441,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME: every check passed in 20.4 min (1,223 s), with D's function runs, mask rules, four-state check, write count and layout through placement beside 2.0 and Q; 11.9 min before D (ci-q-1) (record 029)"
+rebuild-3b,2026-12-22,6f2e441,ECO stage,96.6,0.0,10.0,20,0,,43044,"make gds handoff LAYOUT=d, make gds LAYOUT=lif and LAYOUT=q in an empty build folder on a newly set-up machine: every netlist and DEF equal to its run (D 9686bd96 and 8a7104b0, 2.0 591a990a, Q a9d2f5ca, base netlist e41b10da); D's project steps all passed (record 028 and 029)"
+signoff-13,2026-12-22,6f2e441,signoff,97.0,0.0,10.0,20,0,8435.1,43044,"signoff run signoff/lif_d.toml --record on route-d-1 at a clean commit (36 min): SIGNOFF OPEN, 28 passed, open only goals on cell power 19.92 against 18.53 mW; power 108.96 mW, IR 1.35% VDD and 1.65% VSS, shift setup +798.4 ps; the 29 figures equal signoff-12's (record 028)"
+function-base-3a,2026-12-22,6f2e441,function,,,,,,,,"signoff run signoff/lif.toml --only lock,design,bench,coverage,mutants: bench 16 of 16, lines 553/555, branches 246/248, mutants 30/30 and 20/20 with control mutant 110 set aside by rule, as before D (record 029)"
+trial-d-cmp,2026-12-22,6f2e441,ECO stage,120.6,0.0,,,,,34969,"D's tile with one compare a bank after the word select, uncommitted RTL, at the freeze outline on 8 threads: netlist 227c28cd, 7,455.3 um2 after scan, placement +2.8 ps, 1,045 hold buffers, cell power 19.77 mW (tiles -0.46 mW, tree and repair +0.44 mW) against a budget that falls to 18.33 mW; not taken (record 029)"

@@ -37,6 +37,35 @@ lif_13,setup_slack_ns,0.07849
 lif_13,synth_cells,34258
 lif_13,timed_endpoints,59794
 lif_13,wire_length_um,368814
+lif_d,bench_latency_cycles,9
+lif_d,bench_lookup_rate_pct,100
+lif_d,bench_placement_2048_stash_max,45
+lif_d,bench_placement_2048_stash_seed1,28
+lif_d,bench_placement_2048_stash_seed2,36
+lif_d,bench_placement_2048_stash_seed3,38
+lif_d,bench_placement_2048_stash_seed4,36
+lif_d,bench_placement_2048_stash_seed5,40
+lif_d,bench_placement_2048_stash_seed6,36
+lif_d,bench_placement_2048_stash_seed7,26
+lif_d,bench_placement_2048_stash_seed8,45
+lif_d,bench_placement_commit_stash,61
+lif_d,bench_power_from_ns,35412.5
+lif_d,bench_power_to_ns,35457.5
+lif_d,bench_virus_window_cycles,45
+lif_d,cell_area_um2,8435.05
+lif_d,cell_power_mw,19.9226
+lif_d,core_area_um2,35292.9
+lif_d,die_area_um2,36450
+lif_d,excepted_endpoints,336
+lif_d,exceptions,9
+lif_d,hold_slack_ns,0.010024
+lif_d,max_delays_ns,1
+lif_d,period_ns,1
+lif_d,power_mw,108.957
+lif_d,setup_slack_ns,0.096951
+lif_d,synth_cells,35447
+lif_d,timed_endpoints,61644
+lif_d,wire_length_um,452895
 lif_eco,bench_latency_cycles,9
 lif_eco,bench_lookup_rate_pct,100
 lif_eco,bench_power_from_ns,35412.5
