@@ -488,7 +488,7 @@ in the next table.
        limits of D.
      - The base netlist's md5 at every RTL change, the rebuild of 2.0 and
        Q byte-equal to route-2.0-4 and route-q-3, the base bench before and
-       after, and D's sign-off.
+       after, and D's sign-off (run records 026, 028 and 029).
    * - 34
      - ``cfg_addr`` stays 12 bits, and the ``BANK`` window at 0x800 to
        0xFFF already takes 4 banks x 256 entries x 2 halves, 2,048 words. D's
@@ -514,7 +514,9 @@ in the next table.
        figure, and ``STASH_DEPTH`` stays 48. The specification states D's
        usable capacity as these runs show it.
      - The mask search's placement of D's selection
-       (``tests/hash_masks.py``), and D's ``+test=placement``.
+       (``tests/hash_masks.py``), and D's ``+test=placement``. The random
+       sets under a commit need more than 48 entries: ``make capacity-d``
+       fails on them, and the miss stands in ``tb/pending``.
    * - 36
      - Sign-off adds 1.345 pJ at each edge of each macro clock pin to the
        macro estimates. For D that is about 97 mW on top of 49.5 mW of
@@ -528,8 +530,8 @@ in the next table.
        cycles that access it, the bump array is centred on the die (3 x 6
        sites), and each arrangement trial is judged on the IR drop of its
        placed design.
-     - The arrangement trials' IR figures, and sign-off's IR check on D's
-       first full pass.
+     - The arrangement trials' IR figures (run record 027), and sign-off's
+       IR check on D's first full pass, 1.35% and 1.65% (run record 028).
    * - 37
      - The walkers sweep 128 rows through their own write port, so with
        256 rows behind each bank queue and one write a cycle,

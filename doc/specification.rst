@@ -2268,8 +2268,8 @@ Lookup rate over the virus window               100%
 RTL freeze of D
 ---------------
 
-D's RTL is frozen at the commit that declares it in the run records and
-the README, with D's masks of seed 16, ``STASH_DEPTH`` at 48 and every
+D's RTL is frozen as it stands at commit 36d2659, as run record "029 D:
+RTL freeze and the base kept" declares, with D's masks of seed 16, ``STASH_DEPTH`` at 48 and every
 bank macro clocked only in the cycles that access it. From then on an
 RTL change of D needs a reason from a report, a review or a failing
 test, written in its commit. The freeze netlist has 35,466 cells, 14,231
@@ -2277,6 +2277,12 @@ registers and 7,535.4 um2 of cells after scan (14,221 scan flops), and
 the outline of section `Outline of D`_ follows from it: die 135.00 x
 270.00 um (36,450 um2), core 132.84 x 265.68 um, 2,460 sites by 984 rows,
 53.94% utilization.
+
+A tile that picks the read macro's word first and compares it once, one
+tag and epoch compare a bank, was tried before the freeze and not taken.
+It saved 0.46 mW in the tiles, but with the tree and repair of another
+placement the cell power fell by only 0.16 mW, while its smaller netlist
+lowered the scaled budget by 0.20 mW (run record 029).
 
 Size
 ====
