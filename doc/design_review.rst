@@ -635,7 +635,9 @@ Ten further cases are given in the next table.
      - high
      - The register-port side synchronizes the core's open level and
        completes an access in flight when the core is reset, with read data
-       0, so no access made before the reset reaches the core after it.
+       0, so no access made before the reset reaches the core after it
+       while the ``cfg_clk`` period is at most 20 ns (the interface
+       document, section Register port).
      - ``make model`` (command model, fault 8), ``+test=core_reset``.
    * - H
      - Routed in the routed 1.2 database, the changed nets of 1.3 let the

@@ -38,7 +38,7 @@ Port           Dir   Width Clock   Use
 ``res_hit``    out   1     clk     a subinterface was found
 ``res_data``   out   96    clk     result
 ``res_meta``   out   32    clk     flow metadata of the descriptor, unchanged
-``cfg_clk``    in    1             register-port clock, 200 MHz, asynchronous to clk
+``cfg_clk``    in    1             register-port clock, 200 MHz (period 5 to 20 ns), asynchronous to clk
 ``cfg_rst_n``  in    1             register-port reset, active low
 ``cfg_req``    in    1     cfg_clk access request
 ``cfg_write``  in    1     cfg_clk 1 for a write, 0 for a read
@@ -271,9 +271,20 @@ stable, and holds all four until it has seen ``cfg_ack`` high at a rising
 edge of ``cfg_clk``. It then lowers ``cfg_req``, and raises it for the
 next access only after it has seen ``cfg_ack`` low. ``cfg_rdata`` is
 valid in every cycle in which ``cfg_ack`` is high, for reads and writes
-alike (it repeats the register for a write). An access takes at least
-five ``cfg_clk`` cycles from request to acknowledge, and longer when it
-takes a lookup slot or waits for the member-change engine.
+alike (for a write, the register as it stands after the write). A write to
+a read-only window (``MAP``, ``STASH``, ``BANK``) or to ``SUBIF_READk``
+takes no lookup slot, and its ``cfg_rdata`` is 0. An access takes at least
+five ``cfg_clk`` cycles, counted from the ``cfg_clk`` edge after which
+``cfg_req`` rises to the first edge at which ``cfg_ack`` is high, and
+longer when it takes a lookup slot or waits for the member-change engine.
+An access cut by a core reset can be acknowledged sooner.
+
+``cfg_clk`` runs at 200 MHz. Its period in functional mode must be at least
+5 ns and at most 20 ns. The upper bound comes from a short core reset: the
+core reopens about 131 ``clk`` cycles after ``rst_n`` falls, and an access
+in flight is cut (section `Core reset`_) only if the register-port side,
+which takes up to three ``cfg_clk`` cycles to see the core closed, drops
+the request before the core reopens.
 
 One access is performed at a time, in the order in which they are made.
 Two accesses never meet inside the block, since the next request is only
@@ -293,8 +304,11 @@ Address     Name             Access Content
 0x001       ``CONTROL``      W      command bits, section `Commands`_; reads 0
 0x002       ``STATUS``       R      section `Status`_
 0x003       ``MULTI_HIT``    R      15:0 lookups with more than one match, saturating
-0x004       ``QUEUE_LEVEL0`` R      items in queues 0 to 7, 4 bits each, queue 0 in 3:0
-0x005       ``QUEUE_LEVEL1`` R      items in queues 8 and 9, queue 8 in 3:0
+0x004       ``QUEUE_LEVEL0`` R      items in queues 0 to 7, 4 bits each, queue 0 in 3:0:
+                                    the staged count, kept while a commit runs and 0
+                                    once it reads complete
+0x005       ``QUEUE_LEVEL1`` R      items in queues 8 and 9, queue 8 in 3:0, as
+                                    ``QUEUE_LEVEL0``
 0x006       ``CONFIG``       R      5:0 ``STASH_DEPTH``, 11:8 ``QUEUE_DEPTH`` (8),
                                     15:12 bank index width (9 in D, 0 in the
                                     base block), 31:24 ``REVISION`` (0x13, in
@@ -412,6 +426,10 @@ saw. Each field is 16 bits wide and saturates at 0xFFFF. Both fields are
 cleared by a core reset and by ``CLEAR_MISSES``, and they go on counting
 through member changes.
 
+``MULTI_HIT`` counts a lookup at edge 7 from its acceptance. A lookup
+whose port has no valid slot matches no entry and is not counted in
+``MULTI_HIT``.
+
 While ``STATUS.MISSES_FROZEN`` is 1, neither field counts. A result that
 would have been counted in that time is lost and is not counted after the
 thaw. ``CLEAR_MISSES`` still clears both fields while they are frozen, and
@@ -436,7 +454,10 @@ Queue  Target                   Place
 
 An item has a new entry and its place, an old entry and its place, and a
 present bit for each. Software writes the item registers and then ``PUSH``
-with the queue number. A bank or stash entry in an item is its key in bits
+with the queue number. A member-map item uses the old place when its old entry is
+present, else the new place. Place bits above those that the table gives
+are ignored, except that a stash place is judged on all eight bits against
+``STASH_DEPTH``. A bank or stash entry in an item is its key in bits
 44:11 and pointer in bits 10:0. A member-map entry is a slot's bits 28:0.
 The engine supplies the valid and epoch fields.
 
@@ -445,10 +466,15 @@ a cycle, and a push compares all 8 bits of a bank place with the other
 places, where the base block compares bits 6:0.
 
 A push is refused, and sets ``STATUS.STAGE_ERROR``, when the queue is full,
-the queue number is over 9, a stash place is not below ``STASH_DEPTH``, or
-a place of the item equals another place of the same item or of an item
-already in that queue (in the member-map queue, the row alone counts). A
-refused push changes no queue. A key's new version must therefore go to
+the queue number is over 9, a stash place is not below ``STASH_DEPTH``, or,
+in a bank or stash queue, the place of a present entry of the item equals
+the place of its other present entry or of a present entry of an item
+already in that queue. Only the places of present entries are compared. A
+member-map item has one row, which is compared only with the rows of the
+items already in the queue, whatever entries those items hold; an item
+whose old and new entries share its row is accepted, which is how one
+port's slot is changed make-before-break. A refused push changes no
+queue. A key's new version must therefore go to
 another bank or to the stash, and each row or stash entry appears once in a
 commit.
 
@@ -458,7 +484,7 @@ Commit
 ``COMMIT`` starts a commit when the engine is idle, ``CORE_RESET`` is clear
 and ``STAGE_ERROR`` is clear. With ``CORE_RESET`` set, the commit is not
 run and ``RESULT`` reads aborted. With ``STAGE_ERROR`` set it is not run and
-``RESULT`` reads rejected. In both cases no table is written, the epoch is
+``RESULT`` reads rejected. With both set, ``RESULT`` reads aborted. In both cases no table is written, the epoch is
 unchanged and the queues keep their items.
 
 A commit with current epoch E runs the phases of the next table.
@@ -478,6 +504,8 @@ idle      ``RESULT`` reads complete, the queues are empty, and rows that
           the old entries pointed to may be reused
 ========= ================================================================
 
+``EPOCH`` reads E in prepare and flip and E+1 from drain on.
+
 A commit with every queue empty runs all phases, so it flips the epoch
 and reads complete.
 
@@ -496,13 +524,14 @@ Lookup slots
 
 The accesses of the next table take one lookup slot each: ``desc_ready`` is
 low for one cycle, and the access reaches its table in the bubble that this
-leaves, a fixed number of cycles later. Other accesses take no slot.
+leaves, a fixed number of cycles later. Other accesses take no slot: a
+read of ``SUBIF_WRITE`` and a write of ``SUBIF_READk`` take none.
 
 ====================== ==========================================================
 Access                 Effect
 ====================== ==========================================================
-``SUBIF_WRITE``        writes the row in the slot
-``SUBIF_READk``        reads the row in the slot
+``SUBIF_WRITE`` write  writes the row in the slot
+``SUBIF_READk`` read   reads the row in the slot
 ``MAP`` read           reads the member-map row in the slot
 ``BANK`` read          reads the bank row in the slot
 ``STASH`` read         reads the stash entry in the slot
@@ -554,8 +583,9 @@ Core reset
 ----------
 
 While ``rst_n`` is low and its synchronizer's output is asserted,
-``desc_ready`` is low, no register access is started or acknowledged, and
-every macro enable is held low, so that no table is read or written. A core
+``desc_ready`` is low, the core starts and acknowledges no register access
+(an access cut by the reset is acknowledged by the register-port side, even
+while ``rst_n`` is still low), and every macro enable is held low, so that no table is read or written. A core
 reset drops every lookup in flight, so that no result is given for a
 descriptor accepted before it. It clears the stash, the engine, the queues,
 ``MULTI_HIT``, ``MISS_COUNT``, ``MISSES_FROZEN``, the item and
@@ -571,7 +601,7 @@ software must write every row before an entry points at it.
 
 A register access that is in flight when the core is reset is completed by
 the register-port side once it sees the core in reset: ``cfg_ack`` rises
-with ``cfg_rdata`` equal to 0. Whether the core performed the access before
+with ``cfg_rdata`` equal to 0, even while ``rst_n`` is still low. Whether the core performed the access before
 the reset is not defined, and the reset clears every state that such an
 access can change, except subinterface rows, whose content is undefined
 after a core reset anyway. A request made while the core is in reset or
@@ -579,7 +609,8 @@ initialization is held, and is performed once both have ended. A request
 made in the two or three ``cfg_clk`` cycles before the register-port side
 sees the core in reset is cut in the same way. Software
 learns of the reset from ``CORE_RESET``, which no access made before the
-reset can clear.
+reset can clear while the ``cfg_clk`` period is within the range of section
+`Register port`_. The core never performs a cut access after the reset.
 
 Register-port reset
 -------------------
@@ -589,7 +620,10 @@ While ``cfg_rst_n`` is low and its synchronizer's output is asserted,
 core has already started is completed, without an acknowledge, and an
 access that it has not started is not performed. The core drops its
 acknowledge once it sees the request low. No lookup and no commit is
-disturbed. The first access after release is performed normally.
+disturbed. The first access after release is performed normally. A
+request that is high at release is a new access, even if the core
+performed it before the reset, so a requester that is not reset with the
+port must lower ``cfg_req`` while ``cfg_rst_n`` is asserted.
 
 Scan
 ====

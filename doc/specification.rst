@@ -350,9 +350,13 @@ Each bank row or stash entry must appear at most once in a commit, since a
 row written twice in one phase would hold only its last version while
 lookups of both epochs still need it. A key's new version therefore goes to
 another bank or to the stash, never to the row that holds its old version.
-The register block enforces this by refusing a push whose place equals
-another place of the same item or of an item already in that queue (in the
-member-map queue, the row alone counts). A refused push sets
+The register block enforces this by refusing a push to a bank or stash
+queue in which the place of a present entry equals the place of the item's
+other present entry or of a present entry already in that queue. In the
+member-map queue an item's one row is compared only with the rows of the
+items already queued, so an item whose old and new entries share a row,
+which changes one port's slot make-before-break, is accepted (the
+interface document, section 5). A refused push sets
 ``STAGE_ERROR``, changes no queue, and makes a later ``COMMIT`` read
 rejected.
 
@@ -381,15 +385,11 @@ The reference model fills the table with random data at each core reset.
 Every core reset sets ``STATUS.CORE_RESET``, which stays set until software
 clears it, and sets ``RESULT`` to aborted. A ``COMMIT`` while
 ``CORE_RESET`` is set is acknowledged and not run, and ``RESULT`` keeps
-reading aborted. This also covers a core reset inside the acknowledge window
-of a ``COMMIT`` whose request is still held. The access is performed again
-after initialization, finds ``CORE_RESET`` set, and does not commit the
-emptied queues. Note that ``CLEAR_RESET`` acts before ``COMMIT`` in one
-write. A held write that sets both would clear the bit and commit the empty
-queues after the reset, so software must write ``CLEAR_RESET`` alone. A held
-``CLEAR_RESET`` is likewise performed again after the reset and clears the
-bit that this reset set, and a held ``FREEZE_MISSES`` freezes the counters
-again.
+reading aborted. An access still in flight at a core reset, a ``COMMIT``,
+``CLEAR_RESET`` or ``FREEZE_MISSES`` among them, is completed by the
+register-port side with read data 0 and is never performed by the core
+after the reset, for the ``cfg_clk`` periods of the interface document,
+section 4 (section 8.1 gives the rule).
 
 A register-port reset ends only the transfer in progress from that side.
 An access that the core had already started completes without an
