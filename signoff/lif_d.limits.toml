@@ -108,3 +108,12 @@ min    = 100.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 13
+
+# Outline of the derivative, fixed at its RTL freeze: a die of 135.00 x
+# 270.00 um, whose 132.84 x 265.68 um core (2,460 sites by 984 rows, 2.0's
+# margins) holds the freeze netlist's cells after scan (7,535.4 um2) and
+# the 19 macros (11,502.4 um2) at 53.94%, the nearest grid to 54%
+[[goal]]
+figure = "die_area_um2"
+min    = 36449.5
+max    = 36450.5
