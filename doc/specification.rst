@@ -2247,7 +2247,9 @@ The cell-power, cell-area and hold-buffer budgets are 2.0's scaled by the
 ratio of D's freeze netlist's cell area after scan to 2.0's, 7,535.4 /
 7,320.4 = 1.029, as the next table gives. No larger hold figure was
 derived by endpoint class before D's first routed run, so the hold
-budget follows the same ratio.
+budget follows the same ratio. The die area of the freeze outline is a
+goal of D's limits, so that sign-off fails a layout whose die differs
+from the one that the bumps, the grid's feed points and the pins rest on.
 
 =============================================== ==================
 Item                                            D at 1.0 GHz
@@ -2260,6 +2262,7 @@ Static IR drop per rail at the virus power      2.4% or less
 Cell power at virus load, spares included       18.53 mW
 Cell area, spares included                      8,544 um2
 Hold buffers                                    1,029
+Die area (135.00 x 270.00 um)                   36,449.5 to 36,450.5 um2
 SLVT share of cells                             25% or less
 Latency                                         9 cycles
 Lookup rate over the virus window               100%
