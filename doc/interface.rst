@@ -484,7 +484,8 @@ Commit
 ``COMMIT`` starts a commit when the engine is idle, ``CORE_RESET`` is clear
 and ``STAGE_ERROR`` is clear. With ``CORE_RESET`` set, the commit is not
 run and ``RESULT`` reads aborted. With ``STAGE_ERROR`` set it is not run and
-``RESULT`` reads rejected. With both set, ``RESULT`` reads aborted. In both cases no table is written, the epoch is
+``RESULT`` reads rejected. With both set, ``RESULT`` reads aborted. In each
+case no table is written, the epoch is
 unchanged and the queues keep their items.
 
 A commit with current epoch E runs the phases of the next table.
@@ -524,8 +525,8 @@ Lookup slots
 
 The accesses of the next table take one lookup slot each: ``desc_ready`` is
 low for one cycle, and the access reaches its table in the bubble that this
-leaves, a fixed number of cycles later. Other accesses take no slot: a
-read of ``SUBIF_WRITE`` and a write of ``SUBIF_READk`` take none.
+leaves, a fixed number of cycles later. Other accesses take no slot, a
+read of ``SUBIF_WRITE`` and a write of ``SUBIF_READk`` among them.
 
 ====================== ==========================================================
 Access                 Effect
@@ -610,7 +611,8 @@ made in the two or three ``cfg_clk`` cycles before the register-port side
 sees the core in reset is cut in the same way. Software
 learns of the reset from ``CORE_RESET``, which no access made before the
 reset can clear while the ``cfg_clk`` period is within the range of section
-`Register port`_. The core never performs a cut access after the reset.
+`Register port`_. Within that range the core never performs a cut access
+after the reset.
 
 Register-port reset
 -------------------
