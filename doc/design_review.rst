@@ -637,7 +637,11 @@ Ten further cases are given in the next table.
        completes an access in flight when the core is reset, with read data
        0, so no access made before the reset reaches the core after it
        while the ``cfg_clk`` period is at most 20 ns (the interface
-       document, section Register port).
+       document, section Register port). Open as a stated limit: a request
+       raised just after a register-port reset is held, not cut, by a core
+       reset that begins within three ``cfg_clk`` cycles of the release, and
+       is performed after initialization (the interface document, section
+       Register-port reset); no project test drives this case.
      - ``make model`` (command model, fault 8), ``+test=core_reset``.
    * - H
      - Routed in the routed 1.2 database, the changed nets of 1.3 let the

@@ -611,8 +611,10 @@ made in the two or three ``cfg_clk`` cycles before the register-port side
 sees the core in reset is cut in the same way. Software
 learns of the reset from ``CORE_RESET``, which no access made before the
 reset can clear while the ``cfg_clk`` period is within the range of section
-`Register port`_. Within that range the core never performs a cut access
-after the reset.
+`Register port`_. Within that range the core never performs after the
+reset an access requested before it. Both hold except for a request raised just after a
+register-port reset, which a core reset can hold instead of cut (section
+`Register-port reset`_).
 
 Register-port reset
 -------------------
@@ -623,7 +625,13 @@ core has already started is completed, without an acknowledge, and an
 access that it has not started is not performed. The core drops its
 acknowledge once it sees the request low. No lookup and no commit is
 disturbed. The first access after release is performed normally. A
-request that is high at release is a new access, even if the core
+core reset that begins within three ``cfg_clk`` cycles after the release can
+hold, instead of cut, a request raised since the release, and the core then
+performs it after initialization: the register-port side's copy of the
+core's open level is reset with the port and has not yet shown the core
+open, so the request was not forwarded and there is nothing to cut. A
+``CLEAR_RESET`` held in this way clears the ``CORE_RESET`` bit that the core
+reset set. A request that is high at release is a new access, even if the core
 performed it before the reset, so a requester that is not reset with the
 port must lower ``cfg_req`` while ``cfg_rst_n`` is asserted.
 

@@ -389,7 +389,10 @@ reading aborted. An access still in flight at a core reset, a ``COMMIT``,
 ``CLEAR_RESET`` or ``FREEZE_MISSES`` among them, is completed by the
 register-port side with read data 0 and is never performed by the core
 after the reset, for the ``cfg_clk`` periods of the interface document,
-section 4 (section 8.1 gives the rule).
+section 4 (section 8.1 gives the rule). The exception is a request raised
+just after a register-port reset, which a core reset beginning within three
+``cfg_clk`` cycles of that release can hold instead of cut, so that the core
+performs it after initialization (section 8.2).
 
 A register-port reset ends only the transfer in progress from that side.
 An access that the core had already started completes without an
