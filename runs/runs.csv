@@ -132,3 +132,4 @@ trial-d-cmp,2026-12-22,6f2e441,ECO stage,120.6,0.0,,,,,34969,"D's tile with one 
 rebuild-3c,2026-12-23,856346f,ECO stage,96.6,0.0,10.0,,,,,"make gds handoff LAYOUT=d in an empty build folder on a newly set-up machine: netlist fdc0ccfe, DEF 9686bd96 and routed netlist 8a7104b0 (md5), equal to route-d-1"
 signoff-14,2026-12-23,d222377,signoff,97.0,0.0,10.0,,,8435.1,,"signoff run signoff/lif_d.toml --out build/signoff/lif_d on route-d-1 (rebuild-3c), with D's limits copied from the lock and their die-area goal (13 min; the tree held only the README and specification edits of the next commit): SIGNOFF OPEN, 29 passed; lock passes (0 of 6 locked files changed); die_area_um2 36,450 within 36,449.5 to 36,450.5; record 31 of 31 within 2% of signoff-13; open only goals on cell power 19.92 against 18.53 mW"
 ci-4a,2026-12-23,2e581d5,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME: every check passed in 9.0 min (538 s), the lock check passing in each function run of the base, fast and D configurations with D's limits copied from the lock"
+ci-4b,2026-12-23,b042eca,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME: every check passed in 8.8 min (529 s); CI does not render the documents, and the four changed by the commit were rendered with docutils separately, without warnings"
